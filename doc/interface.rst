@@ -298,6 +298,11 @@ read back sign-extended to 32 bits, and write data above a field is ignored.
      - RW
      - -6144, -2048, 2048, 6144
      - 19:0 signed level
+   * - 0x0030
+     - PASS_COUNT
+     - RO
+     - 0
+     - 12:0 positions read by the running or the last pass, 0 to 4608
    * - 0x0100 + 4k, k < 72
      - OFFSET[k]
      - RW

@@ -358,7 +358,8 @@ LMS pass
 A pass reads the 4608 positions of the last capture in index order, one
 position every two cycles, and updates the masters from each position i >= 8
 in that order. Positions 0 to 7 only fill the history. With e = e[i] and
-sample history x[i-k] and symbols q[i-k] taken from the capture::
+sample history x[i-k] taken from the capture, and symbols q[i-k] as bits 5:4
+of those samples (not the captured decisions)::
 
     for k in 0..8:  H[k] = clamp(H[k] - ((e * x[i-k]) << MU_LIN), -2^23, 2^23 - 1)
     for p < P:      M[p][a] = clamp(M[p][a] - (e << MU_PAIR), -2^23, 2^23 - 1)
@@ -372,6 +373,10 @@ so the bank pipeline forwards the newest value of an entry that is still in
 flight. Pair p and pair p+8 share a bank. Each position therefore needs at
 most two cycles of each bank, and the pass holds one position every two
 cycles for any data.
+
+PASS_COUNT counts the positions read by the running pass, and holds its final
+value, 4608, until the next pass starts. Sampled twice during a pass, it gives
+the sustained rate of the pass in cycles per position.
 
 After the last update the adaptation derives every live value and broadcasts
 them (see below). A pass takes 2 x 4608 cycles of reading, the pipeline's

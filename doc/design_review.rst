@@ -1,0 +1,186 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+only faults that they could show. A second review of the plan added four
+cases (R2 rows). Every row names the test or run that covers it. A row whose
+test or run does not exist yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-01
+     - serious
+     - Output 18 (slice 1, position 0) needs all bit planes of samples 16
+       to 18 for tap group 0 to 2, but slice 1 had only the symbols of
+       samples 16 and 17. Six of every 18 outputs were wrong.
+     - smp_prev carries the previous slice's last max(2, S-1) full samples.
+       A group with any local sample is looked up locally, and the ring
+       carries only groups that lie wholly in the sender.
+     - Testbench runs ``test=vectors`` (impulses at each slice's last two
+       positions and at 70 and 71) and ``test=workload`` (every position
+       against the reference under random taps).
+   * - DR-02
+     - serious
+     - The plan gave the ADC a frame-clock input. The macro has only the
+       divided-clock output, so no clock would reach the rx domain in shift
+       mode.
+     - rx_clk is created on u_adc/clk_div. veq_clock_mux selects scan_clk
+       when scan_mode is 1. The ADC views have dout, clk_div and supplies
+       only.
+     - Early sign-off runs on both modes' constraints; the macros check of
+       the ADC views. The scan shift simulation is not written yet.
+   * - DR-03
+     - serious
+     - The master starts a write in the first cycle after ahb_hresetn rises,
+       while a synchronized reset still holds the bridge, which drops the
+       write and answers OKAY.
+     - The AHB interface flops take ahb_hresetn directly as a synchronous
+       reset. The specification gives each port's first accepted edge.
+     - Testbench run ``test=resets``: a write and a read in the first cycle
+       after each reset, alone and together.
+   * - DR-04
+     - serious
+     - rx_rst_n falls with an access in flight. The acknowledge never comes,
+       or a short one is missed and the write repeats after the reset.
+     - The rx half keeps a not_ready flag that the reset sets and that
+       clears only after the request has fallen. The hclk half ends such an
+       access with ERROR. Both halves' flags are reset.
+     - Testbench run ``test=resets``: rx_rst_n asserted in each cycle of a
+       crossing access, checking the response and that no write repeats.
+   * - DR-05
+     - serious
+     - A table read during a pass breaks the pass rate or waits thousands of
+       cycles, and a capture in mid-pass overwrites unread words.
+     - PASS_BUSY in STATUS. Table and capture window accesses during a pass
+       end with ERROR. A capture request waits for the pass.
+     - Testbench run ``test=lms``.
+   * - DR-06
+     - serious
+     - The ends of the middle channel carry more nets than a 12 um channel
+       has tracks when capture reads are 64 bits or wider.
+     - Capture reads are 14 bits through the top's multiplexer in the middle
+       channel. The floorplan document keeps a channel track budget.
+     - Track budget in the floorplan document; global-route overflow of the
+       top (not run yet); the floorplan checker's channel widths.
+   * - DR-07
+     - serious
+     - 550 ps of logic a stage leaves no room for the scan flop's
+       clock-to-output and setup, and the one-stage gain multiply fails.
+     - 450 ps of logic a stage, trim in three stages, slicer and error in a
+       stage of their own.
+     - Placed timing at SS with scan flops, clock gates, derate and
+       uncertainty at every level (runs table).
+   * - DR-08
+     - serious
+     - The ADC's 8.3 W/mm2 over its footprint gives several percent of drop
+       on a uniform M8 and M9 mesh, against 1.5% at the top.
+     - A dense M8 and M9 plate over the ADC with bumps on it, fed at the
+       bump positions.
+     - Sign-off ir at the top (not run yet).
+   * - DR-09
+     - serious
+     - Without a correction, offset-binary tables put every output half the
+       tap sum high.
+     - A live correction constant C = -(sum of taps), added once per output.
+     - Testbench runs ``test=vectors`` and ``test=workload`` with taps of
+       both signs; the model's own test that the decomposition equals the
+       direct form.
+   * - DR-10
+     - serious
+     - A one-stage carry-save tree of 29 rows takes about 900 ps at SS.
+     - Three tree stages with ring_in merged in the last. One output's tree
+       was synthesized alone before the slice was written.
+     - The tree trial run record; placed timing of the slice.
+   * - DR-11
+     - serious
+     - A registered scan_en reaches the partition flops one edge late, so
+       partition chains shift once too often.
+     - Data ports are registered. rx_clk, scan_en and the chain ends are not.
+     - Scan shift simulation through every chain (not written yet).
+   * - DR-12
+     - minor
+     - The kit's fakeregfile_32x46 model ORs each write into the old word,
+       ignores the mask and does not compile.
+     - The project's own model of the bank.
+     - Testbench run ``test=lms``: master entries after a pass.
+   * - DR-13
+     - minor
+     - The latest capture latency within the ADC eye is about 335 ps, not
+       370.
+     - Figure corrected. The aim stays at about 150 ps.
+     - Flat timing of the ADC window at both corners (not run yet).
+   * - DR-14
+     - minor
+     - After an rx reset the pair masters keep old contents, and the next
+       pass broadcasts them.
+     - The adaptation clears all banks in 32 cycles after an rx reset.
+     - Testbench run ``test=resets``: PAIR reads 0 after a reset between
+       passes.
+   * - DR-15
+     - minor
+     - The ADC centred on the die sat 2 um off the centre column, so its
+       halo reached into the east channel.
+     - Both side strips are 22 um.
+     - Floorplan checker: keep-outs and channel widths.
+   * - DR-16
+     - minor
+     - A 150 um wide adaptation partition leaves 17 um channels beside it.
+     - The adaptation spans the full column width.
+     - Floorplan checker: channel widths.
+   * - DR-17
+     - minor
+     - The plan named a requirement that does not apply and cited documents
+       by file name.
+     - Both removed.
+     - None needed.
+   * - DR-18
+     - minor
+     - With both gather stages at the east edge, the west slices' decisions
+       travel over 300 um in one cycle.
+     - The first gather stage sits in the middle channel at the centre
+       column.
+     - Placed timing of the gather paths (runs table).
+   * - R2-01
+     - serious
+     - A capture is still writing when a pass or a capture window read
+       starts, so the pass trains on rows of two captures.
+     - CAPTURE_BUSY from the accepted request to the last write. A pass
+       waits for it, and capture window reads end with ERROR while it is
+       set.
+     - Testbench run ``test=lms``: CTRL written with capture and pass start
+       back to back, and a window read during the capture.
+   * - R2-02
+     - serious
+     - An rx reset clears the held read data while the acknowledge is
+       still in the synchronizer, so the host gets OKAY with zero. An AHB
+       reset can likewise clear a held write.
+     - Only the handshake flags are reset. Address, data and read data are
+       unreset and change only at launch or service. An access past the
+       synchronizer may complete normally.
+     - Testbench run ``test=resets``: the rx reset swept over a read's
+       acknowledge, checking for the true data or ERROR.
+   * - R2-03
+     - serious
+     - ring_out was due at the lookup edge, but twelve rows need five
+       compressor levels and a carry-propagate adder.
+     - ring_out is carry-save. The lookup stage takes two compressor levels
+       and the first tree stage three. The slice has three tree stages, and
+       the latency is 15 cycles.
+     - The tree trial run record; placed timing of the slice.
+   * - R2-04
+     - serious
+     - Host-written coefficients had no way into the live tables without an
+       LMS pass that alters them.
+     - A LOAD command derives and broadcasts the live values from the
+       masters. The table window reaches the masters. Reset values of
+       masters and live values are specified.
+     - Testbench run ``test=lms``: masters written, LOAD, decisions checked.
