@@ -270,7 +270,7 @@ read back sign-extended to 32 bits, and write data above a field is ignored.
    * - 0x0000
      - ID
      - RO
-     - 0x5645_0501 at SPAN = 5
+     - 0x5645_0401 at SPAN = 4
      - 31:16 0x5645, 15:8 SPAN, 7:0 revision 1
    * - 0x0004
      - CTRL

@@ -2,7 +2,7 @@
 package veq_pkg;
 
   // Second-order span, legal range 2 to 6
-  localparam int SPAN = 5;
+  localparam int SPAN = 4;
 
   // Derived sizes
   localparam int PAIRS = SPAN * (SPAN - 1) / 2;
