@@ -130,7 +130,9 @@ Position k has its own OFFSET[k] and GAIN[k]. The trim runs in three register
 stages::
 
     d = (r - 64) - OFFSET[k]            stage 1, 8-bit signed, -96 to 95
-    p = d * GAIN[k]                     stage 2, 16-bit signed
+    p = d * GAIN[k]                     stage 2, 16-bit signed (held as the two
+                                        partial products d * GAIN[3:0] and
+                                        d * GAIN[7:4], added in stage 3)
     x = clamp((p + 128) >> 8, -32, 31)  stage 3, arithmetic shift
 
 With unity gain and zero offset, x is r - 64 halved and rounded toward plus
@@ -542,7 +544,10 @@ handshake flags are reset.
    data phase, when the write data is known.
 2. The rx half sees ``req`` through ``veq_sync``, serves the access once (a
    top register in one cycle, or the adaptation through ``cfg_*``), stores the
-   read data and error flag, and raises ``ack``.
+   read data and error flag, and raises ``ack``, but only if ``req`` stayed
+   high while it served the access. An acknowledge for a request that an
+   AHB reset dropped therefore never rises, whatever the adaptation's
+   latency.
 3. The hclk half sees ``ack`` through ``veq_sync``, completes the transfer
    with OKAY or ERROR from the stored flag, and drops ``req``.
 4. The rx half sees ``req`` low and drops ``ack``. The hclk half launches no
