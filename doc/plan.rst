@@ -311,6 +311,11 @@ position m (0 to 17) at bits 14m+13 to 14m:
 Bits 255 to 252 are written as zero. All four slices start on the same block,
 because the top delivers ``cap_start`` to them on the same edge.
 
+Where ``cap_start`` is at the slice's pin in cycle c, word 0 holds the block
+that was at ``smp_data`` in cycle c-6, and ``cap_busy`` is high in cycles c+1
+to c+65. A read returns ``cap_rd_valid`` and ``cap_rd_data`` exactly three
+cycles after ``cap_rd_en`` at the slice's pins.
+
 A capture position is read through the slice's ``cap_rd_*`` port, 14 bits at a
 time, and through the top's read multiplexer, which sits in the middle channel.
 The capture index i = 72w + n (n = 0 to 71) names position n of word w, held by
@@ -420,7 +425,8 @@ The broadcast sends every live value (E, C, THR, LVL and every Q) on
      - 10
 
 A slice writes an entry's live register in the cycle after it registers the
-beat, and ignores an index that names no entry. The order of the beats is
+beat, and ignores an index that names no entry. Where both lanes of one beat
+name the same entry, lane 1 wins. The order of the beats is
 free. While a broadcast runs, each live entry holds either its old or its new
 value, and the filter keeps running, so the decisions of the cycles during a
 broadcast may use a mix of old and new entries. A host write to THR or LVL is
