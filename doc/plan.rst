@@ -442,10 +442,17 @@ are free, in the order capture, pass, load where several are pending:
 * a capture starts when no pass or load is running;
 * a pass starts when no capture is busy and no load is running, so it always
   trains on a complete capture;
-* a load starts when no pass is running.
+* a load starts when no pass is running;
+* a new capture request waits for a running capture to end;
+* no pass or load starts while a host register access is being served, so
+  the host and the adaptation never meet on a bank or capture RAM.
 
-STATUS shows CAPTURE_BUSY from the cycle in which a capture request is accepted
-until the last word is written in every slice, PASS_BUSY from the start of a
+A request never overtakes an earlier pending one of another kind. MU is read
+as it is during a pass, not latched at its start.
+
+STATUS shows CAP_PENDING while a capture request waits, and CAPTURE_BUSY from
+the cycle in which the capture starts until the last word is written in every
+slice, PASS_BUSY from the start of a
 pass until its last broadcast beat, LOAD_BUSY likewise for a load, and
 CLEARING. Table window accesses (TAP, PAIR) end with ERROR while PASS_BUSY,
 LOAD_BUSY or CLEARING is set. Capture window accesses end with ERROR while
