@@ -1,0 +1,357 @@
+=========
+Floorplan
+=========
+
+The die holds the four slices in a 2x2 arrangement around a centre column.
+The ADC sits in the column on the die's south edge, the top's front end
+directly above it, and the adaptation in the north part of the column. Strips
+along the north, east and west edges hold the top's registers that talk to
+the die's ports. Every size below is derived by ``flow/floorplan.py`` from
+the synthesized netlists, so the figures change when the netlists do. The
+figures given here are those of the first full-size placement (runs
+``place-2`` of the partitions and ``place-4`` of the top).
+
+.. image:: images/veq_top_place.png
+   :alt: The placed top, with the four slices, the adaptation, the ADC and its power plate
+
+Levels and sizes
+================
+
+Each partition's core is sized so that its cells and macros fill 62% of it at
+the start. The slice keeps the plan's aspect of 130 to 128. The adaptation
+spans the full width of the centre column, which the ADC and its two side
+halos set at 160 um, so its height follows from its area. A partition's die
+is its core plus 1.08 um on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Cell area (µm²)
+     - Macros (µm²)
+     - Core (µm)
+     - Die (µm)
+     - Start utilization
+   * - ``veq_slice``
+     - 58,856
+     - 9,333
+     - 1,556 (one ``fakeram7_64x256``)
+     - 133.488 x 131.760
+     - 135.648 x 133.920
+     - 61.9%
+   * - ``veq_adapt``
+     - 12,625
+     - 1,741
+     - 613 (six ``fakeregfile_32x46``)
+     - 157.680 x 24.300
+     - 159.840 x 26.460
+     - 61.4%
+   * - ``veq_top``
+     - 25,975
+     - 3,916
+     - partitions and ADC
+     - the die
+     - 498.776 x 293.760
+     - 7.1% of the free area
+
+The top's die follows from the partitions, the ADC and the strips and
+channels:
+
+* width: west strip 22, slice, channel 12, column 160, channel 12, slice,
+  east strip 22, rounded so that the ADC sits exactly on the centre line;
+* height: slice, middle channel 12, slice, north strip 14.
+
+Every gap is rounded down to the placement grid, so that no channel is wider
+than 12 um. The die comes out at 1.70 to 1. At SPAN = 4 the adaptation has
+six banks and a fraction of its planned cells, so it is 26 um tall, and the
+column below it holds the top's own logic.
+
+Arrangement
+===========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Place
+     - Orientation
+     - Lower left (µm)
+   * - ``u_slice0``
+     - north-west
+     - R0
+     - 22.032, 145.800
+   * - ``u_slice1``
+     - north-east
+     - R0
+     - 340.848, 145.800
+   * - ``u_slice2``
+     - south-east
+     - R180
+     - 340.848, 0
+   * - ``u_slice3``
+     - south-west
+     - R180
+     - 22.032, 0
+   * - ``u_adapt``
+     - north of the column
+     - R0
+     - 169.344, 253.260
+   * - ``u_adc``
+     - centre of the south edge
+     - R0
+     - 179.388, 0
+
+With R180 the south row turns its south edge to the middle channel, like the
+north row, so every slice faces the channel with its sample, decision,
+capture and update pins. The ring runs round the column: slice 0 to 1 under
+the adaptation, 1 to 2 down the east strip, 2 to 3 through the front end
+above the ADC, and 3 back to 0 through ``u_ring_close`` in the west strip.
+Because R180 turns the ring pins end over end, each vertical hop pairs bit 0
+with bit 0 next to the channel, and the wires nest without crossing.
+
+ADC and halo
+------------
+
+The ADC (140 x 90 um) has a hard placement blockage 10 um wide on its west and
+east sides and 3 um on its north (pin) face. No rows are left in the halo, so
+no tap or end cap lands there. Its pins are on M5 at its north face, in the
+order samples 54 to 71, 0 to 17, ``clk_div``, 18 to 35 and 36 to 53, and the
+front end above it takes them.
+
+Strips
+------
+
+The registers that the plan puts in the strips are held there by placement
+regions, with the one gate that may stand between such a register and its
+port. The north region covers only the strip above the centre column, so that
+both hops of the transmit bus stay near 250 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - Width (µm)
+     - Holds
+   * - north
+     - 14
+     - ``u_ahb_slave``, the feedthrough's middle stage
+   * - east
+     - 22
+     - the feedthrough's first stage, the gather's second stage (``dec_data``)
+   * - west
+     - 22
+     - the feedthrough's last stage, ``u_ring_close``
+
+Channels
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Width (µm)
+   * - middle (between the rows)
+     - 11.88
+   * - beside the adaptation, west and east
+     - 11.66, 11.66
+   * - between the south slices and the ADC halo, west and east
+     - 11.71, 11.46
+
+Channel track budget
+--------------------
+
+No signal of the top can cross a partition horizontally, since the top's only
+layer above the partitions, M7, is vertical. The inner ends of the middle
+channel, where it meets the column, therefore carry every net between the
+column and the facing slice edges. Horizontal tracks in the 11.88 um channel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pitch (µm)
+     - Tracks
+     - Free of supply
+     - After the router's 25% derating
+   * - M2
+     - 0.036 (six a row)
+     - 264
+     - 264
+     - 198
+   * - M4
+     - 0.048
+     - 247
+     - 247
+     - 185
+   * - M6
+     - 0.064
+     - 185
+     - 159
+     - 119
+   * - total
+     -
+     -
+     -
+     - 502
+
+The nets at the west end serve slices 0 and 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Nets
+   * - samples (``smp_data``, ``smp_prev``, ``smp_valid``), 2 x 127
+     - 254
+   * - decisions to the first gather stage, 2 x 37
+     - 74
+   * - capture reads (14-bit data, valid, busy, enable), 2 x 17, and the
+       shared word and position request
+     - 46
+   * - updates (``upd_*``, shared)
+     - 60
+   * - reset, scan enable and chain ends
+     - 18
+   * - ring
+     - 0
+   * - total
+     - 452
+
+The ring crosses the column above and below the channel and runs vertically
+in the strips, so it takes no horizontal track at the channel's ends. The
+east end carries the same nets without the decisions, which leave east, 378
+in all. The west end uses 90% of its derated tracks, which is why the
+transmit bus is kept in the north strip. Global routing of the first placed
+top overflowed by 90 tracks on 86 gcell edges, none at the channel's ends.
+
+Macros in the partitions
+========================
+
+The slice's capture RAM (33.25 x 46.8 um) sits flush in the north-east corner
+of the core at R0, so its pins on the west edge face the slice's logic, and
+the south edge stays free for the pins. The adaptation's banks (6.08 x
+16.8 um) sit flush with the north edge of its core: one at each end facing
+inward, and back-to-back pairs between them, so every row beside a bank is
+wider than the 14 um that needs a tap. Rows under 14 um beside a macro are
+removed, because they would get no tap.
+
+Pin order
+=========
+
+The pin order of each level is committed under ``flow/pins/`` and generated
+by ``make pins-LEVEL`` from the level's ports. Each group names its edge,
+layers and span, followed by its ports in order from west to east or from
+south to north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Pins
+   * - ``veq_slice``
+     - south (M5)
+     - scan inputs, ``smp_prev``, then positions 0 to 8 (six sample bits
+       and two decision bits each), reset, valid and updates, ``rx_clk`` at
+       the middle, capture ports, positions 9 to 17, scan outputs
+   * - ``veq_slice``
+     - west, east (M4)
+     - ``ring_in_*`` and ``ring_out_*``, sum and carry bits interleaved,
+       from 1.5 to 29.5 um above the south edge
+   * - ``veq_adapt``
+     - south (M5)
+     - scan and register ports, ``rx_clk`` at the middle, capture and update
+       ports
+   * - ``veq_top``
+     - north (M5)
+     - chains of slices 0 and 3, the AHB port, resets, clocks and the
+       adaptation's and top's chains in the middle, chains of slices 1 and 2
+   * - ``veq_top``
+     - east (M4, M6)
+     - decisions and ``fec_clk`` in the south half, the transmit input,
+       ``tx_clk`` and ``tx_rst_n`` in the north half
+   * - ``veq_top``
+     - west (M4, M6)
+     - transmit output in the north half
+
+Positions run west to east in the slice, so the ring input (local positions
+0 to 5) arrives at the west end and the ring output leaves from the east end.
+
+Power grid
+==========
+
+The static drop budget is 2% of the supply: 1.5% at the top and 0.5% in each
+partition.
+
+A partition has M1 and M2 rails, M5 straps (0.12 um at 5.4 um) and M6 straps
+(0.288 um at 5.4 um), and exposes its M6 straps as its supply pins. Its
+memories' M4 supply pins join M5 straps over them at 2.7 um.
+
+The top has the same rails and M5 and M6 straps for its own cells, M7 straps
+(0.544 um at 10.8 um) and a mesh on M8 and M9 over the whole die. M8 and M9
+carry no signals. The partitions' M6 pins join M7 straps over them, which
+join the mesh. The ADC's M7 strips join a plate on M8 and M9 over its
+footprint.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (µm)
+     - Pitch of one rail (µm)
+     - Share of the layer per rail
+   * - M8, M9 mesh
+     - 1.6
+     - 16.8
+     - 9.5%
+   * - M8, M9 plate over the ADC
+     - 1.6
+     - 5.6
+     - 28.6%
+
+The plate has a third of the mesh's pitch and the same phase, so every strap
+of the mesh runs on in a strap of the plate. The ADC draws about five times
+the block's average current density, and the plate gives it over a sixth of
+each layer per rail. The via arrays between M6 and M7 use a cut pitch of
+0.078 um and those between M8 and M9 one of 0.114 um, because the default
+arrays break the kit's via spacing. M8 and M9 get the extraction rules'
+resistance (8.4 and 8.9 mΩ/µm), which the platform leaves out.
+
+Bumps
+-----
+
+The mesh is fed at bumps on M9. Each rail's bumps lie on a 50 um square
+lattice, VDD at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um,
+so that the nearest bumps of the two rails are 35 um apart. The first placed
+top has 105 bumps. Each bump has a 16 um pad, and the sources of the drop
+analysis are the points on the M9 straps of its rail under the pad.
+``floorplan.json`` in the top's floorplan folder lists the bumps and these
+points (``mesh.bumps``, ``mesh.sources``). The drop has not been analysed
+yet.
+
+Running the flow
+================
+
+Each level is floorplanned and placed from its synthesized netlist, and the
+partitions' views must exist before the top is floorplanned:
+
+.. code-block:: sh
+
+   make floorplan-veq_slice place-veq_slice views-veq_slice
+   make floorplan-veq_adapt place-veq_adapt views-veq_adapt
+   make floorplan-veq_top place-veq_top
+   make check-floorplan
+
+Every stage saves its database, so a changed stage starts again from the
+previous one. ``make congestion-LEVEL`` routes the placed level globally and
+reports its overflow, and ``make image-LEVEL`` draws it. The views are written
+from placement, one corner a session, from constraints without the drivers
+at the inputs.
+
+``make check-floorplan`` holds the placed levels to this plan: start
+utilization within 1.5 points of 62%, the ADC halo, the pin edges, the
+orientations and quadrants, channels of at most 12 um, the strips, and the
+routing layers (M6 in the partitions, M7 at the top). ``make
+check-floorplan-selftest`` runs it on a top with planted faults, which must
+fail.

@@ -1,0 +1,18 @@
+# Slice partition
+
+export DESIGN_NAME = veq_slice
+include $(PROJECT_DIR)/flow/common.mk
+
+# Capture RAM
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export SLOW_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export TYP_MACRO_LIBS = $(SLOW_MACRO_LIBS)
+export FAST_MACRO_LIBS = $(SLOW_MACRO_LIBS)
+export ADDITIONAL_LIBS = $(SLOW_MACRO_LIBS)
+
+# Floorplan
+export PDN_TCL = $(PROJECT_DIR)/flow/hooks/pdn_partition.tcl
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.70

@@ -1,0 +1,20 @@
+# Equalizer top
+
+export DESIGN_NAME = veq_top
+include $(PROJECT_DIR)/flow/common.mk
+
+# Partitions and the ADC
+VIEWS = $(BUILD_DIR)/veq_slice/views/veq_slice $(BUILD_DIR)/veq_adapt/views/veq_adapt
+ADC = $(PROJECT_DIR)/macros/rx_adc/rx_adc
+export ADDITIONAL_LEFS = $(addsuffix .lef,$(VIEWS)) $(ADC).lef
+export SLOW_MACRO_LIBS = $(addsuffix _slow.lib,$(VIEWS)) $(ADC)_ss.lib
+export TYP_MACRO_LIBS = $(addsuffix _typ.lib,$(VIEWS)) $(ADC)_tt.lib
+export FAST_MACRO_LIBS = $(addsuffix _fast.lib,$(VIEWS)) $(ADC)_ff.lib
+export ADDITIONAL_LIBS = $(SLOW_MACRO_LIBS)
+
+# Floorplan
+export PDN_TCL = $(PROJECT_DIR)/flow/hooks/pdn_top.tcl
+export MAX_ROUTING_LAYER = M7
+
+# Placement: the top's cells fill a fraction of the free area
+export PLACE_DENSITY = 0.60
