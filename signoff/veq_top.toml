@@ -1,0 +1,124 @@
+include = "signoff/veq_top.limits.toml"
+design = "designs/veq_top.json"
+patience = 3
+
+[files]
+synth = "build/veq_top/synth/veq_top.v"
+
+# Functional ports in shift mode keep their functional budgets
+[[timing.port]]
+name = ["dec_data", "dec_valid"]
+modes = ["shift"]
+output_ns = [0.0, 0.270]
+
+[[timing.port]]
+name = ["tx_in_data", "tx_in_valid"]
+modes = ["shift"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["tx_out_data", "tx_out_valid"]
+modes = ["shift"]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# Scan chain ends
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[mode]]
+name = "func"
+sdc = ["constraints/veq_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/veq_top_shift.sdc"]
+
+# ADC black box
+[[macro]]
+name = "rx_adc"
+lef = "macros/rx_adc/rx_adc.lef"
+lib = { slow = "macros/rx_adc/rx_adc_ss.lib", typical = "macros/rx_adc/rx_adc_tt.lib", fast = "macros/rx_adc/rx_adc_ff.lib" }
+model = ["macros/rx_adc/rx_adc_model.sv"]
+
+# Hardened partitions
+[[macro]]
+name = "veq_slice"
+lef = "build/veq_slice/views/veq_slice.lef"
+gds = "build/veq_slice/views/veq_slice.gds"
+lib = { slow = "build/veq_slice/views/veq_slice_slow.lib", typical = "build/veq_slice/views/veq_slice_typ.lib", fast = "build/veq_slice/views/veq_slice_fast.lib" }
+
+[[macro]]
+name = "veq_adapt"
+lef = "build/veq_adapt/views/veq_adapt.lef"
+gds = "build/veq_adapt/views/veq_adapt.gds"
+lib = { slow = "build/veq_adapt/views/veq_adapt_slow.lib", typical = "build/veq_adapt/views/veq_adapt_typ.lib", fast = "build/veq_adapt/views/veq_adapt_fast.lib" }
+
+# Memories inside the partitions
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["macros/fakeregfile_32x46/fakeregfile_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement, and until then scan_out is tied low in the RTL"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n", "tx_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized by two stages on its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n", "tx_rst_n"]
+modes = ["shift"]
+reason = "in shift the reset synchronizers are links of their chains, and no reset is applied"
+
+# Register crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.req"]
+reason = "request from the hclk half into the rx synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_rx.ack", "u_register_rx.not_ready"]
+gated_by = ["ahb_hresetn"]
+reason = "acknowledge and readiness from the rx half into the hclk synchronizers, which the AHB reset clears"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_word", "u_ahb_slave.request_write", "u_ahb_slave.request_data"]
+reason = "held by the hclk half while req is high, taken once the synchronized req is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_rx.response_data", "u_register_rx.response_error"]
+reason = "stored before ack rises and held until req falls, taken once the synchronized ack is seen"
