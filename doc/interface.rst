@@ -226,7 +226,9 @@ Adaptation partition ports (``veq_adapt``)
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
      - 1, 1, 14, 32
-     - one-cycle register request; cfg_addr is the byte address bits 15:2
+     - one-cycle register request; cfg_addr is the byte address bits 15:2.
+       cfg_write, cfg_addr and cfg_wdata are stable from the cycle before
+       cfg_req until the next request
    * - ``cfg_ack``, ``cfg_err``, ``cfg_rdata``
      - out
      - 1, 1, 32

@@ -68,12 +68,12 @@ module veq_adapt
     end
   end
 
+  // Register the request fields every cycle, without an enable from cfg_req.
+  // The top holds them from a cycle before cfg_req until the next request.
   always_ff @(posedge rx_clk) begin
-    if (cfg_req) begin
-      cfg_write_q <= cfg_write;
-      cfg_addr_q <= cfg_addr;
-      cfg_wdata_q <= cfg_wdata[MASTER_WIDTH-1:0];
-    end
+    cfg_write_q <= cfg_write;
+    cfg_addr_q <= cfg_addr;
+    cfg_wdata_q <= cfg_wdata[MASTER_WIDTH-1:0];
   end
 
   always_ff @(posedge rx_clk) begin
