@@ -1,0 +1,45 @@
+rtl/veq_pkg.sv
+tests/reset/veq_tb_pkg.sv
+rtl/veq_adapt.sv
+rtl/veq_adapt_broadcast.sv
+rtl/veq_adapt_clear.sv
+rtl/veq_adapt_history.sv
+rtl/veq_adapt_linear.sv
+rtl/veq_adapt_live.sv
+rtl/veq_adapt_pair.sv
+rtl/veq_adapt_reader.sv
+rtl/veq_adapt_regs.sv
+rtl/veq_adapt_round.sv
+rtl/veq_adapt_sched.sv
+rtl/veq_ahb_slave.sv
+rtl/veq_capture_mux.sv
+rtl/veq_capture_ram.sv
+rtl/veq_clock_gate.sv
+rtl/veq_clock_mux.sv
+rtl/veq_coef_bank.sv
+rtl/veq_distribute.sv
+rtl/veq_front_end.sv
+rtl/veq_gather.sv
+rtl/veq_register_rx.sv
+rtl/veq_ring_close.sv
+rtl/veq_slice.sv
+rtl/veq_slice_capture.sv
+rtl/veq_slice_decide.sv
+rtl/veq_slice_group.sv
+rtl/veq_slice_inputs.sv
+rtl/veq_slice_live.sv
+rtl/veq_slice_live_entry.sv
+rtl/veq_slice_pair.sv
+rtl/veq_slice_position.sv
+rtl/veq_slice_ring.sv
+rtl/veq_slice_tree.sv
+rtl/veq_sync.sv
+rtl/veq_top.sv
+rtl/veq_top_registers.sv
+rtl/veq_tx_feedthrough.sv
+rtl/veq_update_fanout.sv
+macros/rx_adc/rx_adc_model.sv
+macros/fakeram7_64x256/fakeram7_64x256.sv
+macros/fakeregfile_32x46/fakeregfile_32x46.sv
+tb/cells/ICGx2_ASAP7_75t_R.sv
+tests/reset/veq_reset_tb.sv
