@@ -41,7 +41,12 @@ help:
 	@echo "  make floorplan-LEVEL   die, pins, macros, taps and power grid"
 	@echo "  make place-LEVEL       placement, timing and DEF at placement"
 	@echo "  make congestion-LEVEL  global route of the placed level, for its overflow"
-	@echo "  make views-LEVEL       a partition's abstract LEF and Liberty views"
+	@echo "  make cts-LEVEL         clock tree, then setup and hold repair"
+	@echo "  make route-LEVEL       global and detailed routing, fill cells"
+	@echo "  make finish-LEVEL      final database, DEF, netlist, parasitics and GDS"
+	@echo "  make eco-LEVEL         repair of the last violations on the routed level"
+	@echo "  make flow-LEVEL        every stage from the floorplan on"
+	@echo "  make views-LEVEL       a partition's abstract LEF, Liberty views and GDS"
 	@echo "  make image-LEVEL       picture of the placed level"
 	@echo "  make pins-LEVEL        regenerate the committed pin order"
 	@echo "  make check-floorplan   hold the placed levels to the floorplan targets"
@@ -90,15 +95,16 @@ $(addprefix congestion-,$(LEVELS)): congestion-%:
 	@test -f $(call results,$*)/3_place.odb || { echo "congestion-$*: not placed; run make place-$*"; exit 1; }
 	$(call layout_script,$*,$(PROJECT_DIR)/flow/hooks/congestion.tcl,3_congestion)
 
-# Partition views, one corner a session: with several corners loaded the
-# fast view takes the slow corner's clock-to-output
+# Partition views from the final layout, one corner a session: with several
+# corners loaded the fast view takes the slow corner's clock-to-output
 .PHONY: $(addprefix views-,$(PARTITIONS))
 $(addprefix views-,$(PARTITIONS)): views-%:
-	@test -f $(call results,$*)/3_place.odb || { echo "views-$*: not placed; run make place-$*"; exit 1; }
+	@test -f $(call results,$*)/6_final.odb || { echo "views-$*: not finished; run make finish-$*"; exit 1; }
 	@# Views come from constraints without the drivers at the inputs, which
 	@# would be counted into every arc
-	grep -v '^set_driving_cell' $(call results,$*)/3_place.sdc > $(call results,$*)/3_place_views.sdc
+	grep -v '^set_driving_cell' $(call results,$*)/6_final.sdc > $(call results,$*)/6_final_views.sdc
 	$(foreach corner,$(VIEW_CORNERS),$(call layout_script,$*,$(PROJECT_DIR)/flow/hooks/write_views.tcl,views_$(corner),CORNERS=$(corner) VIEWS_DIR=$(call views_dir,$*)) &&) true
+	cp $(call results,$*)/6_final.gds $(call views_dir,$*)/$*.gds
 
 # Pictures
 
@@ -108,11 +114,36 @@ $(addprefix image-,$(LEVELS)): image-%:
 	QT_QPA_PLATFORM=offscreen $(call layout_script,$*,$(PROJECT_DIR)/flow/hooks/image.tcl,image,OPENROAD_EXE=$$(command -v $(VIEWER)) \
 		IMAGE_DEF=$(call results,$*)/$(IMAGE_STAGE).def IMAGE_FILE=$(call reports,$*)/$*_$(IMAGE_STAGE).png IMAGE_WIDTH=$(IMAGE_WIDTH))
 
-# Later stages
+# Clock tree, routing and finish. Each stage starts from the database that
+# the one before saved, and writes its own with a DEF beside it.
+.PHONY: $(addprefix cts-,$(LEVELS))
+$(addprefix cts-,$(LEVELS)): cts-%:
+	@test -f $(call results,$*)/3_place.odb || { echo "cts-$*: not placed; run make place-$*"; exit 1; }
+	$(call layout_make,$*,do-cts)
 
-.PHONY: $(addprefix cts-,$(LEVELS)) $(addprefix route-,$(LEVELS))
-$(addprefix cts-,$(LEVELS)) $(addprefix route-,$(LEVELS)):
-	@echo "$@: the clock tree and routing stages are not written yet"; exit 1
+.PHONY: $(addprefix route-,$(LEVELS))
+$(addprefix route-,$(LEVELS)): route-%:
+	@test -f $(call results,$*)/4_cts.odb || { echo "route-$*: no clock tree; run make cts-$*"; exit 1; }
+	$(call layout_make,$*,do-route)
+
+.PHONY: $(addprefix finish-,$(LEVELS))
+$(addprefix finish-,$(LEVELS)): finish-%:
+	@test -f $(call results,$*)/5_route.odb || { echo "finish-$*: not routed; run make route-$*"; exit 1; }
+	$(call layout_make,$*,do-finish do-gds)
+
+# The ECO reads the final database and, where it changes it, hands it back
+# as the filled database, from which the final one and the GDS are made again
+.PHONY: $(addprefix eco-,$(LEVELS))
+$(addprefix eco-,$(LEVELS)): eco-%:
+	@test -f $(call results,$*)/6_final.odb || { echo "eco-$*: not finished; run make finish-$*"; exit 1; }
+	rm -f $(call results,$*)/7_eco.changed
+	$(call layout_script,$*,$(PROJECT_DIR)/flow/hooks/eco.tcl,7_eco)
+	if [ -f $(call results,$*)/7_eco.changed ]; then $(call layout_make,$*,do-6_report do-gds); fi
+
+.PHONY: $(addprefix flow-,$(LEVELS))
+$(addprefix flow-,$(LEVELS)): flow-%:
+	$(MAKE) --no-print-directory floorplan-$* place-$* cts-$* route-$* finish-$* eco-$*
+	$(if $(filter $*,$(PARTITIONS)),$(MAKE) --no-print-directory views-$*)
 
 # Checks
 
@@ -142,3 +173,7 @@ ci: check-floorplan-selftest check-floorplan
 .PHONY: clean
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/flow $(BUILD)/$(level)/views)
+
+# Checks and continuous integration
+include checks.mk
+include ci.mk

@@ -1,0 +1,36 @@
+# Test targets
+
+LEVEL_RESULTS = $(BUILD)/$(1)/flow/results/asap7/$(1)/base
+SIGNOFF_OUT = $(BUILD)/ci/signoff
+FUNCTION_CHECKS ?= lock,design,bench
+
+# Run the unit benches of the three levels
+.PHONY: unit
+unit:
+	$(call require,SIMULATE,a four-state simulator command)
+	@for bench in veq_slice veq_adapt veq_top; do \
+		echo "unit bench $$bench"; \
+		SIM="$(SIMULATE)" bash tests/unit/$$bench/run.sh || exit 1; \
+	done
+
+# Testbench and function checks of one level
+.PHONY: $(addprefix function-,$(LEVELS))
+$(addprefix function-,$(LEVELS)): function-%:
+	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/$*.function
+
+# Equivalence of a level's synthesized netlist with its RTL
+.PHONY: $(addprefix equiv-,$(LEVELS))
+$(addprefix equiv-,$(LEVELS)): equiv-%:
+	$(call require,EQUIV_RUN,an equivalence command taking the level)
+	$(call EQUIV_RUN,$*)
+
+# Constraints and taps on a placed level
+.PHONY: $(addprefix early-,$(LEVELS))
+$(addprefix early-,$(LEVELS)): early-%:
+	@test -f $(call LEVEL_RESULTS,$*)/3_place.def || { echo "early-$*: not placed; run make place-$*"; exit 1; }
+	signoff run signoff/$*.toml --early $(call LEVEL_RESULTS,$*)/3_place.def --out $(SIGNOFF_OUT)/$*.early
+
+# Every continuous integration step
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

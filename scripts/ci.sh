@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+rm -rf build/ci/status
+mkdir -p build/ci/status
+
+# Run one named step, keeping its log
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" > "$log" 2>&1; then
+    echo passed > build/ci/status/$name
+    echo "   $name passed in $((SECONDS - start)) s"
+  else
+    echo failed > build/ci/status/$name
+    echo "   $name FAILED in $((SECONDS - start)) s; last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/   | /'
+  fi
+}
+
+# Model, lock and unit benches
+step model python3 -m pytest -q model
+step lock signoff lock
+step unit make unit
+
+# Testbench and sign-off function checks, one level at a time
+for level in veq_top veq_slice veq_adapt; do
+  step function-$level make function-$level
+done
+
+# Synthesis and equivalence of the partitions
+step synth-veq_slice make synth-veq_slice
+step synth-veq_adapt make synth-veq_adapt
+step equiv-veq_slice make equiv-veq_slice
+step equiv-veq_adapt make equiv-veq_adapt
+
+# Partition layouts, side by side
+for level in veq_slice veq_adapt; do
+  step flow-$level make flow-$level &
+done
+wait
+step views-veq_slice make views-veq_slice
+step views-veq_adapt make views-veq_adapt
+
+# Top synthesis, equivalence and layout
+step synth-veq_top make synth-veq_top
+step equiv-veq_top make equiv-veq_top
+step flow-veq_top make flow-veq_top
+
+# Constraints and taps on every placed level
+for level in veq_slice veq_adapt veq_top; do
+  step early-$level make early-$level
+done
+
+# Floorplan targets and the flow's own figures
+step check-floorplan make check-floorplan
+step check-floorplan-selftest make check-floorplan-selftest
+step check-flow make check-flow
+step check-flow-selftest make check-flow-selftest
+
+# Count the steps
+passed=$(grep -l passed build/ci/status/* | wc -l)
+failed=$(grep -l failed build/ci/status/* | wc -l)
+echo
+if [ "$failed" -ne 0 ]; then
+  echo "failed steps: $(grep -l failed build/ci/status/* | xargs -n1 basename | tr '\n' ' ')"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
