@@ -34,3 +34,16 @@ $(addprefix early-,$(LEVELS)): early-%:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Flow slack and router violations against the open items
+LEVEL_REPORTS = $(BUILD)/$(1)/flow/reports/asap7/$(1)/base
+.PHONY: check-flow check-flow-selftest
+check-flow:
+	$(PYTHON) scripts/check_flow.py $(foreach level,$(LEVELS),--level $(level) $(call LEVEL_REPORTS,$(level)))
+
+# The planted case has negative slack and no open item, so it must fail
+check-flow-selftest:
+	@if $(PYTHON) scripts/check_flow.py --pending tests/cases/check_flow/pending \
+		--level veq_slice tests/cases/check_flow/reports/veq_slice; then \
+		echo "check-flow-selftest: the planted case passed"; exit 1; \
+	else echo "check-flow-selftest: the planted case failed as it must"; fi
