@@ -130,10 +130,15 @@ Position k has its own OFFSET[k] and GAIN[k]. The trim runs in three register
 stages::
 
     d = (r - 64) - OFFSET[k]            stage 1, 8-bit signed, -96 to 95
-    p = d * GAIN[k]                     stage 2, 16-bit signed (held as the two
-                                        partial products d * GAIN[3:0] and
-                                        d * GAIN[7:4], added in stage 3)
+    p = d * GAIN[k]                     stage 2, 16-bit signed (held as two
+                                        partial products, see below)
     x = clamp((p + 128) >> 8, -32, 31)  stage 3, arithmetic shift
+
+Stage 2 holds p as the two unsigned partial products d * GAIN[3:0] and
+d * GAIN[7:4], each formed with the sign bit of d inverted and so held 1920
+above its true value. Stage 3 adds the two with the rounding constant 0x8100
+(128 - 17 x 1920, modulo 2^16), which removes the bias. Only x is visible
+outside the front end.
 
 With unity gain and zero offset, x is r - 64 halved and rounded toward plus
 infinity at the half.
@@ -556,7 +561,7 @@ handshake flags are reset.
    low), and launches the request by raising ``req``. A write launches in the
    data phase, when the write data is known.
 2. The rx half sees ``req`` through ``veq_sync``, serves the access once (a
-   top register in one cycle, or the adaptation through ``cfg_*``), stores the
+   top register in two cycles, or the adaptation through ``cfg_*``), stores the
    read data and error flag, and raises ``ack``, but only if ``req`` stayed
    high while it served the access. An acknowledge for a request that an
    AHB reset dropped therefore never rises, whatever the adaptation's

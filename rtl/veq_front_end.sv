@@ -15,6 +15,9 @@ module veq_front_end
   localparam int DIFFERENCE_WIDTH = 8;
   localparam int PRODUCT_WIDTH = 16;
   localparam int HALF_WIDTH = 12;
+  localparam int ROWS = 4;
+  localparam int ROW_WIDTH = 8;
+  localparam logic [PRODUCT_WIDTH-1:0] ROUND_LESS_BIAS = 16'h8100;
 
   logic [POSITIONS*RAW_WIDTH-1:0] capture;
   logic [POSITIONS*RAW_WIDTH-1:0] retime;
@@ -52,8 +55,10 @@ module veq_front_end
     logic        [GAIN_WIDTH-1:0]       gain_k;
     logic signed [DIFFERENCE_WIDTH-1:0] centred;
     logic signed [DIFFERENCE_WIDTH-1:0] difference;
-    logic signed [HALF_WIDTH-1:0]       product_low;
-    logic signed [HALF_WIDTH-1:0]       product_high;
+    logic        [ROW_WIDTH-1:0]        row_low [ROWS];
+    logic        [ROW_WIDTH-1:0]        row_high [ROWS];
+    logic        [HALF_WIDTH-1:0]       product_low;
+    logic        [HALF_WIDTH-1:0]       product_high;
     logic signed [7:0]                  scaled;
     logic signed [SAMPLE_WIDTH-1:0]     clamped;
 
@@ -68,14 +73,28 @@ module veq_front_end
       difference <= centred - DIFFERENCE_WIDTH'(offset_k);
     end
 
-    // Stage 2: apply gain as two partial products, one for each half of GAIN
-    always_ff @(posedge rx_clk) begin
-      product_low <= HALF_WIDTH'(difference) * $signed({8'd0, gain_k[3:0]});
-      product_high <= HALF_WIDTH'(difference) * $signed({8'd0, gain_k[7:4]});
+    // Stage 2: one row of d for each bit of GAIN. The sign bit of d goes in
+    // inverted, which adds 128 to every row and keeps the rows unsigned, so
+    // each half is held 1920 high and stage 3 takes the bias off.
+    for (genvar i = 0; i < ROWS; i++) begin : gen_row
+      assign row_low[i] = {~(gain_k[i] & difference[7]), {7{gain_k[i]}} & difference[6:0]};
+      assign row_high[i] = {~(gain_k[ROWS+i] & difference[7]), {7{gain_k[ROWS+i]}} & difference[6:0]};
     end
 
-    // Stage 3: add the halves, round half up and saturate
-    assign scaled = 8'((PRODUCT_WIDTH'(product_high) * 16'sd16 + PRODUCT_WIDTH'(product_low) + 16'sd128) >>> 8);
+    always_ff @(posedge rx_clk) begin
+      product_low <= HALF_WIDTH'(row_low[0])
+                   + HALF_WIDTH'({row_low[1], 1'b0})
+                   + HALF_WIDTH'({row_low[2], 2'b0})
+                   + HALF_WIDTH'({row_low[3], 3'b0});
+      product_high <= HALF_WIDTH'(row_high[0])
+                    + HALF_WIDTH'({row_high[1], 1'b0})
+                    + HALF_WIDTH'({row_high[2], 2'b0})
+                    + HALF_WIDTH'({row_high[3], 3'b0});
+    end
+
+    // Stage 3: add the halves, round half up and saturate. The constant is
+    // the rounding 128 less the rows' bias of 17 x 1920, modulo 2^16.
+    assign scaled = 8'(({product_high, 4'd0} + PRODUCT_WIDTH'(product_low) + ROUND_LESS_BIAS) >> 8);
 
     always_comb begin
       if (scaled > 8'sd31) begin

@@ -32,6 +32,7 @@ module veq_register_rx (
 
   typedef enum logic [1:0] {
     IDLE,
+    SELECT,
     DECODE,
     FORWARD
   } state_t;
@@ -56,6 +57,7 @@ module veq_register_rx (
   // Handshake. A request that falls while it is served, which only an AHB
   // reset does, is still served but not acknowledged, so that a late ack can
   // never complete the next transfer, however slowly the adaptation answers.
+  // The top registers answer in DECODE, a cycle after the word is taken.
   always_ff @(posedge rx_clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -75,16 +77,20 @@ module veq_register_rx (
         IDLE: begin
           dropped <= 1'b0;
           if (start) begin
-            state <= DECODE;
+            state <= SELECT;
           end
+        end
+        SELECT: begin
+          dropped <= !req_seen;
+          state <= DECODE;
         end
         DECODE: begin
           if (local_hit) begin
-            ack <= req_seen;
+            ack <= req_seen && !dropped;
             state <= IDLE;
           end else begin
             cfg_req <= 1'b1;
-            dropped <= !req_seen;
+            dropped <= dropped || !req_seen;
             state <= FORWARD;
           end
         end

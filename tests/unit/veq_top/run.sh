@@ -2,8 +2,8 @@
 # Top-level unit testbench
 #
 # Builds and runs with Verilator by default. Where SIM is set, it names a
-# command that takes a file list and a top module and runs the bench with
-# four-state values. Run from the project's root.
+# four-state simulator, called as $SIM -f FILES.f --top veq_top_tb. Run from
+# the project's root.
 set -e
 bench=tests/unit/veq_top
 out=build/top_rtl/unit
@@ -12,7 +12,7 @@ mkdir -p "$out"
 # Run under the four-state simulator if one is given
 if [ -n "$SIM" ]; then
   echo "veq_top unit bench: $SIM"
-  $SIM "$bench/files.f" veq_top_tb | tee "$out/sim.log"
+  env $SIM -f "$bench/files.f" --top veq_top_tb | tee "$out/sim.log"
   grep -q "^BENCH PASS" "$out/sim.log"
   exit $?
 fi

@@ -263,6 +263,39 @@ module veq_top_tb;
     req_rise = $realtime;
   end
 
+  // A local access is answered two rx_clk edges after its word is taken,
+  // and the response holds while ack is high
+  int          taken_cycle = -1;
+  bit          forwarded = 1'b0;
+  logic        ack_before = 1'b0;
+  logic [31:0] held_data;
+  logic        held_error;
+  int          local_answers = 0;
+
+  always @(negedge rx_clk) begin
+    if (dut.cfg_req === 1'b1) begin
+      forwarded = 1'b1;
+    end
+    if (dut.ack === 1'b1 && ack_before === 1'b0) begin
+      held_data = dut.response_data;
+      held_error = dut.response_error;
+      if (!forwarded && taken_cycle >= 0) begin
+        local_answers++;
+        if (rx_cycle - taken_cycle != 2) begin
+          fail($sformatf("local access answered %0d edges after its word was taken, expected 2",
+                         rx_cycle - taken_cycle));
+        end
+      end
+    end else if (dut.ack === 1'b1 && (dut.response_data !== held_data || dut.response_error !== held_error)) begin
+      fail("response changed while ack was high");
+    end
+    ack_before = dut.ack;
+    if (dut.u_register_rx.start === 1'b1) begin
+      taken_cycle = rx_cycle + 1;
+      forwarded = 1'b0;
+    end
+  end
+
   task automatic rx_reset(input realtime length);
     rx_rst_n = 1'b0;
     #(length);
@@ -439,13 +472,33 @@ module veq_top_tb;
     repeat (50) @(negedge rx_clk);
     check_samples = 1'b0;
 
+    // Trim at the corners of OFFSET and GAIN, where the products are largest
+    for (int k = 0; k < POSITIONS; k++) begin
+      offset_model[k] = (k % 2 == 0) ? 6'sd31 : -6'sd32;
+      case (k % 6)
+        0, 1: gain_model[k] = 8'd255;
+        2, 3: gain_model[k] = 8'd254;
+        4: gain_model[k] = 8'd1;
+        default: gain_model[k] = 8'd0;
+      endcase
+      ahb_write(OFFSET_BASE + 4*k, 32'(offset_model[k]), 1'b0);
+      ahb_write(GAIN_BASE + 4*k, 32'(gain_model[k]), 1'b0);
+    end
+    repeat (25) @(negedge rx_clk);
+    check_samples = 1'b1;
+    repeat (150) @(negedge rx_clk);
+    check_samples = 1'b0;
+    $display("trim checked at the corners, %0d blocks in all", checks);
+
     // A transmit reset mid-run
     tx_reset(3);
     repeat (20) @(negedge tx_clk);
     $display("transmit feedthrough checked on %0d cycles", tx_checks);
 
-    if (checks < 300 || tx_checks < 1000) begin
-      fail($sformatf("too few checks: %0d blocks, %0d transmit cycles", checks, tx_checks));
+    $display("crossing checked on %0d local answers", local_answers);
+    if (checks < 500 || tx_checks < 1000 || local_answers < 300) begin
+      fail($sformatf("too few checks: %0d blocks, %0d transmit cycles, %0d local answers",
+                     checks, tx_checks, local_answers));
     end
     if (errors == 0) begin
       $display("BENCH PASS");
