@@ -119,6 +119,10 @@ no tap or end cap lands there. Its pins are on M5 at its north face, in the
 order samples 54 to 71, 0 to 17, ``clk_div``, 18 to 35 and 36 to 53, and the
 front end above it takes them.
 
+The multiplexer at the root of ``rx_clk`` is held by a placement region
+12 um wide and 6 um tall, centred on the ADC's clock pin just north of the
+halo, so that the receive tree starts where its source is.
+
 Strips
 ------
 
@@ -236,6 +240,11 @@ inward, and back-to-back pairs between them, so every row beside a bank is
 wider than the 14 um that needs a tap. Rows under 14 um beside a macro are
 removed, because they would get no tap.
 
+Each macro is moved by less than a track pitch from the place given here, so
+that its pins lie on the routing tracks, which the router needs to reach
+them (the RAM to y = 85.824 um, the banks to y = 8.4 um, the ADC to x =
+179.424 um). The ADC's halo moves with it.
+
 Pin order
 =========
 
@@ -346,8 +355,7 @@ partitions' views must exist before the top is floorplanned:
 Every stage saves its database, so a changed stage starts again from the
 previous one. ``make congestion-LEVEL`` routes the placed level globally and
 reports its overflow, and ``make image-LEVEL`` draws it. The views are written
-from placement, one corner a session, from constraints without the drivers
-at the inputs.
+from the final layout, as the back-end guide describes.
 
 ``make check-floorplan`` holds the placed levels to this plan: start
 utilization within 1.5 points of 62%, the ADC halo, the pin edges, the

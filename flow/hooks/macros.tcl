@@ -3,11 +3,16 @@
 source $::env(FLOORPLAN_DIR)/floorplan.tcl
 set block [ord::get_db_block]
 
-# Place each macro and lock it, so that the macro placer leaves it alone
+# Place each macro and lock it, so that the macro placer leaves it alone.
+# place_macro moves it by less than a track pitch so that its pins lie on
+# the routing tracks, which the router needs to reach them.
 proc place_locked {name x y orient} {
-  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
-  [[ord::get_db_block] findInst $name] setPlacementStatus LOCKED
-  puts "macro $name at $x $y $orient"
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
+  set inst [[ord::get_db_block] findInst $name]
+  $inst setPlacementStatus LOCKED
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] px py
+  puts "macro $name at [expr {double($px) / $micron}] [expr {double($py) / $micron}] $orient, asked for $x $y"
 }
 
 if {$::env(DESIGN_NAME) eq "veq_top"} {
@@ -18,6 +23,7 @@ if {$::env(DESIGN_NAME) eq "veq_top"} {
   }
 
   # Keep cells out of the ADC's halo, 10 um round it and 3 um over its pin face
+  source $::env(PROJECT_DIR)/flow/hooks/adc_halo.tcl
   lassign $adc_halo x0 y0 x1 y1
   set micron [$block getDbUnitsPerMicron]
   set halo [odb::dbBlockage_create $block [expr {round($x0 * $micron)}] [expr {round($y0 * $micron)}] \
@@ -80,4 +86,26 @@ if {$::env(DESIGN_NAME) eq "veq_top"} {
     }
     puts "strip $name holds $count cells"
   }
+}
+
+# Hold the receive clock's root multiplexer just above the ADC's clock pin.
+# Left free, the placer pulls it to the scan ports on the north edge, and the
+# divided clock then runs 290 um north before the tree comes back south.
+if {$::env(DESIGN_NAME) eq "veq_top"} {
+  set pin [[$block findInst u_adc] findITerm clk_div]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y0 [expr {round([lindex $adc_halo 3] * $micron)}]
+  set reach [expr {round(6 * $micron)}]
+  set region [odb::dbRegion_create $block clock_root]
+  odb::dbBox_create $region [expr {$x - $reach}] $y0 [expr {$x + $reach}] [expr {$y0 + $reach}]
+  set group [odb::dbGroup_create $region clock_root]
+  set count 0
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      $group addInst [$iterm getInst]
+      incr count
+    }
+  }
+  puts "clock root region holds $count cells"
 }

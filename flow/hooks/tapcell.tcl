@@ -3,6 +3,7 @@
 # Cut the rows out of the ADC's halo, so that no tap or end cap lands there
 if {$::env(DESIGN_NAME) eq "veq_top"} {
   source $::env(FLOORPLAN_DIR)/floorplan.tcl
+  source $::env(PROJECT_DIR)/flow/hooks/adc_halo.tcl
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   lassign [lmap value $adc_halo {expr {round($value * $micron)}}] hx0 hy0 hx1 hy1

@@ -11,6 +11,7 @@ export SLOW_MACRO_LIBS = $(addsuffix _slow.lib,$(VIEWS)) $(ADC)_ss.lib
 export TYP_MACRO_LIBS = $(addsuffix _typ.lib,$(VIEWS)) $(ADC)_tt.lib
 export FAST_MACRO_LIBS = $(addsuffix _fast.lib,$(VIEWS)) $(ADC)_ff.lib
 export ADDITIONAL_LIBS = $(SLOW_MACRO_LIBS)
+export ADDITIONAL_GDS = $(addsuffix .gds,$(VIEWS))
 
 # Floorplan
 export PDN_TCL = $(PROJECT_DIR)/flow/hooks/pdn_top.tcl
@@ -18,3 +19,11 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement: the top's cells fill a fraction of the free area
 export PLACE_DENSITY = 0.60
+
+# Clock tree: the ADC's capture flops aim at the middle of its data eye
+export CAPTURE_LATENCY = 150
+
+# Routing: the middle channel's east end stays over the derated capacity
+# after global routing (about 700 tracks, 15 edges truly short), and the
+# detailed router is left to clear it
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

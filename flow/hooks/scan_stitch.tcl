@@ -1,0 +1,239 @@
+# Scan chain stitching
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# Chains by clock: first port index and count. The top's rx_clk chains are
+# headed by the falling-edge capture flops.
+if {$::env(DESIGN_NAME) eq "veq_top"} {
+  set plan {rx_clk 20 2 tx_clk 22 1 hclk 23 1}
+} else {
+  set plan {rx_clk 0 4}
+}
+
+proc scan_flops {clock edge} {
+  set flops {}
+  foreach cell [all_registers -cells -edge_triggered -${edge}_clock $clock] {
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    if {[string match "SDF*" [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Split flops into count groups of equal size, west to east
+proc split_west_east {flops count} {
+  set keyed [lsort -integer -index 0 [lmap inst $flops {list [lindex [centre $inst] 0] $inst}]]
+  set groups {}
+  set total [llength $keyed]
+  for {set group 0} {$group < $count} {incr group} {
+    set first [expr {$group * $total / $count}]
+    set last [expr {($group + 1) * $total / $count - 1}]
+    lappend groups [lmap item [lrange $keyed $first $last] {lindex $item 1}]
+  }
+  return $groups
+}
+
+# Order flops by nearest neighbour from a start point. A grid of 5 um bins
+# keeps the search near each step, so a long hop happens only where a
+# domain's flops lie far apart.
+proc nearest_order {flops x y} {
+  set bin [expr {round(5.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set bins {}
+  set position {}
+  foreach inst $flops {
+    lassign [centre $inst] fx fy
+    dict set position $inst [list $fx $fy]
+    dict lappend bins "[expr {$fx / $bin}],[expr {$fy / $bin}]" $inst
+  }
+  set order {}
+  for {set left [llength $flops]} {$left > 0} {incr left -1} {
+    set bx [expr {$x / $bin}]
+    set by [expr {$y / $bin}]
+    set best ""
+    set best_gap 0
+    for {set ring 0} {$best eq "" || $best_gap > ($ring - 1) * $bin} {incr ring} {
+      set keys {}
+      for {set i -$ring} {$i <= $ring} {incr i} {
+        lappend keys "[expr {$bx + $i}],[expr {$by - $ring}]" "[expr {$bx + $i}],[expr {$by + $ring}]"
+      }
+      for {set j [expr {1 - $ring}]} {$j < $ring} {incr j} {
+        lappend keys "[expr {$bx - $ring}],[expr {$by + $j}]" "[expr {$bx + $ring}],[expr {$by + $j}]"
+      }
+      foreach key [lsort -unique $keys] {
+        if {![dict exists $bins $key]} {
+          continue
+        }
+        foreach inst [dict get $bins $key] {
+          lassign [dict get $position $inst] fx fy
+          set gap [expr {abs($fx - $x) + abs($fy - $y)}]
+          if {$best eq "" || $gap < $best_gap} {
+            set best $inst
+            set best_gap $gap
+            set best_key $key
+          }
+        }
+      }
+    }
+    set members [dict get $bins $best_key]
+    set members [lreplace $members [lsearch -exact $members $best] [lsearch -exact $members $best]]
+    if {[llength $members]} {
+      dict set bins $best_key $members
+    } else {
+      dict unset bins $best_key
+    }
+    lappend order $best
+    lassign [dict get $position $best] x y
+  }
+  return $order
+}
+
+proc port_centre {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc output_net {inst name} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc is_synchronizer_first {inst} {
+  string match "*_sync.first*" [$inst getName]
+}
+
+# Drive a port that synthesis tied low from a chain's last flop. The tie
+# and any buffers left without loads are removed.
+proc drive_port {port net} {
+  set old [$port getNet]
+  set driver "NULL"
+  foreach iterm [$old getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    error "scan: $port has no driver"
+  }
+  set inst [$driver getInst]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  if {[llength $inputs] == 1} {
+    set input [lindex $inputs 0]
+    set tied [$input getNet]
+    $input disconnect
+    $input connect $net
+  } else {
+    set tied $old
+    $port disconnect
+    $port connect $net
+  }
+  remove_dangling $tied
+}
+
+proc remove_dangling {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    } else {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  if {$loads > 0} {
+    return
+  }
+  foreach inst $drivers {
+    set upstream {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend upstream [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach up $upstream {
+      remove_dangling $up
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
+# Build the chains
+set scan_en [[$block findBTerm scan_en] getNet]
+set chains {}
+set claimed 0
+foreach {clock first count} $plan {
+  set heads {}
+  if {$clock eq "rx_clk" && $::env(DESIGN_NAME) eq "veq_top"} {
+    set heads [scan_flops $clock fall]
+  }
+  set rest [scan_flops $clock rise]
+  set head_groups [split_west_east $heads $count]
+  set rest_groups [split_west_east $rest $count]
+  for {set group 0} {$group < $count} {incr group} {
+    set chain [expr {$first + $group}]
+    lassign [port_centre "scan_in\[$chain\]"] x y
+    set order [nearest_order [lindex $head_groups $group] $x $y]
+    if {[llength $order]} {
+      lassign [centre [lindex $order end]] x y
+    }
+    set order [concat $order [nearest_order [lindex $rest_groups $group] $x $y]]
+
+    # Never end on a synchronizer's first stage
+    if {[is_synchronizer_first [lindex $order end]]} {
+      set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+    }
+    dict set chains $chain [list $clock [llength [lindex $head_groups $group]] $order]
+    incr claimed [llength $order]
+  }
+}
+
+# Every scan flop must be on a chain
+set flops 0
+foreach inst [$block getInsts] {
+  if {[string match "SDF*" [[$inst getMaster] getName]]} {
+    incr flops
+  }
+}
+if {$claimed != $flops} {
+  error "scan: $claimed of $flops scan flops have a clock of the chains"
+}
+
+set listing [open $::env(RESULTS_DIR)/scan_chains.tsv w]
+puts $listing "# chain\tposition\tinstance\tedge"
+dict for {chain entry} $chains {
+  lassign $entry clock heads order
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set position 0
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    [$inst findITerm SE] connect $scan_en
+    set net [output_net $inst "scan_chain${chain}_$position"]
+    set name [string map {\\ ""} [$inst getName]]
+    puts $listing "$chain\t$position\t$name\t[expr {$position < $heads ? "fall" : "rise"}]"
+    incr position
+  }
+  drive_port [$block findBTerm "scan_out\[$chain\]"] $net
+  puts "scan: chain $chain on $clock, $position flops, $heads on the falling edge"
+}
+close $listing
+puts "scan: chain list in $::env(RESULTS_DIR)/scan_chains.tsv"
