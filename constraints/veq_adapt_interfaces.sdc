@@ -25,7 +25,11 @@ set outside [at_mean_arrival rx_clk]
 # Inputs, each registered next to its pin
 set inputs [get_ports {rst_n cfg_req cfg_write cfg_addr[*] cfg_wdata[*] cap_busy cap_rd_valid cap_rd_data[*]}]
 set_input_delay {*}$outside -max 500 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+# Every data input is launched by a register in the top or in another
+# partition, whose clock-to-output at FF is at least 26 ps (DFFHQNx1, LVT,
+# least load and slew). Without this floor the 5% derate on both clock paths
+# leaves no hold window at the port registers.
+set_input_delay {*}$outside -min 25 $inputs
 
 # Outputs, each driven by a register next to its pin
 set outputs [get_ports {cfg_ack cfg_err cfg_rdata[*] cap_start cap_rd_en cap_rd_slice[*] cap_rd_word[*] cap_rd_pos[*] upd_valid[*] upd_index[*] upd_data[*]}]

@@ -66,10 +66,16 @@ proc chain_ports {name first last} {
 
 foreach {clock first last} {rx_clk 0 21 tx_clk 22 22 hclk 23 23} {
   set outside [at_mean_arrival $clock]
-  set chain_in [chain_ports scan_in $first $last]
   set chain_out [chain_ports scan_out $first $last]
-  set_input_delay {*}$outside -max $scan_budget $chain_in
-  set_input_delay {*}$outside -min 0 $chain_in
   set_output_delay {*}$outside -max $scan_budget $chain_out
   set_output_delay {*}$outside -min 0 $chain_out
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    set chain_in [chain_ports scan_in $chain $chain]
+    set edge {}
+    if {[lsearch -exact $falling_heads $chain] >= 0} {
+      set edge -clock_fall
+    }
+    set_input_delay {*}$outside {*}$edge -max $scan_budget $chain_in
+    set_input_delay {*}$outside {*}$edge -min 0 $chain_in
+  }
 }

@@ -28,6 +28,7 @@ set_clock_uncertainty -hold 258 -fall_from [get_clocks rx_clk] -rise_to [get_clo
 # Ports, crossings and resets, with 40% of the shift period outside the
 # scan ports
 set scan_budget 2000
+set falling_heads {}
 source [file join [file dirname [info script]] veq_top_interfaces.sdc]
 
 # Decisions carry no data in shift, so they take the ordinary budget against

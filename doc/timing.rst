@@ -212,7 +212,11 @@ The scan chains shift on these clocks:
      - top
 
 In ``func`` the scan ports carry nothing. They keep 100 ps outside, so a
-stitched chain end stays timed without an exception.
+stitched chain end stays timed without an exception. Chains 20 and 21 start
+at the falling-edge ADC capture flops above the ADC, far from the north-edge
+scan pins, so in ``func`` their ``scan_in`` delays count from the falling
+edge. From the rising edge, half a cycle did not reach them (-300 ps at the
+first routed top).
 
 Partition ports
 ===============
@@ -252,7 +256,14 @@ sender's inside, 677.5 − 20 − 197.5 = 460 ps. The input delay is the period
 less the uncertainty and the receiver's inside, 677.5 − 20 − 157.5 = 500 ps.
 A top register on the other end fits these too: its clock to output (131 ps
 derated) and 262.5 ps of wire take 393.5 ps of the 500, and 262.5 ps of wire
-and its setup take 309 ps of the 460. All minimum delays are 0, drivers are
+and its setup take 309 ps of the 460. The minimum input delay of a data input
+is 25 ps, because every data input is launched by a register in the top or in
+another partition whose clock-to-output at FF is at least 26 ps (DFFHQNx1 in
+LVT at its least load and slew). With a minimum of 0, the 5% derate on both
+the launching and the capturing clock path of a 255 ps tree left no hold
+window at the port registers, and hold missed by up to 21 ps at the slice's
+inputs. Flat timing across the levels checks the real launch. Other minimum
+delays are 0, drivers are
 ``BUFx2_ASAP7_75t_R`` and loads 4 fF, as at the top. Budgets count from the
 mean arrival of ``rx_clk`` at the port registers.
 

@@ -7,7 +7,7 @@ synth = "build/veq_slice/synth/veq_slice.v"
 # Port budgets, derived from the top's in the timing guide
 [[timing.port]]
 name = ["rst_n", "smp_*", "ring_*", "dec_*", "cap_*", "upd_*"]
-input_ns = [0.0, 0.5]
+input_ns = [0.025, 0.5]
 output_ns = [0.0, 0.46]
 
 [[timing.port]]
