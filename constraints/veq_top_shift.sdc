@@ -28,7 +28,10 @@ set_clock_uncertainty -hold 258 -fall_from [get_clocks rx_clk] -rise_to [get_clo
 # Ports, crossings and resets, with 40% of the shift period outside the
 # scan ports
 set scan_budget 2000
-set falling_heads {}
+
+# Chains 20 and 21 start at falling-edge flops, so their scan inputs count
+# from the falling edge here too
+set falling_heads {20 21}
 source [file join [file dirname [info script]] veq_top_interfaces.sdc]
 
 # Decisions carry no data in shift, so they take the ordinary budget against

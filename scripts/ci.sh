@@ -56,6 +56,14 @@ for level in veq_slice veq_adapt veq_top; do
   step early-$level make early-$level
 done
 
+# Own checks on the built levels
+step check-slvt make check-slvt SLVT_STAGE=6_final
+step check-reset make check-reset
+step check-scan make check-scan
+step check-flat-timing-slow make check-flat-timing FLAT_CORNER=slow
+step check-flat-timing-fast make check-flat-timing FLAT_CORNER=fast
+step checks-selftest make checks-selftest
+
 # Floorplan targets and the flow's own figures
 step check-floorplan make check-floorplan
 step check-floorplan-selftest make check-floorplan-selftest

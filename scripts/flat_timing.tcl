@@ -17,8 +17,6 @@ foreach netlist $::env(FLAT_NETLISTS) {
 link_design veq_top
 puts "flat-timing: linked veq_top, [llength [get_cells -hierarchical *]] instances"
 
-read_sdc $::env(FLAT_SDC)
-
 # Read each level's parasitics into its instances
 foreach {path spef} $::env(FLAT_SPEF) {
   if {$path eq "-"} {
@@ -29,6 +27,12 @@ foreach {path spef} $::env(FLAT_SPEF) {
   puts "flat-timing: parasitics of [expr {$path eq "-" ? "veq_top" : $path}] from $spef"
 }
 
+# Read the constraints behind the tree, so that port budgets count from the
+# mean clock arrival of this layout as sign-off counts them
+if {$::env(FLAT_CLOCKS) eq "propagated"} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(FLAT_SDC)
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
@@ -77,12 +81,13 @@ if {$mode eq "func"} {
   report_checks -through $adc_out -path_delay min_max -format full_clock -digits 2 >> $::env(FLAT_REPORT)
 }
 
-# Registers a pin reaches, scan inputs aside
+# Registers a pin reaches, scan inputs and chain ends aside
 proc next_endpoints {pin} {
   set found {}
   foreach endpoint [get_fanout -from $pin -endpoints_only -flat] {
     if {[get_full_name $endpoint] eq [get_full_name $pin]} continue
     if {[regexp {(^|/)(SI|SE)$} [get_full_name $endpoint]]} continue
+    if {[regexp {^scan_out\[} [get_full_name $endpoint]]} continue
     lappend found $endpoint
   }
   return $found

@@ -3,6 +3,8 @@ design = "designs/veq_adapt.json"
 
 [files]
 synth = "build/veq_adapt/synth/veq_adapt.v"
+def = "build/veq_adapt/flow/results/asap7/veq_adapt/base/6_final.def"
+gds = "build/veq_adapt/flow/results/asap7/veq_adapt/base/6_final.gds"
 
 # Port budgets, derived from the top's in the timing guide
 [[timing.port]]

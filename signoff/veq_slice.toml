@@ -3,6 +3,8 @@ design = "designs/veq_slice.json"
 
 [files]
 synth = "build/veq_slice/synth/veq_slice.v"
+def = "build/veq_slice/flow/results/asap7/veq_slice/base/6_final.def"
+gds = "build/veq_slice/flow/results/asap7/veq_slice/base/6_final.gds"
 
 # Port budgets, derived from the top's in the timing guide
 [[timing.port]]

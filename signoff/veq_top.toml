@@ -4,6 +4,8 @@ patience = 3
 
 [files]
 synth = "build/veq_top/synth/veq_top.v"
+def = "build/veq_top/flow/results/asap7/veq_top/base/6_final.def"
+gds = "build/veq_top/flow/results/asap7/veq_top/base/6_final.gds"
 
 # Functional ports in shift mode keep their functional budgets
 [[timing.port]]
