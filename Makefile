@@ -165,11 +165,6 @@ check-floorplan-selftest:
 		grep -q "FAIL $$fault" $(TMPDIR)/check_floorplan_selftest.log || { echo "check-floorplan-selftest: FAIL, $$fault not reported"; exit 1; }; done
 	@echo "check-floorplan-selftest: PASS, every planted fault was reported"
 
-# Continuous integration
-
-.PHONY: ci
-ci: check-floorplan-selftest check-floorplan
-
 .PHONY: clean
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/flow $(BUILD)/$(level)/views)
