@@ -214,7 +214,7 @@ The scan chains shift on these clocks:
 In ``func`` the scan ports carry nothing. They keep 100 ps outside, so a
 stitched chain end stays timed without an exception. Chains 20 and 21 start
 at the falling-edge ADC capture flops above the ADC, far from the north-edge
-scan pins, so in ``func`` their ``scan_in`` delays count from the falling
+scan pins, so in both modes their ``scan_in`` delays count from the falling
 edge. From the rising edge, half a cycle did not reach them (-300 ps at the
 first routed top).
 
