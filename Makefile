@@ -97,8 +97,8 @@ $(addprefix congestion-,$(LEVELS)): congestion-%:
 
 # Partition views from the final layout, one corner a session: with several
 # corners loaded the fast view takes the slow corner's clock-to-output
-.PHONY: $(addprefix views-,$(PARTITIONS))
-$(addprefix views-,$(PARTITIONS)): views-%:
+.PHONY: $(addprefix views-,$(LEVELS))
+$(addprefix views-,$(LEVELS)): views-%:
 	@test -f $(call results,$*)/6_final.odb || { echo "views-$*: not finished; run make finish-$*"; exit 1; }
 	@# Views come from constraints without the drivers at the inputs, which
 	@# would be counted into every arc
@@ -172,3 +172,4 @@ clean:
 # Checks and continuous integration
 include checks.mk
 include ci.mk
+include handoff.mk
