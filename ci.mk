@@ -44,6 +44,7 @@ check-flow:
 # The planted case has negative slack and no open item, so it must fail
 check-flow-selftest:
 	@if $(PYTHON) scripts/check_flow.py --pending tests/cases/check_flow/pending \
-		--level veq_slice tests/cases/check_flow/reports/veq_slice; then \
+		--level veq_slice tests/cases/check_flow/reports/veq_slice \
+		--level veq_adapt tests/cases/check_flow/reports/veq_adapt; then \
 		echo "check-flow-selftest: the planted case passed"; exit 1; \
 	else echo "check-flow-selftest: the planted case failed as it must"; fi

@@ -45,11 +45,50 @@ def read_figures(report):
     return figures
 
 
+SUMMARY = re.compile(r"^final: (\w+)\s+setup WNS\s+(\S+) TNS\s+(\S+)\s+hold WNS\s+(\S+) TNS\s+(\S+)")
+
+
+def read_summary(summary):
+    figures = {}
+    for line in summary.read_text().splitlines():
+        if not line.strip():
+            continue
+        match = SUMMARY.match(line.strip())
+        if not match:
+            raise SystemExit(f"FAIL cannot read '{line.strip()}' in {summary}")
+        corner = match.group(1)
+        for name, value in zip(("setup wns", "setup tns", "hold wns", "hold tns"), match.groups()[1:]):
+            figures[f"{corner} {name}"] = float(value)
+    return figures
+
+
 def router_violations(reports):
     drc = reports / "5_route_drc.rpt"
     if not drc.exists():
         return None
     return sum(1 for line in drc.read_text().splitlines() if line.startswith("violation type"))
+
+
+def judge(keys, level, slack_values, reports, pending):
+    failures = 0
+    if min(slack_values) < 0:
+        key = listed(keys, level, "slack")
+        if key:
+            print(f"  negative slack, listed as {key}")
+        else:
+            print(f"FAIL {level}: negative slack {min(slack_values):g} ps is not listed in {pending}")
+            failures += 1
+    violations = router_violations(reports)
+    if violations is not None:
+        print(f"  router violations: {violations}")
+        if violations:
+            key = listed(keys, level, "routing")
+            if key:
+                print(f"  router violations listed as {key}")
+            else:
+                print(f"FAIL {level}: {violations} router violations are not listed in {pending}")
+                failures += 1
+    return failures
 
 
 def main():
@@ -61,6 +100,17 @@ def main():
     failures = 0
     for level, folder in args.level:
         reports = Path(folder)
+        summary = reports / "final_summary.txt"
+        if summary.exists():
+            figures = read_summary(summary)
+            if not figures:
+                print(f"FAIL {level}: no figures in {summary}")
+                failures += 1
+                continue
+            print(f"{level} at the final database: " + ", ".join(f"{name} {value:g}" for name, value in sorted(figures.items())))
+            slack_values = [value for name, value in figures.items() if name.endswith("wns")]
+            failures += judge(keys, level, slack_values, reports, args.pending)
+            continue
         found = [(stage, reports / name) for stage, name in STAGES if (reports / name).exists()]
         if not found:
             print(f"FAIL {level}: no stage report in {reports}")
@@ -74,23 +124,7 @@ def main():
             continue
         print(f"{level} at {stage}: " + ", ".join(f"{name} {value:g}" for name, value in sorted(figures.items())))
         slack_values = [value for name, value in figures.items() if name.startswith(("wns", "worst slack"))]
-        if min(slack_values) < 0:
-            key = listed(keys, level, "slack")
-            if key:
-                print(f"  negative slack, listed as {key}")
-            else:
-                print(f"FAIL {level}: negative slack {min(slack_values):g} ps is not listed in {args.pending}")
-                failures += 1
-        violations = router_violations(reports)
-        if violations is not None:
-            print(f"  router violations: {violations}")
-            if violations:
-                key = listed(keys, level, "routing")
-                if key:
-                    print(f"  router violations listed as {key}")
-                else:
-                    print(f"FAIL {level}: {violations} router violations are not listed in {args.pending}")
-                    failures += 1
+        failures += judge(keys, level, slack_values, reports, args.pending)
     print("CHECK FLOW " + ("FAIL" if failures else "PASS"))
     return 1 if failures else 0
 
