@@ -10,7 +10,7 @@ unit:
 	$(call require,SIMULATE,a four-state simulator command)
 	@for bench in veq_slice veq_adapt veq_top; do \
 		echo "unit bench $$bench"; \
-		SIM="$(SIMULATE)" bash tests/unit/$$bench/run.sh || exit 1; \
+		SIM="env $(SIMULATE)" bash tests/unit/$$bench/run.sh || exit 1; \
 	done
 
 # Testbench and function checks of one level

@@ -99,7 +99,10 @@ proc hop_cycles {from to} {
   if {[llength $ends] == 0} {
     return 0
   }
-  set required [get_property [lindex $ends 0] required]
+  # Count cycles without the capture clock's latency, which can exceed half a
+  # period behind the top's tree
+  set path_end [lindex $ends 0]
+  set required [expr {([$path_end data_required_time] - [$path_end target_clk_delay]) * 1e12}]
   return [expr {int(floor($required / $::period_ps + 0.5))}]
 }
 

@@ -133,7 +133,15 @@ proc drive_port {port net} {
       lappend inputs $iterm
     }
   }
-  if {[llength $inputs] == 1} {
+  set other_loads 0
+  foreach iterm [$old getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr other_loads
+    }
+  }
+
+  # Take over a buffer only where it drives the port alone
+  if {[llength $inputs] == 1 && $other_loads == 0} {
     set input [lindex $inputs 0]
     set tied [$input getNet]
     $input disconnect
@@ -142,6 +150,14 @@ proc drive_port {port net} {
     set tied $old
     $port disconnect
     $port connect $net
+  }
+
+  # Rename a tie net that keeps the port's name and other loads: a written
+  # netlist would otherwise join those loads to the port
+  if {[$port getNet] ne $old && [$old getName] eq [$port getName]} {
+    set new_name "[string map {[ _ ] {}} [$port getName]]_tie"
+    $old rename $new_name
+    puts "scan: net [$port getName] renamed $new_name, since it keeps other loads"
   }
   remove_dangling $tied
 }
