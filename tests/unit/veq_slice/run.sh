@@ -21,8 +21,8 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module ve
 echo "unit bench: running in Verilator, seed $seed"
 "$out/obj/sim" "+verilator+seed+$seed"
 
-# Run in the four-state simulator when a command is given (SIM takes the file list, top and seed)
+# Run in the four-state simulator when a command is given
 if [ -n "${SIM:-}" ]; then
   echo "unit bench: running in the four-state simulator, seed $seed"
-  $SIM "$out/files.f" veq_slice_tb "$seed"
+  $SIM -f "$out/files.f" --top veq_slice_tb --seed "$seed"
 fi
