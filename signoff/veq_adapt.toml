@@ -47,3 +47,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, and until then scan_out is tied low in the RTL"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata"]
+reason = "masters, thresholds and levels are at most 24 bits wide, so bits 31:24 of a register write carry nothing here; the top sends the whole AHB word"
