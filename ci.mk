@@ -48,3 +48,8 @@ check-flow-selftest:
 		--level veq_adapt tests/cases/check_flow/reports/veq_adapt; then \
 		echo "check-flow-selftest: the planted case passed"; exit 1; \
 	else echo "check-flow-selftest: the planted case failed as it must"; fi
+
+# Every level to GDS from a clean build, then the whole sign-off and the own checks
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh

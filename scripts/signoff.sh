@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+# Every level from a clean build to GDS, then the whole sign-off
+set -uo pipefail
+cd "$(dirname "$0")/.."
+status=0
+
+# Run one step, stopping at the first failure of a build
+build() {
+  echo "== $*"
+  "$@" || { echo "signoff: '$*' failed"; exit 1; }
+}
+
+# Build the partitions, their views, then the top
+make clean
+for level in veq_slice veq_adapt; do
+  build make synth-$level
+  build make flow-$level
+  build make eco-$level
+  build make views-$level
+done
+build make synth-veq_top
+build make flow-veq_top
+build make eco-veq_top
+
+# Sign off one level at a time, partitions first
+for level in veq_slice veq_adapt veq_top; do
+  echo "== signoff run signoff/$level.toml"
+  signoff run signoff/$level.toml -j 4 || status=1
+done
+
+# Run the project's own checks
+for check in check-flat-timing check-scan check-reset check-reset-netlist check-slvt check-floorplan check-flow; do
+  echo "== make $check"
+  make $check || status=1
+done
+make check-flat-timing FLAT_CORNER=fast || status=1
+exit $status
