@@ -10,7 +10,7 @@ FEC decoder. An adaptation partition runs LMS on 64-cycle captures and writes
 the new coefficients back. Registers are reached over AHB-Lite. The design is
 held at full size, about 300,000 cells, from its first synthesis.
 
-![The placed top level](doc/images/veq_top_place.png)
+![The routed top level: four slices, the adaptation, and the ADC on the south edge](doc/images/veq_top_route.png)
 
 ## Targets and results
 
