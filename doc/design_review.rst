@@ -37,7 +37,9 @@ test or run does not exist yet says so.
        when scan_mode is 1. The ADC views have dout, clk_div and supplies
        only.
      - Early sign-off runs on both modes' constraints; the macros check of
-       the ADC views. The scan shift simulation is not written yet.
+       the ADC views; the scan shift simulation (``make check-scan``), which
+       shifts all 24 chains of the routed top with the partitions'
+       netlists.
    * - DR-03
      - serious
      - The master starts a write in the first cycle after ahb_hresetn rises,
@@ -70,7 +72,8 @@ test or run does not exist yet says so.
      - Capture reads are 14 bits through the top's multiplexer in the middle
        channel. The floorplan document keeps a channel track budget.
      - Track budget in the floorplan document; global-route overflow of the
-       top (not run yet); the floorplan checker's channel widths.
+       routed top (run records of the routing); the floorplan checker's
+       channel widths.
    * - DR-07
      - serious
      - 550 ps of logic a stage leaves no room for the scan flop's
@@ -85,7 +88,8 @@ test or run does not exist yet says so.
        on a uniform M8 and M9 mesh, against 1.5% at the top.
      - A dense M8 and M9 plate over the ADC with bumps on it, fed at the
        bump positions.
-     - Sign-off ir at the top (not run yet).
+     - Sign-off ir at the top (not run yet; the adaptation's own drop,
+       1.27%, is open).
    * - DR-09
      - serious
      - Without a correction, offset-binary tables put every output half the
@@ -105,7 +109,8 @@ test or run does not exist yet says so.
      - A registered scan_en reaches the partition flops one edge late, so
        partition chains shift once too often.
      - Data ports are registered. rx_clk, scan_en and the chain ends are not.
-     - Scan shift simulation through every chain (not written yet).
+     - Scan shift simulation through every chain of the top with the
+       partitions' netlists (``make check-scan``).
    * - DR-12
      - minor
      - The kit's fakeregfile_32x46 model ORs each write into the old word,
@@ -117,7 +122,8 @@ test or run does not exist yet says so.
      - The latest capture latency within the ADC eye is about 335 ps, not
        370.
      - Figure corrected. The aim stays at about 150 ps.
-     - Flat timing of the ADC window at both corners (not run yet).
+     - Flat timing of the ADC window with both bounds at both corners
+       (``make check-flat-timing``).
    * - DR-14
      - minor
      - After an rx reset the pair masters keep old contents, and the next
