@@ -24,3 +24,7 @@ route-1,2026-12-22,veq_top,route,,,,12431,,,,global route overflow 687; repair b
 route-2,2026-12-22,veq_top,final,-303.0,-1219.2,-3.7,835,0,,39714,crosstalk buffering off; 10 router violations cleared by a second seed; scan_in to capture flops fail by design of the constraints; gather second stage -125
 route-3,2026-12-22,veq_top,final,-300.3,-560.0,17.5,439,0,,33716,ADC halo follows the placed ADC; capture flops at 159 ps; only scan_in to the capture flops fail (constraints); FF hold +6.1
 eco-1,2026-12-22,veq_top,eco,-1060.9,,14.5,,0,,,repair on route-3 worsened setup; rejected by the ECO stage; the final database stands
+ci-3,2026-12-22,veq_slice,final,11.9,0.0,0.3,,0,,69028,clean clone at 67ff4d5; SS setup/hold; FF hold +6.2; 25 ps partition input floor
+ci-3,2026-12-22,veq_adapt,final,6.6,0.0,16.4,,0,,15419,clean clone at 67ff4d5; FF hold +7.7
+ci-3,2026-12-22,veq_top,final,6.5,0.0,24.5,,0,,33716,clean clone at 67ff4d5; FF hold +7.7; falling chain heads timed from the falling edge
+ci-3,2026-12-22,flat,final,6.5,0.0,4.4,,,,,flat across the levels; SS setup, FF hold; ADC window least margin 76.6 ps; transmit 145 of 145 bits in three stages
