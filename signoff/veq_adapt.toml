@@ -52,7 +52,3 @@ reason = "the chains are stitched after placement, and until then scan_out is ti
 what = "unread_input"
 names = ["cfg_wdata"]
 reason = "masters, thresholds and levels are at most 24 bits wide, so bits 31:24 of a register write carry nothing here; the top sends the whole AHB word"
-
-[[mutants.keep]]
-module = "rx_adc"
-reason = "the ADC model drives its data 237 ps after clk_div, and that delay is its function: without it the falling-edge capture sees other data"

@@ -47,7 +47,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, and until then scan_out is tied low in the RTL"
-
-[[mutants.keep]]
-module = "rx_adc"
-reason = "the ADC model drives its data 237 ps after clk_div, and that delay is its function: without it the falling-edge capture sees other data"

@@ -124,7 +124,3 @@ reason = "held by the hclk half while req is high, taken once the synchronized r
 scheme = "qualified"
 from = ["u_register_rx.response_data", "u_register_rx.response_error"]
 reason = "stored before ack rises and held until req falls, taken once the synchronized ack is seen"
-
-[[mutants.keep]]
-module = "rx_adc"
-reason = "the ADC model drives its data 237 ps after clk_div, and that delay is its function: without it the falling-edge capture sees other data"

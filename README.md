@@ -111,8 +111,13 @@ command reports it:
   recorded figures;
 - 144 inputs of the top's ring-close register that the slice's timing view
   leaves without an arc;
-- two surviving mutants in the adaptation (the rounding clamp of a live value,
-  and a step register loaded outside a valid position) need better tests;
+- the benches catch enough mutants at every level, but the survivors still
+  need better tests: in the adaptation the rounding clamp of a live value and
+  a step register loaded outside a valid position, in the slice a live
+  entry's clock-gate enable during reset, and at the top the capture
+  multiplexer's reset, one broadcast lane select and a bank write enable. Two
+  earlier mutant runs of the top failed once without any mutant, with 176 of
+  192 impulse blocks compared in the vectors run, and the cause is not known;
 - the top's static drop and the dense plate over the ADC have not been
   analysed, and no metal fill is drawn;
 - coverage in CI and the RTL freeze, with the outline derived from the
