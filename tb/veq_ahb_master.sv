@@ -20,10 +20,8 @@ module veq_ahb_master (
 
   real drive_delay = 0.15;
   int wait_limit = 400;
-  int transfers = 0;
-  int error_responses = 0;
 
-  // Hold the bus idle, with junk where nothing is read
+  // Start with the bus idle
   initial begin
     hsel = 1'b0;
     haddr = 32'h0;
@@ -114,8 +112,6 @@ module veq_ahb_master (
           list[data].rdata = read_data;
           list[data].finished = $realtime;
           error_first = 1'b0;
-          transfers += ahb_is_transfer(list[data]);
-          error_responses += response;
         end
       end else if (!ready) begin
         fail("AHB: hreadyout low with no transfer in its data phase");

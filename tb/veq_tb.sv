@@ -9,7 +9,12 @@ module veq_tb;
   localparam int SPEC_FEEDTHROUGH = 3;
   localparam int ROW_DEPTH = 16384;
   localparam int TX_DEPTH = 64;
+
+  // The shortest rx reset is 6 ns and nine rx_clk cycles, and nine cycles are the longer
   localparam real RX_RESET_NS = 6.1;
+
+  // Blocks launched this long after an access completes are taken to see its change.
+  // The crossing's acknowledge alone takes longer than the few cycles a change needs.
   localparam int SETTLE_MARGIN = 8;
 
   // Run options
@@ -104,6 +109,7 @@ module veq_tb;
   // Progress and verdict
   int decisions_checked = 0;
   int vector_blocks_checked = 0;
+  int directed_checked = 0;
   int blocks_skipped = 0;
   int capture_fields_checked = 0;
   int masters_checked = 0;
@@ -123,23 +129,27 @@ module veq_tb;
                    capture_fields_checked, masters_checked, registers_checked, error_cases, reset_cases, tx_checked));
     if (errors == 0) begin
       $display("BENCH PASS");
+      $finish;
     end else begin
       $display("BENCH FAIL %0d errors", errors);
+      $fatal(1, "test %s failed", test);
     end
-    $finish;
   endtask
 
-  // Clocks
+  // Clocks, started once the seed has given their phases
   real tx_phase = 0.0;
   real hclk_phase = 0.0;
+  bit phases_drawn = 1'b0;
 
   initial begin
-    #(tx_phase + 0.001);
+    wait (phases_drawn);
+    #(tx_phase);
     forever #(adc_period_ns / 2.0) tx_clk = ~tx_clk;
   end
 
   initial begin
-    #(hclk_phase + 0.001);
+    wait (phases_drawn);
+    #(hclk_phase);
     forever #(hclk_period / 2.0) hclk = ~hclk;
   end
 
@@ -182,6 +192,7 @@ module veq_tb;
   int rx_assert_edge = 0;
   int rx_release_block = 1 << 30;
   bit rx_valid_seen = 1'b0;
+  int valid_offset = -100;
 
   function automatic void reset_model();
     trim = reset_trim();
@@ -324,7 +335,9 @@ module veq_tb;
     if (fec_rise - block_time[edge_index % LOG_DEPTH] > 0.002 || block_time[edge_index % LOG_DEPTH] - fec_rise > 0.002)
       fail($sformatf("fec_clk rose at %0.3f ns, the ADC launch edge at %0.3f ns", fec_rise, block_time[edge_index % LOG_DEPTH]));
 
-    // Valid during and after a receive reset
+    // Valid during and after a receive reset. The reset reaches dec_valid through
+    // the two-stage synchronizer and the gather register, so 4 edges are allowed,
+    // and the first valid block may be any from one before the release to four after.
     if (edge_index >= rx_assert_edge + 4 && (rx_reset_active || b < rx_release_block - 1)) begin
       if (dec_valid !== 1'b0)
         fail($sformatf("dec_valid is %b for block %0d, which entered before the rx reset release (block %0d)",
@@ -335,9 +348,10 @@ module veq_tb;
     end
     if (!rx_reset_active && dec_valid === 1'b1 && !rx_valid_seen) begin
       rx_valid_seen = 1'b1;
-      if (latency >= 0)
-        note($sformatf("dec_valid rose with block %0d, %0d after the block launched at the rx reset release",
-                       b, b - rx_release_block));
+      if (latency >= 0 && b - rx_release_block != valid_offset) begin
+        valid_offset = b - rx_release_block;
+        note($sformatf("dec_valid rises with the block launched %0d cycles after the rx reset release", valid_offset));
+      end
     end
 
     // Throughput window
@@ -370,6 +384,7 @@ module veq_tb;
     end
 
     decisions_checked++;
+    directed_checked += block_tag[b % LOG_DEPTH] == -2;
     if (dec_data !== result.decisions)
       fail($sformatf("dec_data mismatch for block %0d (edge %0d):%s", b, edge_index, decision_detail(b, result, dec_data)));
 
@@ -798,6 +813,8 @@ module veq_tb;
         last_time = (begun + $realtime) / 2.0;
         pass_running_block = block_at_start;
       end
+      // The broadcast follows the last update, so with 608 positions still to read
+      // the live values cannot change before the next few accesses end
       if (started && count >= 4000 && !near_end) begin
         near_end = 1'b1;
         begin_live_change();
@@ -977,7 +994,6 @@ module veq_tb;
   // Read the capture: all of it, or word 0, word 63 and a random share with every field the rows cannot give,
   // or with no reads asked for, words 0 and 63 alone
   task automatic read_capture(int reads, int low, int high, string what);
-    int extra;
     if (high - low > SNAPSHOT_BLOCKS - CAPTURE_WORDS)
       high = low + SNAPSHOT_BLOCKS - CAPTURE_WORDS;
     take_snapshot(low);
@@ -1083,6 +1099,7 @@ module veq_tb;
     seed_random(seed);
     tx_phase = 0.05 + 0.5 * adc_period_ns * (random_range(1, 99) / 100.0);
     hclk_phase = 0.05 + hclk_period * (random_range(1, 99) / 100.0);
+    phases_drawn = 1'b1;
     reset_model();
     rx_reset_active = 1'b1;
     rx_assert_edge = 0;

@@ -5,10 +5,6 @@
                        | 32'(random_range(pair_low, pair_high)) << 8);
   endtask
 
-  function automatic logic [31:0] figure_scale(real value);
-    return 32'(value * 100.0 + 0.5);
-  endfunction
-
   // Sustained traffic with a capture and a pass, and the figures
   task automatic run_workload();
     master_t trained;
@@ -41,14 +37,15 @@
     wait_blocks(300);
     measure_rate = 1'b0;
 
-    if (window_cycles > 0)
+    // The pass rate is printed to two places, the precision of sampling it through the crossing
+    if (window_cycles > 0 && pass_rate > 0.0 && latency >= 0 && tx_latency >= 0) begin
       $display("FIGURE decisions_per_cycle %0.2f", 72.0 * window_valid / window_cycles);
-    if (pass_rate > 0.0)
       $display("FIGURE lms_cycles_per_position %0.2f", pass_rate);
-    if (latency >= 0)
       $display("FIGURE adc_to_decision_cycles %0d", latency);
-    if (tx_latency >= 0)
       $display("FIGURE tx_feedthrough_cycles %0d", tx_latency);
+    end else begin
+      fail("a figure of the workload was not measured");
+    end
   endtask
 
   // The model's vectors, then impulses at the slice edges
@@ -130,7 +127,8 @@
     program_masters(-512, 511, 511, 511);
     program_slicer(4096);
     load();
-    prior = decisions_checked;
+    wait_blocks(SETTLE_MARGIN);
+    prior = directed_checked;
     for (int round = 0; round < 3; round++) begin
       for (int i = 0; i < 8; i++) begin
         impulse(edges[i], round == 1 ? 0 : 127, 64);
@@ -139,12 +137,13 @@
       if (round == 1) begin
         program_masters(-512, 511, 511, 511);
         load();
+        wait_blocks(SETTLE_MARGIN);
       end
     end
     wait_blocks(block_queue.size() + 40);
-    note($sformatf("impulse blocks compared: %0d", decisions_checked - prior));
-    if (decisions_checked - prior < 150)
-      fail($sformatf("only %0d impulse blocks were compared", decisions_checked - prior));
+    note($sformatf("impulse blocks compared: %0d", directed_checked - prior));
+    if (directed_checked - prior < 180)
+      fail($sformatf("only %0d of 192 impulse blocks were compared", directed_checked - prior));
   endtask
 
   // Register reset values, every register kind, every ERROR case
@@ -182,6 +181,8 @@
     int load_refused;
     int capture_refused;
     bit clearing_seen;
+    real released;
+    int early;
     ahb_transfer_t list [$];
     logic [31:0] unmapped [] = '{32'h0034, 32'h0038, 32'h001C, 32'h0040, 32'h00FC, 32'h0220, 32'h02FC, 32'h0420,
                                  32'h07FC, 32'h0824, 32'h0FFC, 32'h1000 + 64 * PAIRS, 32'h3FFC, 32'h8800, 32'hFFFC, 32'h2000};
@@ -351,9 +352,35 @@
     expect_error(ADDR_ID, 1'b0, 32'h0, "rx reset");
     expect_error(ADDR_MU, 1'b1, 32'h0000_0707, "rx reset");
     expect_error(tap_address(0), 1'b0, 32'h0, "rx reset");
+    @(posedge hclk);
+    #(u_ahb.drive_delay);
     rx_reset_release();
+    released = $realtime;
+
+    // Table reads from the release on. The banks are cleared for 32 cycles after
+    // the adaptation leaves its reset, so one that completes sooner is refused.
+    list.delete();
+    for (int i = 0; i < 4; i++)
+      list.push_back(ahb_single(tap_address(i), 1'b0, 32'h0));
+    u_ahb.run(list, 1'b1);
+    early = 0;
+    for (int i = 0; i < 4; i++) begin
+      if (list[i].finished - released < 32.0 * adc_period_ns) begin
+        error_cases++;
+        early++;
+        if (!list[i].error)
+          fail($sformatf("TAP[%0d] read %0.1f ns after the rx reset release ended with OKAY", i, list[i].finished - released));
+      end else if (!list[i].error && list[i].rdata !== master.tap[i]) begin
+        fail($sformatf("TAP[%0d] read after the rx reset returned 0x%08h, expected 0x%08h", i, list[i].rdata, master.tap[i]));
+      end
+    end
+
+    note($sformatf("table reads completed within 32 cycles of the rx reset release: %0d", early));
+    if (early == 0)
+      fail("no table read completed within 32 cycles of the rx reset release");
 
     // Clearing after the rx reset
+    rx_reset_pulse(RX_RESET_NS);
     clearing_seen = 1'b0;
     for (int i = 0; i < 60; i++) begin
       u_ahb.access(ADDR_STATUS, 1'b0, 32'h0, status, error);
@@ -456,9 +483,8 @@
 
   task automatic run_resets();
     ahb_transfer_t list [$];
-    logic [31:0] data;
-    logic error;
     real access_ns;
+    int outcomes [4];
     stream_mode = STREAM_PAM4;
     start_up();
     program_trim(4, 112, 144);
@@ -468,10 +494,14 @@
 
     // Transmit reset alone
     note("tx reset alone");
-    fork
-      tx_reset_pulse(3.0 * adc_period_ns);
-      reg_check(ADDR_ID);
-    join
+    @(posedge hclk);
+    #(u_ahb.drive_delay + hclk_period - 3.0 * adc_period_ns);
+    tx_reset_pulse(3.0 * adc_period_ns);
+    begin_trim_change();
+    first_cycle_list(list, gain_address(5), 32'd133);
+    u_ahb.run(list, 1'b1);
+    judge_first_cycle(list, 1'b1, "tx reset");
+    end_trim_change();
     wait_blocks(60);
 
     // AHB reset alone, then a write and read in its first cycle
@@ -576,6 +606,7 @@
     begin_trim_change();
     u_ahb.run(list, 1'b0);
     access_ns = list[0].finished - list[0].started + 2.0 * hclk_period;
+    outcomes = '{0, 0, 0, 0};
     for (real offset = -hclk_period; offset < access_ns; offset += 0.9 * adc_period_ns) begin
       for (int write = 0; write < 2; write++) begin
         logic [31:0] prior;
@@ -595,6 +626,7 @@
             rx_reset_pulse(RX_RESET_NS);
           end
         join
+        outcomes[2 * write + list[0].error]++;
         if (!write && !list[0].error && list[0].rdata !== prior)
           fail($sformatf("read with an rx reset %0.2f ns into it ended with OKAY and 0x%08h, expected the true 0x%08h",
                          offset, list[0].rdata, prior));
@@ -603,6 +635,8 @@
       end
     end
     end_trim_change();
+    note($sformatf("rx reset in an access: reads %0d OKAY and %0d ERROR, writes %0d OKAY and %0d ERROR",
+                   outcomes[0], outcomes[1], outcomes[2], outcomes[3]));
     wait_blocks(100);
   endtask
 
