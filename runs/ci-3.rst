@@ -49,3 +49,7 @@ The ADC window holds with both bounds at both corners, the least margin
 item open: 144 inputs of u_ring_close have no arrival, because the slice's
 timing view gives its constant ring_out bits no arc. A second clean build at
 the commit before gave the same figures to the last digit.
+
+The next clean build, ci-4 at commit 60dc5ca, added mutants at every level
+to the function checks. It passed all 30 steps in 27 minutes with the same
+layout figures.

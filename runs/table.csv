@@ -28,3 +28,4 @@ ci-3,2026-12-22,veq_slice,final,11.9,0.0,0.3,,0,,69028,clean clone at 67ff4d5; S
 ci-3,2026-12-22,veq_adapt,final,6.6,0.0,16.4,,0,,15419,clean clone at 67ff4d5; FF hold +7.7
 ci-3,2026-12-22,veq_top,final,6.5,0.0,24.5,,0,,33716,clean clone at 67ff4d5; FF hold +7.7; falling chain heads timed from the falling edge
 ci-3,2026-12-22,flat,final,6.5,0.0,4.4,,,,,flat across the levels; SS setup, FF hold; ADC window least margin 76.6 ps; transmit 145 of 145 bits in three stages
+ci-4,2026-12-22,all,final,6.5,0.0,4.4,,0,,,clean clone at 60dc5ca; 30 of 30 steps in 27 minutes with mutants at every level; figures equal ci-3
