@@ -73,3 +73,9 @@ max = 16
 figure = "bench_tx_feedthrough_cycles"
 min = 3
 max = 3
+
+# Outline fixed at RTL freeze: 498.776 x 293.760 um from the measured partition areas at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 146520
+max = 146521
