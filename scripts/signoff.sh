@@ -22,10 +22,11 @@ build make synth-veq_top
 build make flow-veq_top
 build make eco-veq_top
 
-# Sign off one level at a time, partitions first
+# Sign off one level at a time, partitions first, keeping the figures
+jobs=${SIGNOFF_JOBS:-8}
 for level in veq_slice veq_adapt veq_top; do
-  echo "== signoff run signoff/$level.toml"
-  signoff run signoff/$level.toml -j 4 || status=1
+  echo "== signoff run signoff/$level.toml -j $jobs --record"
+  signoff run signoff/$level.toml -j "$jobs" --record || status=1
 done
 
 # Run the project's own checks
