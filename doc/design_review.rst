@@ -5,7 +5,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 only faults that they could show. A second review of the plan added four
-cases (R2 rows). Every row names the test or run that covers it. A row whose
+cases (R2 rows), and a review of the change to eight master banks two more
+(R3 rows). Every row names the test or run that covers it. A row whose
 test or run does not exist yet says so.
 
 .. list-table::
@@ -196,3 +197,33 @@ test or run does not exist yet says so.
        masters. The table window reaches the masters. Reset values of
        masters and live values are specified.
      - Testbench run ``test=lms``: masters written, LOAD, decisions checked.
+   * - R3-01
+     - serious
+     - The requirements give the pair masters eight two-port banks
+       interleaved by pair address, and the block 12 SRAMs. At SPAN = 4 the
+       RTL built six banks with one pair each, so the block held 10 SRAMs and
+       no two pairs ever met in a bank.
+     - All eight banks are built at every SPAN. Each pair is spread over a
+       set of banks by its entry address, and the two pairs that share a bank
+       update in opposite cycles of a position (the specification, section
+       Masters).
+     - Model tests of the mapping at SPAN 2 to 6 (sets, cycles, words, one
+       update a bank a cycle over every symbol history); unit bench of the
+       adaptation at SPAN 2 to 6; testbench runs of the directed LMS streams
+       with their FIGURE lines.
+   * - R3-02
+     - serious
+     - If the pair that loses a bank conflict took the position's second
+       cycle, the gap between two updates of one entry would depend on the
+       data. At SPAN = 4 with symbols 0, 0, 0, 1, 0, 2 at positions n-3 to
+       n+2, pair 4 would read an entry at position n+2 before position n's
+       write landed, and that update would be lost.
+     - Every pair has a fixed cycle, so two reads of one word are a whole
+       number of positions apart. The read-to-write latency is given, and
+       every bank read is compared by word with each write in flight to that
+       bank, whichever pair made it.
+     - The model's edge-by-edge bank pipeline against the sequential pass
+       on the pattern and on random data; the unit bench's directed passes
+       on the pattern and on zero symbols, which fail with the update-stage
+       compare removed; testbench runs of the pattern and of constant
+       symbols against the reference masters.

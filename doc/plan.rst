@@ -112,7 +112,7 @@ correct implementation matches the model bit for bit.
      - 24-bit signed
    * - Step sizes
      - MU_LIN, MU_PAIR
-     - 4-bit unsigned shift, 0 to 15
+     - 4-bit unsigned shift, 0 to 15, taken when a pass starts
 
 Positions and blocks
 ====================
@@ -335,9 +335,9 @@ Masters
 The adaptation keeps the master values from which the live values are derived:
 
 * nine master taps H[0] to H[8], in flops;
-* P x 16 master pair entries M[p][a], pair p's entries in bank p mod 8 at word
-  16*(p >= 8) + a, bits 23:0 of the 46-bit word (bits 45:24 are written as
-  zero);
+* P x 16 master pair entries M[p][a], spread over eight two-port banks of 32
+  words as given below, in bits 23:0 of the 46-bit word (bits 45:24 are
+  written as zero);
 * the slicer thresholds THR0 to THR2 and levels LVL0 to LVL3, which are sent
   to the slices unchanged.
 
@@ -347,6 +347,87 @@ A live value is derived from its master by rounding::
     Q[p][a] = clamp((M[p][a] + 8192) >> 14, -512, 511)
 
 and E and C follow from h as given under *Filter*.
+
+All eight banks are built at every SPAN, and each pair is interleaved over a
+set of them by its entry address. Pair p has an update cycle c (0 or 1, see
+*LMS pass*) and a set of 2^k banks that starts at bank f and steps by s.
+Entry a of pair p is placed in bank f + s * (a >> (4 - k)) at word
+16c + (a mod 2^(4 - k)).
+
+.. list-table::
+   :header-rows: 1
+
+   * - SPAN
+     - Pairs
+     - c
+     - k
+     - f
+     - s
+   * - 2
+     - 0
+     - 0
+     - 3
+     - 0
+     - 1
+   * - 3
+     - 0
+     - 0
+     - 3
+     - 0
+     - 1
+   * - 3
+     - 1, 2
+     - 1
+     - 2
+     - p - 1
+     - 2
+   * - 4
+     - 0 to 3
+     - 0
+     - 1
+     - 2p
+     - 1
+   * - 4
+     - 4, 5
+     - 1
+     - 2
+     - p - 4
+     - 2
+   * - 5
+     - 0 to 7
+     - 0
+     - 0
+     - p
+     - 1
+   * - 5
+     - 8, 9
+     - 1
+     - 2
+     - p - 8
+     - 2
+   * - 6
+     - 0 to 7
+     - 0
+     - 0
+     - p
+     - 1
+   * - 6
+     - 8 to 13
+     - 1
+     - 0
+     - p - 8
+     - 1
+   * - 6
+     - 14
+     - 1
+     - 1
+     - 6
+     - 1
+
+Every bank lies in the set of exactly one pair with c = 0 and, above SPAN 2,
+of one pair with c = 1. The two pairs of a bank differ in bit 4 of the word,
+so no two entries share a word. The table window keeps its address of pair p
+entry a, and the adaptation maps it to the bank and word.
 
 Reset values
 ------------
@@ -378,13 +459,49 @@ of those samples (not the captured decisions)::
                     with a = 4*q[i-i_p] + q[i-j_p]
 
 Each position sees every update of the positions before it, also where two
-consecutive positions address the same pair entry. The banks are two-port
-(one read and one write a cycle), a read in the cycle of a write to the same
-word returns the old word, and a read-modify-write takes more than two cycles,
-so the bank pipeline forwards the newest value of an entry that is still in
-flight. Pair p and pair p+8 share a bank. Each position therefore needs at
-most two cycles of each bank, and the pass holds one position every two
-cycles for any data.
+consecutive positions address the same pair entry.
+
+The pairs with c = 0 read and update their entries in the first cycle of a
+position, and the pairs with c = 1 in the second. A pair keeps its cycle
+whatever the data. The sets of the pairs of one cycle are disjoint, so a bank
+takes at most one update a cycle and two a position, and the pass holds one
+position every two cycles for any data. Two pairs meet in a bank only with
+opposite cycles. At SPAN 4, for example, bank 2p or 2p+1 of pair p < 4 is
+updated in the first cycle when the entry of pair p selects it, and in the
+second cycle when pair 4 (even banks) or pair 5 (odd banks) selects it.
+Because a word belongs to one pair, two reads of one word are a whole number
+of positions apart, and never less than two cycles.
+
+The banks are two-port (one read and one write a cycle), and a read in the
+cycle of a write to the same word returns the old word. Counted from the edge
+r at which the read address is registered, an update passes these edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - r
+     - read address and read enable registered
+   * - r + 1
+     - macro read
+   * - r + 2
+     - data word registered, update computed in the next cycle
+   * - r + 3
+     - write address, write data and write enable registered
+   * - r + 4
+     - macro write
+
+The read-to-write latency is therefore three cycles from the macro read to the
+macro write, and four from the read request. In the cycle after the request,
+each bank compares the read word with the word in its update stage and with
+the word in its write stage, whichever pair or host access made them. A match
+replaces the macro's data by the newest value, and the update stage wins over
+the write stage. The update stage holds the read requested two cycles earlier,
+whose write lands at r + 2, and the write stage the one requested three cycles
+earlier, whose write lands at r + 1 together with the macro read. The write of
+any earlier read lands at r or before. A read therefore sees every update of a
+read of the same word requested two or more cycles before it.
 
 PASS_COUNT counts the positions read by the running pass, and holds its final
 value, 4608, until the next pass starts. Sampled twice during a pass, it gives
@@ -431,11 +548,13 @@ The broadcast sends every live value (E, C, THR, LVL and every Q) on
 
 A slice writes an entry's live register in the cycle after it registers the
 beat, and ignores an index that names no entry. Where both lanes of one beat
-name the same entry, lane 1 wins. The order of the beats is
-free. While a broadcast runs, each live entry holds either its old or its new
-value, and the filter keeps running, so the decisions of the cycles during a
-broadcast may use a mix of old and new entries. A host write to THR or LVL is
-also sent at once, on a cycle in which no broadcast beat is sent.
+name the same entry, lane 1 wins. The order of the beats is free. A pair beat
+reads entry a of pair 2m on lane 0 and entry a XOR 8 of pair 2m + 1 on lane 1,
+which always lie in different banks. While a broadcast runs, each live entry
+holds either its old or its new value, and the filter keeps running, so the
+decisions of the cycles during a broadcast may use a mix of old and new
+entries. A host write to THR or LVL is also sent at once, on a cycle in which
+no broadcast beat is sent.
 
 Scheduling
 ----------
@@ -452,8 +571,10 @@ are free, in the order capture, pass, load where several are pending:
 * no pass or load starts while a host register access is being served, so
   the host and the adaptation never meet on a bank or capture RAM.
 
-A request never overtakes an earlier pending one of another kind. MU is read
-as it is during a pass, not latched at its start.
+A request never overtakes an earlier pending one of another kind. A pass
+takes MU_LIN and MU_PAIR once, in the cycle in which it starts, and trains
+every position with them. A write to MU during a pass takes effect from the
+next pass.
 
 STATUS shows CAP_PENDING while a capture request waits, and CAPTURE_BUSY from
 the cycle in which the capture starts until the last word is written in every
@@ -645,3 +766,11 @@ the slice (1df69b4), the last change that a report called for. From there on
 an RTL change needs a reason from a sign-off or flow report, a review finding
 or a failing test, and the commit that makes it names that reason. The die
 above is fixed with the frozen RTL.
+
+The RTL was reopened for the adaptation at the commit that adds the eight
+banks. The requirements give the pair masters eight banks at every SPAN,
+where the RTL built six at SPAN 4, and a review finding showed that a pair
+whose cycle followed its bank conflicts could lose an update. The same
+commit takes MU once a pass starts, because a surviving mutant of the step
+register showed that a MU write during a pass could train a position's pair
+and linear steps with different step sizes.

@@ -267,6 +267,77 @@ def test_lms_sequential_same_entry():
     assert result.M[0][0] == (1 << 23) - 1
 
 
+# Pair master banks
+
+@pytest.mark.parametrize("span", SPANS)
+def test_bank_sets(span):
+    owners = vm.bank_sets(span)
+    for bank, pairs in enumerate(owners):
+        assert 1 <= len(pairs) <= 2, f"bank {bank} in {len(pairs)} sets"
+        if len(pairs) == 2:
+            assert vm.pair_cycle(span, pairs[0]) != vm.pair_cycle(span, pairs[1])
+    print(f"SPAN {span}: bank sets {owners}")
+
+
+@pytest.mark.parametrize("span", SPANS)
+def test_bank_words_distinct(span):
+    places = [vm.pair_location(span, p, a) for p in range(vm.pair_count(span)) for a in range(16)]
+    assert len(places) == len(set(places))
+    assert all(0 <= bank < vm.BANKS and 0 <= word < vm.BANK_WORDS for bank, word in places)
+
+
+@pytest.mark.parametrize("span", SPANS)
+def test_one_update_per_bank_and_cycle(span):
+    # Every symbol history a position can see, at most 4**SPAN of them
+    for history in range(4 ** span):
+        symbols = [(history >> (2 * k)) & 3 for k in range(span)]
+        used = set()
+        for p, (i_p, j_p) in enumerate(vm.pair_list(span)):
+            bank, _ = vm.pair_location(span, p, 4 * symbols[i_p] + symbols[j_p])
+            slot = (bank, vm.pair_cycle(span, p))
+            assert slot not in used, f"symbols {symbols}: bank {bank} twice in one cycle"
+            used.add(slot)
+
+
+@pytest.mark.parametrize("span", SPANS)
+def test_broadcast_lanes_in_two_banks(span):
+    beats = vm.broadcast_reads(span)
+    read = [lane for beat in beats for lane in beat]
+    assert sorted(read) == [(p, a) for p in range(vm.pair_count(span)) for a in range(16)]
+    for beat in beats:
+        banks = [vm.pair_location(span, p, a)[0] for p, a in beat]
+        assert len(banks) == len(set(banks)), f"beat {beat} reads one bank twice"
+
+
+def symbol_field(q, e):
+    return vm.capture_field(vm.signed(q << 4, 6), 0, e)
+
+
+def test_bank_pass_review_pattern():
+    # Symbols 0,0,0,1,0,2 at positions n-3..n+2 lose an update where a pair's
+    # cycle follows the bank conflicts of its position
+    span = 4
+    fields = [symbol_field(3, 0) for _ in range(40)]
+    for offset, q in enumerate((0, 0, 0, 1, 0, 2)):
+        fields[17 + offset] = symbol_field(q, -5 + offset)
+    masters = vm.reset_masters(span)
+    masters.mu_pair = 10
+    expected = vm.lms_pass(fields, masters).M
+    assert vm.bank_pass(fields, masters).M == expected
+    assert vm.bank_pass(fields, masters, forward=False).M != expected
+    print("review pattern: the bank pipeline matches the sequential pass, and fails without forwarding")
+
+
+@pytest.mark.parametrize("span", SPANS)
+def test_bank_pass_random(span):
+    rng = random.Random(span)
+    fields = [symbol_field(rng.choice((0, 0, 1, 2, 3)), rng.randint(-32, 31)) for _ in range(800)]
+    masters = vm.reset_masters(span)
+    masters.M = [[rng.randint(-(1 << 23), (1 << 23) - 1) for _ in range(16)] for _ in masters.M]
+    masters.mu_pair = 15
+    assert vm.bank_pass(fields, masters).M == vm.lms_pass(fields, masters).M
+
+
 # Broadcast and registers
 
 @pytest.mark.parametrize("span", SPANS)

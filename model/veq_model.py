@@ -368,6 +368,142 @@ def lms_pass(fields, masters):
     return result
 
 
+# Pair master banks
+
+BANKS = 8
+BANK_WORDS = 32
+
+
+def pair_cycle(span, p):
+    """Update cycle of pair p within its position, 0 or 1."""
+    early = {2: 1, 3: 1, 4: 4}.get(span, 8)
+    return 0 if p < early else 1
+
+
+def pair_banks(span, p):
+    """Bank set of pair p as (spread, first, stride): 2**spread banks."""
+    if span == 2:
+        return 3, 0, 1
+    if span == 3:
+        return (3, 0, 1) if p < 1 else (2, p - 1, 2)
+    if span == 4:
+        return (1, 2 * p, 1) if p < 4 else (2, p - 4, 2)
+    if span == 5:
+        return (0, p, 1) if p < 8 else (2, p - 8, 2)
+    if p < 8:
+        return 0, p, 1
+    return (0, p - 8, 1) if p < 14 else (1, 6, 1)
+
+
+def pair_location(span, p, entry):
+    """Bank and word of entry a of pair p."""
+    spread, first, stride = pair_banks(span, p)
+    bank = first + stride * (entry >> (4 - spread))
+    word = 16 * pair_cycle(span, p) + entry % (1 << (4 - spread))
+    return bank, word
+
+
+def bank_sets(span):
+    """Pairs whose set holds each bank."""
+    owners = [[] for _ in range(BANKS)]
+    for p in range(pair_count(span)):
+        spread, first, stride = pair_banks(span, p)
+        for k in range(1 << spread):
+            owners[first + stride * k].append(p)
+    return owners
+
+
+def broadcast_reads(span):
+    """Pair entries read by each broadcast beat, as (pair, entry) per lane."""
+    beats = []
+    pairs = pair_count(span)
+    for couple in range((pairs + 1) // 2):
+        for entry in range(16):
+            lanes = [(2 * couple, entry)]
+            if 2 * couple + 1 < pairs:
+                lanes.append((2 * couple + 1, entry ^ 8))
+            beats.append(lanes)
+    return beats
+
+
+def pair_updates(fields, span):
+    """Pair entry and step source of every update: (position, pair, entry)."""
+    pairs = pair_list(span)
+    xs = [field_sample(value) for value in fields]
+    for i in range(LMS_FIRST, len(fields)):
+        for p, (i_p, j_p) in enumerate(pairs):
+            yield i, p, 4 * symbol(xs[i - i_p]) + symbol(xs[i - j_p])
+
+
+def bank_pass(fields, masters, forward=True):
+    """Pair masters after a pass through the bank pipeline, edge by edge.
+
+    Position i issues its reads at edge 2i + cycle of the pair. A read's word is
+    registered at edge r, read from the macro at r + 1, held as data_word from
+    r + 2, updated in the cycle after, registered for the write at r + 3 and
+    written at r + 4. The macro returns the old word when it is written at the
+    edge of the read. With forward set, the read is compared with the update
+    stage and the write stage of its bank as the RTL does.
+    """
+    span = masters.span
+    low = -(1 << (MASTER_WIDTH - 1))
+    high = (1 << (MASTER_WIDTH - 1)) - 1
+    memory = [[0] * BANK_WORDS for _ in range(BANKS)]
+    for p, row in enumerate(masters.M):
+        for a, value in enumerate(row):
+            bank, word = pair_location(span, p, a)
+            memory[bank][word] = value
+
+    requests = {}
+    for i, p, a in pair_updates(fields, span):
+        bank, word = pair_location(span, p, a)
+        step = field_error(fields[i]) << masters.mu_pair
+        edge = 2 * i + pair_cycle(span, p)
+        if (edge, bank) in requests:
+            raise AssertionError(f"two reads of bank {bank} at edge {edge}")
+        requests[(edge, bank)] = (word, step)
+
+    def updated(op):
+        return clamp(op["value"] - op["step"], low, high)
+
+    edges = [edge for edge, _ in requests]
+    read = [None] * BANKS
+    macro = [None] * BANKS
+    data = [None] * BANKS
+    write = [None] * BANKS
+    for edge in range(min(edges, default=0), max(edges, default=-1) + 6):
+        for b in range(BANKS):
+            new_write = None
+            if data[b] is not None:
+                new_write = {"word": data[b]["word"], "value": updated(data[b])}
+            new_data = None
+            if macro[b] is not None:
+                new_data = dict(macro[b])
+            new_macro = None
+            if read[b] is not None:
+                op = read[b]
+                new_macro = {"word": op["word"], "step": op["step"],
+                             "value": memory[b][op["word"]]}
+                if forward and data[b] is not None and data[b]["word"] == op["word"]:
+                    new_macro["value"] = updated(data[b])
+                elif forward and write[b] is not None and write[b]["word"] == op["word"]:
+                    new_macro["value"] = write[b]["value"]
+            if write[b] is not None:
+                memory[b][write[b]["word"]] = write[b]["value"]
+            request = requests.get((edge, b))
+            read[b] = None if request is None else {"word": request[0], "step": request[1]}
+            macro[b] = new_macro
+            data[b] = new_data
+            write[b] = new_write
+
+    result = masters.copy()
+    for p, row in enumerate(result.M):
+        for a in range(16):
+            bank, word = pair_location(span, p, a)
+            row[a] = memory[bank][word]
+    return result
+
+
 # Broadcast
 
 def broadcast(live):

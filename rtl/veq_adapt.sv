@@ -34,7 +34,6 @@ module veq_adapt
 );
 
   localparam int TAPS = 9;
-  localparam int BANKS = (PAIRS < 8) ? PAIRS : 8;
   localparam int SETTINGS = 7;
 
   // Chains are stitched after synthesis
@@ -96,12 +95,14 @@ module veq_adapt
   logic [MASTER_WIDTH-1:0]                tap_data;
   logic                                   pair_read;
   logic                                   pair_write;
-  logic [3:0]                             pair_index;
-  logic [3:0]                             pair_entry;
+  logic [2:0]                             pair_bank;
+  logic [4:0]                             pair_word;
   logic [MASTER_WIDTH-1:0]                pair_data;
   logic [BANKS-1:0][MASTER_WIDTH-1:0]     bank_data;
   logic [3:0]                             mu_lin;
   logic [3:0]                             mu_pair;
+  logic [3:0]                             pass_mu_lin;
+  logic [3:0]                             pass_mu_pair;
   logic [2:0][LEVEL_WIDTH-1:0]            thresholds;
   logic [3:0][LEVEL_WIDTH-1:0]            levels;
   logic [SETTINGS-1:0]                    host_update;
@@ -155,8 +156,8 @@ module veq_adapt
     .bank_data        (bank_data),
     .pair_read        (pair_read),
     .pair_write       (pair_write),
-    .pair_index       (pair_index),
-    .pair_entry       (pair_entry),
+    .pair_bank        (pair_bank),
+    .pair_word        (pair_word),
     .pair_data        (pair_data),
     .capture_read     (capture_read),
     .capture_index    (capture_index),
@@ -202,6 +203,15 @@ module veq_adapt
     .pass_count       (pass_count)
   );
 
+  // Take the step sizes once a pass starts, so that a MU write during a pass
+  // waits for the next one instead of splitting a position between two steps.
+  always_ff @(posedge rx_clk) begin
+    if (pass_start) begin
+      pass_mu_lin <= mu_lin;
+      pass_mu_pair <= mu_pair;
+    end
+  end
+
   veq_adapt_history u_history (
     .clk              (rx_clk),
     .reset            (reset),
@@ -222,7 +232,7 @@ module veq_adapt
     .position_valid   (position_valid),
     .samples          (samples),
     .error            (error),
-    .mu               (mu_lin),
+    .mu               (pass_mu_lin),
     .tap_write        (tap_write),
     .tap_index        (tap_index),
     .tap_data         (tap_data),
@@ -232,17 +242,16 @@ module veq_adapt
   veq_adapt_pair u_pair (
     .clk              (rx_clk),
     .reset            (reset),
-    .pass_start       (pass_start),
     .position_valid   (position_valid),
     .symbols          (symbols),
     .error            (error),
-    .mu               (mu_pair),
+    .mu               (pass_mu_pair),
     .clear_write      (clear_write),
     .clear_address    (clear_address),
     .pair_read        (pair_read),
     .pair_write       (pair_write),
-    .pair_index       (pair_index),
-    .pair_entry       (pair_entry),
+    .pair_bank        (pair_bank),
+    .pair_word        (pair_word),
     .pair_data        (pair_data),
     .broadcast_read   (broadcast_read),
     .broadcast_address(broadcast_address),

@@ -3,7 +3,6 @@ module veq_adapt_broadcast
   import veq_pkg::*;
 #(
   localparam int TAPS = 9,
-  localparam int BANKS = (PAIRS < 8) ? PAIRS : 8,
   localparam int SETTINGS = 7,
   localparam int LIVE_TAP_WIDTH = PAIR_WIDTH
 ) (
@@ -80,21 +79,34 @@ module veq_adapt_broadcast
     end
   end
 
-  // Describe the beat
+  // Describe the beat. Lane 1 takes the entry eight away from lane 0's, so that
+  // the two lanes never meet in one bank (pairs 0 and 1 at SPAN 3 share banks).
   beat_t      issue;
   logic [3:0] pair_low;
   logic [3:0] pair_high;
+  logic [3:0] entry_high;
+  logic [1:0][4:0] lane_word;
 
   assign pair_low = {couple[2:0], 1'b0};
   assign pair_high = {couple[2:0], 1'b1};
+  assign entry_high = entry ^ 4'd8;
 
   always_comb begin
     issue = '0;
     issue.beat = beat;
     issue.pair = ~linear;
     issue.last = linear && beat == 4'(LINEAR_BEATS - 1);
-    issue.bank[0] = pair_low[2:0];
-    issue.bank[1] = pair_high[2:0];
+    lane_word = '0;
+    for (int p = 0; p < PAIRS; p++) begin
+      if (p % 2 == 0 && pair_low == 4'(p)) begin
+        issue.bank[0] = entry_bank(p, entry);
+        lane_word[0] = entry_word(p, entry);
+      end
+      if (p % 2 == 1 && pair_high == 4'(p)) begin
+        issue.bank[1] = entry_bank(p, entry_high);
+        lane_word[1] = entry_word(p, entry_high);
+      end
+    end
     if (!advance) begin
       issue.valid = 2'b00;
     end else if (!linear) begin
@@ -104,7 +116,7 @@ module veq_adapt_broadcast
     end
     if (!linear) begin
       issue.index[0] = INDEX'(LIVE_PAIR) + {1'b0, pair_low, entry};
-      issue.index[1] = INDEX'(LIVE_PAIR) + {1'b0, pair_high, entry};
+      issue.index[1] = INDEX'(LIVE_PAIR) + {1'b0, pair_high, entry_high};
     end else begin
       case (beat)
         4'd6: begin
@@ -131,18 +143,16 @@ module veq_adapt_broadcast
     end
   end
 
-  // Read both pair entries of the beat, always from two different banks
+  // Read both pair entries of the beat from their banks
   for (genvar b = 0; b < BANKS; b++) begin : g_read
     always_comb begin
       bank_read[b] = 1'b0;
       bank_address[b] = '0;
-      if (issue.pair && issue.valid[0] && pair_low[2:0] == 3'(b)) begin
-        bank_read[b] = 1'b1;
-        bank_address[b] = {pair_low[3], entry};
-      end
-      if (issue.pair && issue.valid[1] && pair_high[2:0] == 3'(b)) begin
-        bank_read[b] = 1'b1;
-        bank_address[b] = {pair_high[3], entry};
+      for (int l = 0; l < 2; l++) begin
+        if (issue.pair && issue.valid[l] && issue.bank[l] == 3'(b)) begin
+          bank_read[b] = 1'b1;
+          bank_address[b] = lane_word[l];
+        end
       end
     end
   end

@@ -1,12 +1,9 @@
 // Pair master banks and their LMS update
 module veq_adapt_pair
   import veq_pkg::*;
-#(
-  localparam int BANKS = (PAIRS < 8) ? PAIRS : 8
-) (
+(
   input  logic                               clk,
   input  logic                               reset,
-  input  logic                               pass_start,
   input  logic                               position_valid,
   input  logic [SPAN-1:0][1:0]               symbols,
   input  logic [ERROR_WIDTH-1:0]             error,
@@ -15,8 +12,8 @@ module veq_adapt_pair
   input  logic [4:0]                         clear_address,
   input  logic                               pair_read,
   input  logic                               pair_write,
-  input  logic [3:0]                         pair_index,
-  input  logic [3:0]                         pair_entry,
+  input  logic [2:0]                         pair_bank,
+  input  logic [4:0]                         pair_word,
   input  logic [MASTER_WIDTH-1:0]            pair_data,
   input  logic [BANKS-1:0]                   broadcast_read,
   input  logic [BANKS-1:0][4:0]              broadcast_address,
@@ -60,22 +57,24 @@ module veq_adapt_pair
     end
   end
 
-  // Hold the step for both update slots of the position
+  // Hold the step for both update cycles of the position
   always_ff @(posedge clk) begin
     if (stage3) begin
       step <= step_held;
     end
   end
 
-  // One bank per group of pairs p and p + 8
+  // Eight banks, each read by at most one pair in each cycle of a position
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    localparam bit HAS_HIGH = b + 8 < PAIRS;
+    localparam int EARLY = bank_owner(b, 0);
+    localparam int LATE = bank_owner(b, 1);
 
     logic                    host_read;
     logic                    host_write;
-    logic                    pass_low;
-    logic                    pass_high;
-    logic [3:0]              high_entry;
+    logic                    pass_early;
+    logic                    pass_late;
+    logic [4:0]              early_word;
+    logic [4:0]              late_word;
     logic                    read_enable;
     logic                    read_pass;
     logic [4:0]              read_address;
@@ -83,41 +82,41 @@ module veq_adapt_pair
     /* verilator lint_off UNUSEDSIGNAL */
     logic [WORD_WIDTH-1:0]   read_word;
     /* verilator lint_on UNUSEDSIGNAL */
+    logic                    hit_update;
+    logic                    hit_write;
+    logic                    take_forward;
+    logic [MASTER_WIDTH-1:0] forward_value;
     logic                    data_load;
     logic                    data_pass;
     logic [4:0]              data_address;
-    logic                    hit_low;
-    logic                    hit_high;
+    logic [MASTER_WIDTH-1:0] data_word;
     logic                    update;
     logic [4:0]              update_address;
-    logic                    take_low;
-    logic                    take_high;
-    logic [MASTER_WIDTH-1:0] data_word;
-    logic [MASTER_WIDTH-1:0] old_value;
     logic [SUM_BITS-1:0]     difference;
     logic [MASTER_WIDTH-1:0] updated;
-    logic [1:0]              forward_valid;
-    logic [1:0][3:0]         forward_entry;
-    logic [1:0][MASTER_WIDTH-1:0] forward_value;
     logic                    write_enable;
     logic [4:0]              write_address;
     logic [MASTER_WIDTH-1:0] write_word;
 
-    assign host_read = pair_read && pair_index[2:0] == 3'(b);
-    assign host_write = pair_write && pair_index[2:0] == 3'(b);
-    assign pass_low = position_valid;
+    assign host_read = pair_read && pair_bank == 3'(b);
+    assign host_write = pair_write && pair_bank == 3'(b);
 
-    if (HAS_HIGH) begin : g_high
-      assign pass_high = stage2;
+    if (EARLY >= 0) begin : g_first_cycle
+      assign pass_early = position_valid && entry_bank(EARLY, entry_now[EARLY]) == 3'(b);
+      assign early_word = entry_word(EARLY, entry_now[EARLY]);
+    end else begin : g_no_first_cycle
+      assign pass_early = 1'b0;
+      assign early_word = '0;
+    end
 
-      always_ff @(posedge clk) begin
-        if (position_valid) begin
-          high_entry <= entry_now[b + 8];
-        end
-      end
-    end else begin : g_no_high
-      assign pass_high = 1'b0;
-      assign high_entry = '0;
+    // Second-cycle pairs take the entry one cycle after position_valid, because the
+    // history holds its samples for the two cycles of a position.
+    if (LATE >= 0) begin : g_second_cycle
+      assign pass_late = stage2 && entry_bank(LATE, entry_now[LATE]) == 3'(b);
+      assign late_word = entry_word(LATE, entry_now[LATE]);
+    end else begin : g_no_second_cycle
+      assign pass_late = 1'b0;
+      assign late_word = '0;
     end
 
     // Read stage
@@ -126,18 +125,18 @@ module veq_adapt_pair
         read_enable <= 1'b0;
         read_pass <= 1'b0;
       end else begin
-        read_enable <= pass_low | pass_high | host_read | broadcast_read[b];
-        read_pass <= pass_low | pass_high;
+        read_enable <= pass_early | pass_late | host_read | broadcast_read[b];
+        read_pass <= pass_early | pass_late;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (pass_low) begin
-        read_address <= {1'b0, entry_now[b]};
-      end else if (pass_high) begin
-        read_address <= {1'b1, high_entry};
+      if (pass_early) begin
+        read_address <= early_word;
+      end else if (pass_late) begin
+        read_address <= late_word;
       end else if (host_read) begin
-        read_address <= {pair_index[3], pair_entry};
+        read_address <= pair_word;
       end else if (broadcast_read[b]) begin
         read_address <= broadcast_address[b];
       end
@@ -153,7 +152,25 @@ module veq_adapt_pair
       .write_data    ({{(WORD_WIDTH-MASTER_WIDTH){1'b0}}, write_word})
     );
 
-    // Macro output stage: look for an update still in flight
+    // Take the newest value of a word still in flight. The macro read misses the
+    // write stage, which lands at the edge of the read and leaves the old word,
+    // and the update stage, which lands one edge later.
+    assign hit_update = update && update_address == read_address;
+    assign hit_write = write_enable && write_address == read_address;
+
+    always_ff @(posedge clk) begin
+      take_forward <= hit_update | hit_write;
+    end
+
+    always_ff @(posedge clk) begin
+      if (hit_update) begin
+        forward_value <= updated;
+      end else if (hit_write) begin
+        forward_value <= write_word;
+      end
+    end
+
+    // Macro output stage
     always_ff @(posedge clk) begin
       if (reset) begin
         data_load <= 1'b0;
@@ -168,16 +185,13 @@ module veq_adapt_pair
       data_address <= read_address;
     end
 
-    assign hit_low = data_pass & ~data_address[4] & forward_valid[0] & (forward_entry[0] == data_address[3:0]);
-    assign hit_high = HAS_HIGH & data_pass & data_address[4] & forward_valid[1] & (forward_entry[1] == data_address[3:0]);
-
-    // Register the read data before any use
     always_ff @(posedge clk) begin
       if (data_load) begin
-        data_word <= read_word[MASTER_WIDTH-1:0];
+        data_word <= take_forward ? forward_value : read_word[MASTER_WIDTH-1:0];
       end
     end
 
+    // Update stage
     always_ff @(posedge clk) begin
       if (reset) begin
         update <= 1'b0;
@@ -188,22 +202,9 @@ module veq_adapt_pair
 
     always_ff @(posedge clk) begin
       update_address <= data_address;
-      take_low <= hit_low;
-      take_high <= hit_high;
     end
 
-    // Update stage
-    always_comb begin
-      if (take_low) begin
-        old_value = forward_value[0];
-      end else if (take_high) begin
-        old_value = forward_value[1];
-      end else begin
-        old_value = data_word;
-      end
-    end
-
-    assign difference = {old_value[MASTER_WIDTH-1], old_value}
+    assign difference = {data_word[MASTER_WIDTH-1], data_word}
                         - {{(SUM_BITS-STEP_WIDTH){step[STEP_WIDTH-1]}}, step};
 
     always_comb begin
@@ -213,22 +214,6 @@ module veq_adapt_pair
         updated = MASTER_MIN;
       end else begin
         updated = MASTER_MAX;
-      end
-    end
-
-    // Newest value of each pair for the next position
-    always_ff @(posedge clk) begin
-      if (reset || pass_start) begin
-        forward_valid <= '0;
-      end else if (update) begin
-        forward_valid[update_address[4]] <= 1'b1;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (update) begin
-        forward_entry[update_address[4]] <= update_address[3:0];
-        forward_value[update_address[4]] <= updated;
       end
     end
 
@@ -249,7 +234,7 @@ module veq_adapt_pair
         write_address <= clear_address;
         write_word <= '0;
       end else if (host_write) begin
-        write_address <= {pair_index[3], pair_entry};
+        write_address <= pair_word;
         write_word <= pair_data;
       end
     end

@@ -3,7 +3,6 @@ module veq_adapt_regs
   import veq_pkg::*;
 #(
   localparam int TAPS = 9,
-  localparam int BANKS = (PAIRS < 8) ? PAIRS : 8,
   localparam int SETTINGS = 7
 ) (
   input  logic                               clk,
@@ -33,8 +32,8 @@ module veq_adapt_regs
   input  logic [BANKS-1:0][MASTER_WIDTH-1:0] bank_data,
   output logic                               pair_read,
   output logic                               pair_write,
-  output logic [3:0]                         pair_index,
-  output logic [3:0]                         pair_entry,
+  output logic [2:0]                         pair_bank,
+  output logic [4:0]                         pair_word,
   output logic [MASTER_WIDTH-1:0]            pair_data,
   output logic                               capture_read,
   output logic [12:0]                        capture_index,
@@ -102,10 +101,20 @@ module veq_adapt_regs
   assign tap_data = write_data[MASTER_WIDTH-1:0];
   assign pair_write = accepted_write & is_pair;
   assign pair_read = accepted_read & is_pair;
-  assign pair_index = address[7:4];
-  assign pair_entry = address[3:0];
   assign pair_data = write_data[MASTER_WIDTH-1:0];
   assign capture_read = accepted_read & is_capture;
+
+  // Place the table entry in its bank and word
+  always_comb begin
+    pair_bank = '0;
+    pair_word = '0;
+    for (int p = 0; p < PAIRS; p++) begin
+      if (address[7:4] == 4'(p)) begin
+        pair_bank = entry_bank(p, address[3:0]);
+        pair_word = entry_word(p, address[3:0]);
+      end
+    end
+  end
   assign capture_index = 13'(address - CAPTURE_BASE);
 
   // Settings registers on a gated clock
@@ -205,7 +214,7 @@ module veq_adapt_regs
 
   // Track reads that wait for a bank or a capture RAM
   logic [2:0] pair_wait;
-  logic [2:0] pair_bank;
+  logic [2:0] read_bank;
   logic       capture_wait;
 
   always_ff @(posedge clk) begin
@@ -224,7 +233,7 @@ module veq_adapt_regs
 
   always_ff @(posedge clk) begin
     if (pair_read) begin
-      pair_bank <= pair_index[2:0];
+      read_bank <= pair_bank;
     end
   end
 
@@ -243,7 +252,7 @@ module veq_adapt_regs
   always_comb begin
     pair_value = '0;
     for (int b = 0; b < BANKS; b++) begin
-      if (pair_bank == 3'(b)) begin
+      if (read_bank == 3'(b)) begin
         pair_value = bank_data[b];
       end
     end

@@ -142,6 +142,9 @@ module veq_adapt_tb;
     end
   end
 
+  // Symbols that lose an update where a pair's cycle follows its bank conflicts
+  int review_symbols [6] = '{0, 0, 0, 1, 0, 2};
+
   task automatic fill_capture(input int mode);
     int sample_const;
     int error_const;
@@ -153,6 +156,9 @@ module veq_adapt_tb;
         1: value = ((sample_const & 63) << 8) | (random_range(0, 3) << 6) | (random_range(0, 63));
         2: value = ((((random_word() & 1) != 0 ? sample_const : -sample_const - 1) & 63) << 8)
                    | (random_range(0, 3) << 6) | (error_const & 63);
+        3: value = (((review_symbols[i % 6] << 4) | random_range(0, 15)) << 8)
+                   | (random_range(0, 3) << 6) | random_range(0, 63);
+        4: value = (random_range(0, 15) << 8) | (random_range(0, 3) << 6) | random_range(0, 63);
         default: value = int'(random_word() & 16'h3fff);
       endcase
       capture[i] = CAPTURE_FIELD_WIDTH'(value);
@@ -557,6 +563,9 @@ module veq_adapt_tb;
     read_register(ADDR_PAIR, value, 1'b1);
     read_register(ADDR_CAPTURE + 4 * 100, value, 1'b1);
 
+    // Write MU while the pass runs, which only the next pass may use
+    write_mu(random_range(0, 6), random_range(0, 10));
+
     // Sample PASS_COUNT twice for the rate
     cycles(500);
     read_register(ADDR_COUNT, count_early, 1'b0);
@@ -710,6 +719,10 @@ module veq_adapt_tb;
     write_mu(random_range(0, 3), random_range(8, 15));
     write_masters(1 << 23);
     run_pass("pass on repeating symbols", 2);
+
+    write_mu(random_range(0, 6), random_range(4, 12));
+    run_pass("pass on symbols 0, 0, 0, 1, 0, 2", 3);
+    run_pass("pass on zero symbols", 4);
 
     // Load with a host write and refused accesses while it runs
     write_masters(1 << 23);
