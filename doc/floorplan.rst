@@ -64,7 +64,7 @@ channels:
 
 Every gap is rounded down to the placement grid, so that no channel is wider
 than 12 um. The die comes out at 1.70 to 1. At SPAN = 4 the adaptation has
-six banks and a fraction of its planned cells, so it is 26 um tall, and the
+eight banks and a fraction of its planned cells, so it is 29 um tall, and the
 column below it holds the top's own logic.
 
 Arrangement
@@ -234,15 +234,17 @@ Macros in the partitions
 
 The slice's capture RAM (33.25 x 46.8 um) sits flush in the north-east corner
 of the core at R0, so its pins on the west edge face the slice's logic, and
-the south edge stays free for the pins. The adaptation's banks (6.08 x
-16.8 um) sit flush with the north edge of its core: one at each end facing
-inward, and back-to-back pairs between them, so every row beside a bank is
-wider than the 14 um that needs a tap. Rows under 14 um beside a macro are
+the south edge stays free for the pins. The adaptation's eight banks (6.08 x
+16.8 um) sit flush with the south edge of its core, which faces the capture
+read path and the slices' update pins in the top: one at each end facing
+inward, and three back-to-back pairs between them, so every row beside a bank
+is wider than the 14 um that needs a tap. The pins cross the banks on M5,
+which the banks leave free. Rows under 14 um beside a macro are
 removed, because they would get no tap.
 
 Each macro is moved by less than a track pitch from the place given here, so
 that its pins lie on the routing tracks, which the router needs to reach
-them (the RAM to y = 85.824 um, the banks to y = 8.4 um, the ADC to x =
+them (the RAM to y = 85.824 um, the banks to y = 1.104 um, the ADC to x =
 179.424 um). The ADC's halo moves with it.
 
 Pin order

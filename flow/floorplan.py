@@ -297,15 +297,16 @@ def plan_partition(level, cells, macros):
         y = snap(core[3] - ram["height"], ROW, "down")
         places.append({"master": "fakeram7_64x256", "index": 0, "x": x, "y": y, "orient": "R0"})
     else:
-        # Banks along the north edge of the core: one flush at each end,
-        # facing inward, and three back-to-back pairs between, so every
-        # gap of rows is wider than the 14 um that taps need.
+        # Banks along the south edge of the core, which faces the capture
+        # read path and the slices' update pins: one flush at each end,
+        # facing inward, and back-to-back pairs between, so every gap of
+        # rows is wider than the 14 um that taps need.
         bank = macros["fakeregfile_32x46"]
         count = bank["count"]
         w = bank["width"]
         pairs = (count - 2) // 2
         gap = (core_width - count * w) / (pairs + 1)
-        y = snap(core[3] - bank["height"], ROW, "down")
+        y = snap(core[1], ROW, "up")
         x = core[0]
         places.append({"master": "fakeregfile_32x46", "index": 0, "x": snap(x, SITE), "y": y, "orient": "MY"})
         x += w + gap
