@@ -50,6 +50,9 @@ help:
 	@echo "  make image-LEVEL       picture of the placed level"
 	@echo "  make pins-LEVEL        regenerate the committed pin order"
 	@echo "  make check-floorplan   hold the placed levels to the floorplan targets"
+	@echo "  make handoff           the integration package in build/handoff, then its check"
+	@echo "  make check-handoff     check that the package is complete and its views agree"
+	@echo "  make check-handoff-selftest  the check against planted faulty packages"
 
 # Synthesis
 

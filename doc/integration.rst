@@ -2,16 +2,24 @@
 Integration notes
 =================
 
-The equalizer is handed to the DSP's top level as one hard block,
-``veq_top``, with the ADC macro ``rx_adc`` as a black box inside it. You
-receive its layout, abstract, timing views, netlist, parasitics, constraints
-and pin order, built from a clean checkout by the project's make targets.
+The equalizer reaches the DSP's top level as one hard block, ``veq_top``,
+498.776 x 293.760 um, with the ADC macro ``rx_adc`` as a black box on its
+south edge. Inside it are four placements of the slice partition
+(``veq_slice``), the adaptation partition (``veq_adapt``) and the top's own
+logic. Signals use M1 to M7 and a power grid on M8 and M9 covers the whole
+block. This page tells you how to place, clock, reset, test and supply the
+block from the hand-off package alone.
 
-Hand-off views
-==============
+The package
+===========
 
-``make handoff`` builds every level to GDS if needed, writes the abstract and
-timing views of each level, and collects them in ``build/handoff/LEVEL/``.
+``make handoff`` collects the package in ``build/handoff/`` from the finished
+layouts in ``build/``, writing the top's abstract and timing views first if
+they are missing or older than its layout, and then checks it. Give the name
+of the run that built the layouts as ``HANDOFF_RUN=NAME``, so that the tables
+name it. The package contains a copy of this page (``README.rst``) and of the
+Interface page (``interface.rst``), one folder for each level and one for the
+ADC:
 
 .. list-table::
    :header-rows: 1
@@ -19,72 +27,398 @@ timing views of each level, and collects them in ``build/handoff/LEVEL/``.
    * - File
      - Content
    * - ``LEVEL.gds``
-     - layout; the top's merges the partitions' GDS, and the ADC stays a
-       black box with no GDS
+     - layout. The top's GDS holds the partitions. The ADC and the memories
+       inside the partitions (``fakeram7_64x256``, ``fakeregfile_32x46``)
+       are empty cells, to be filled with the layouts of those macros.
    * - ``LEVEL.lef``
-     - abstract of the level
+     - abstract, with obstructions on every layer from M1 to M9
    * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-     - timing views at SS, TT and FF, each written in a session of its own
-       from constraints without input drivers
-   * - ``LEVEL.v``
-     - final netlist, scan chains stitched
-   * - ``LEVEL.spef``
-     - extracted parasitics of the final layout
-   * - ``LEVEL.def``
-     - final layout as DEF
-   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_interfaces.sdc``
-     - constraints by mode; the interfaces file is sourced by both
-   * - ``LEVEL.pins``
-     - pin order by edge
+     - timing views at SS (0.63 V, 100 C), TT and FF
+   * - ``LEVEL.v``, ``LEVEL.spef``, ``LEVEL.def``
+     - final netlist with the scan chains stitched, its parasitics and the
+       final layout
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - constraints of mode ``func`` or ``shift`` at corner ``slow`` or
+       ``fast``, which read no other file
+   * - ``LEVEL_budgets.csv``
+     - every port with its clock, clock edge, budget and the slack it met
+   * - ``LEVEL_pins.csv``
+     - every signal pin with its edge, layer and position
+   * - ``LEVEL_scan_chains.tsv``
+     - the level's scan chains, flop by flop
+   * - ``veq_top_bumps.csv``, ``veq_top_power_sources.csv``,
+       ``veq_top_power.csv``
+     - supply bumps, the feed points of the drop analysis, and the power
+       and drop share of each part
    * - ``rx_adc/``
-     - the ADC's LEF and Liberty views
+     - the ADC's abstract, Liberty views at SS, TT and FF, simulation model,
+       RTL stub and pin order, as the project wrote them
 
-Ports, clocks and budgets
-=========================
+Every table is comma-separated. Its first line says how it was generated and
+which run its figures come from, and the second line names the columns.
+Lengths are in um and times in ps.
 
-The ports, registers and responses are given in *Interface*. The top's port
-budgets are those of the specification (decisions 270 ps out against
-``fec_clk`` at its pin, transmit bus 300 ps each way, AHB-Lite 1.0 ns each
-way), counted from the mean clock arrival at the port registers. *Timing*
-derives them and the partitions' budgets. ``fec_clk`` forwards rx_clk, so
-the decoder must capture ``dec_data`` with it. rx_clk itself is no port: it
-starts at the ADC's ``clk_div`` pin, and ``scan_clk`` replaces it when
-``scan_mode`` is 1.
+``make check-handoff`` checks the package again. Every file must be there and
+readable, and the pin table, the abstract, the netlist and the three timing
+views of each level, and of the ADC, must name the same pins with the same
+directions. The GDS must hold its level with nothing empty but the ADC and the
+memories, and no SDC file may source another file. ``make
+check-handoff-selftest`` runs the check on a small planted package, which must
+pass, and on copies of it with a missing pin, a renamed pin, a cut table line
+and an empty file, each of which must fail with exactly its fault.
 
-The ADC pin order on its north face, west to east, is samples 54 to 71,
-samples 0 to 17, ``clk_div``, samples 18 to 35 and samples 36 to 53. *ADC macro
-views* gives the pin layer, pitch and the timing bounds of each view. The
-ADC's x origin must lie on a multiple of 0.192 um, so that its pins and
-strips land on routing tracks.
+Placing the block
+=================
+
+The views describe the block in orientation R0. Place its origin on your
+routing grid, so that its pins land on your tracks. The pins lie on three
+edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layers
+     - Pins
+   * - north
+     - M5
+     - scan chain ends, the AHB-Lite port with ``hclk`` and
+       ``ahb_hresetn``, ``rx_rst_n``, ``scan_clk``, ``scan_mode``, ``scan_en``
+   * - east
+     - M4, M6
+     - decisions and ``fec_clk`` in the south half, the transmit input,
+       ``tx_clk`` and ``tx_rst_n`` in the north half
+   * - west
+     - M4, M6
+     - the transmit output, in the north half
+
+The south edge has no pins. The ADC (140 x 90 um) sits flush with it, with
+its origin at x = 179.424 um, and its pins face north into the block. The ADC
+needs 10 um of placement keep-out on its west, south and east sides and 3 um
+on its pin side. The block holds the west, east and north keep-outs inside
+its outline. The south one lies outside it, so you must keep a strip 10 um
+deep south of the block edge free of placement from x = 169.424 um to
+x = 329.424 um.
+
+No signal of the chip may cross the block, because the abstract obstructs
+every layer up to M9.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period (ps)
+     - Captures
+   * - ``rx_clk``
+     - the ADC's ``clk_div`` pin inside the block
+     - 677.5
+     - the ADC samples (falling edge), the equalizer and the partitions
+       (rising edge)
+   * - ``fec_clk``
+     - output port, ``rx_clk`` forwarded
+     - 677.5
+     - nothing inside. The FEC decoder captures ``dec_data`` and
+       ``dec_valid`` with it
+   * - ``tx_clk``
+     - input port, east
+     - 677.5
+     - the transmit bus, in and out
+   * - ``hclk``
+     - input port, north
+     - 2000
+     - the AHB-Lite port
+   * - ``scan_clk``
+     - input port, north
+     - 5000
+     - everything on ``rx_clk``, in shift mode only
+
+The three functional clocks are mutually asynchronous. ``rx_clk`` is no port
+of the block, so you do not drive it.
+
+The block launches ``dec_data`` and ``dec_valid`` on the rising edge of
+``rx_clk`` and forwards that edge as ``fec_clk``. Capture them in the decoder
+on the next rising edge of ``fec_clk``. At the block's pins the data settles
+at most 387.5 ps after the ``fec_clk`` edge that launched it (the 677.5 ps
+period less the 270 ps budget and 20 ps of uncertainty), and it does not
+change until 8 ps after that edge. The 270 ps are yours for the wire to the
+decoder, its clock skew and its setup time.
+
+The transmit bus is sampled and launched on the rising edge of ``tx_clk``.
+Each input may arrive up to 300 ps after the edge, and each output leaves you
+300 ps before the next edge. AHB-Lite has 1.0 ns each way. These budgets
+count from the mean arrival of the clock at the block's port registers, not
+from the clock pin (about 400 ps later for ``tx_clk`` at SS), and the timing
+views and the SDC files include that arrival.
+
+Using the constraints
+---------------------
+
+The project's own constraints count port budgets from the mean clock arrival
+of the built clock tree. The package's SDC files give the same budgets as
+plain delays from the ideal clock edge, with that arrival added, so each
+file holds only at its corner. Its header states the arrival of each clock.
+Each file was read back on the final layout, and every port's worst setup
+and hold slack came out within 0.5 ps of the project's constraints.
+
+``write_sdc`` drops the comments, so the reasons for the exceptions are
+given here:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Reason
+   * - case analysis on ``scan_mode``, ``scan_en``, ``scan_clk`` (func) and
+       on ``u_adc/clk_div`` (shift)
+     - each mode's setting of the root clock multiplexer, the scan flops and
+       the clock gates, and the idle clock of the mode
+   * - 54 ps of setup and 42 ps of hold uncertainty between the rising and
+       falling edges of ``rx_clk`` in func (270 and 258 ps in shift)
+     - 5% duty-cycle allowance, because the ADC's divided clock has no
+       specified duty cycle
+   * - ``set_max_delay 677.5 -ignore_clock_latency`` between ``hclk`` and
+       ``rx_clk``, with no hold check
+     - the register crossing, whose held words must settle before the
+       synchronized flag that qualifies them
+   * - ``set_max_delay 677.5`` from ``rx_rst_n`` and ``tx_rst_n``, with no
+       hold check
+     - asynchronous reset pins, each taken by a two-stage synchronizer
+
+Budgets and pin order
+---------------------
+
+``veq_top_budgets.csv`` has a row for each port in each mode. ``min_ps`` and
+``max_ps`` are the budgets as the specification gives them. The slack columns
+come from the sign-off timing reports when ``build/signoff/`` held them at
+packaging time, and otherwise from the final layout timed by the packaging
+step (column ``slack_from``). A port without a budget carries a note that
+says why: a clock, a pin held by case analysis, or an asynchronous reset
+bounded by ``set_max_delay``. An input that reaches no register has a budget
+and no slack. The
+partitions' tables give the budgets that the top was closed against (inputs
+0 to 500 ps, with 25 ps least, outputs 0 to 460 ps).
+
+In ``LEVEL_pins.csv`` the position runs west to east on the north and south
+edges and south to north on the east and west edges. ``rx_adc_pins.csv``
+gives the ADC's pin order in its own frame.
 
 Scan
 ====
 
-The 24 chains end at the top's ``scan_in`` and ``scan_out`` ports: chains
-4s to 4s+3 run through slice s, 16 to 19 through the adaptation, 20 and 21
-through the top's rx_clk flops (each headed by the falling-edge ADC capture
-flops), 22 through the tx_clk flops and 23 through the hclk flops. SDFH has
-only an inverted output, so data inverts at every stage of a chain. *Back
-end* gives the chain lengths.
+Every flop is on one of 24 chains. A chain stays within one clock domain and
+one level, and both of its ends are top-level ports (``scan_in[k]``,
+``scan_out[k]``). SDFH has only an inverted output, so the data inverts at
+every stage of a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock in shift
+     - Level
+     - Flops a chain
+   * - 0 to 15
+     - ``scan_clk``
+     - slice s holds chains 4s to 4s+3
+     - 2,805
+   * - 16 to 19
+     - ``scan_clk``
+     - adaptation
+     - 626
+   * - 20, 21
+     - ``scan_clk``
+     - top, headed by the falling-edge ADC capture flops
+     - 2,895 and 2,896
+   * - 22
+     - ``tx_clk``
+     - top
+     - 437
+   * - 23
+     - ``hclk``
+     - top
+     - 104
+
+The counts are those of the build at c4456ca (``ci-6``). Each level's
+``LEVEL_scan_chains.tsv`` lists its chains flop by flop, from the scan input
+on (chain, position, instance, clock edge), and its netlist holds them as
+stitched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - ``rx_clk`` from the ADC, ``tx_clk``, ``hclk``. Hold ``scan_clk`` at 0.
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk``, ``tx_clk`` and ``hclk`` at 200 MHz. The ADC's clock is
+       deselected at the root multiplexer.
+
+In func the scan ports keep 100 ps outside the block, and in shift 2000 ps.
+Chains 20 and 21 take their ``scan_in`` on the falling edge of the shift
+clock, because their first flops are the falling-edge capture flops above the
+ADC.
+
+Resets
+======
+
+All three resets are active low. ``rx_rst_n`` and ``tx_rst_n`` may be
+asserted and released at any time, because each passes a two-stage
+synchronizer on its own clock. ``ahb_hresetn`` is synchronous to ``hclk``.
+No order between the three is required, and a reset of one domain leaves the
+others running. Keep each reset low for at least its minimum length, with its
+clocks running:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clocks that must run
+     - First transfer after release
+   * - ``rx_rst_n``
+     - 6 ns (nine ``rx_clk`` and three ``hclk`` cycles)
+     - ``rx_clk`` (the ADC's ``clk_div``) and ``hclk``
+     - ``dec_valid`` rises with the first block that enters the front end
+   * - ``tx_rst_n``
+     - three ``tx_clk`` cycles
+     - ``tx_clk``
+     - ``tx_in_valid`` at the third rising edge of ``tx_clk`` after the
+       release (the fourth if the synchronizer resolves late)
+   * - ``ahb_hresetn``
+     - three ``hclk`` cycles
+     - ``hclk``
+     - an address phase at the first rising edge of ``hclk`` at which
+       ``ahb_hresetn`` is high
+
+During an rx reset, every register access ends with ERROR and ``dec_valid``
+is 0. During a tx reset ``tx_out_valid`` is 0. The data outputs have no
+reset and carry whatever flows while their valid is 0.
 
 Power
 =====
 
-The block routes signals on M1 to M7 and keeps M8 and M9 for a power grid
-over the whole die, as dense as the ADC needs (28.6% of each layer per rail).
-Connect the grid at the bumps on the 30 um lattice that the floorplan lists
-(``mesh.bumps`` in the top's ``floorplan.json``). The static
-drop limit of 2% per rail is split as 1.5% at the top and 0.5% in each
-partition. Analysis takes 105 mW for the ADC, 6 mW for each capture RAM and
-1 mW for each coefficient bank.
+The block has one supply pair, VDD and VSS, at 0.7 V. Its grid runs on M8
+and M9 over the whole outline (1.6 um straps, 5.6 um pitch a rail, 28.6% of
+each layer a rail) and expects its supply at bumps on M9. The bumps lie on a
+30 um lattice centred on the block, 16 columns by 10 rows, with VDD and VSS
+alternating along every row and column and the first row 11.88 um from the
+south edge. Each has a 16 um pad. ``veq_top_bumps.csv`` lists them, and
+``veq_top_power_sources.csv`` lists the points under the pads at which the
+drop analysis fed the grid. The ADC's VDD and VSS strips on M7 join the M8
+straps above it inside the block.
 
-Known limits of this hand-off
-=============================
+.. list-table::
+   :header-rows: 1
 
-The block is not signed off. The README lists what is closed and what is
-open, with the run each figure comes from. SPAN is 4, chosen at the first
-synthesis as the value whose slice comes nearest the planned size, so the
-adaptation holds six pairs in six coefficient banks. The timing views of the
-partitions come from their own final layouts, and the flat timing across the
-levels (``make check-flat-timing``) is the reference for paths that cross a
-partition boundary.
+   * - Part
+     - Power (mW)
+     - Current at 0.7 V (mA)
+     - Run
+   * - each of four slices
+     - 75.9
+     - 108.4
+     - ``signoff-slice-1``
+   * - adaptation
+     - 61.4
+     - 87.7
+     - ``signoff-adapt-2``
+   * - top's own cells
+     - 40.7
+     - 58.1
+     - the top's sign-off power analysis (Floorplan, section Static drop)
+   * - ADC
+     - 105
+     - 150
+     - the ADC's own figures
+   * - block
+     - 510.7
+     - 729.6
+     -
+
+The static drop limit of 2% a rail is shared out as 1.5% (10.5 mV) for the
+top's grid and 0.5% (3.5 mV) inside each partition. Your chip's grid must
+hold the supply at the bumps, because its own drop adds to these.
+``veq_top_power.csv`` takes these figures from the sign-off reports that
+``build/signoff/`` holds at packaging time, and marks a level without one as
+not measured.
+
+Metal fill
+==========
+
+The block draws filler and decap cells in its rows and no metal fill on any
+layer. You must add the metal fill that the chip's density rules need, over
+the whole block from M1 to M9, after you merge the layouts of the ADC and the
+memories.
+
+Sign-off status
+===============
+
+The block is not signed off. These are the runs on the layout of the build
+at c4456ca (``ci-6``), from which the package was made:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Result
+   * - ``veq_slice``
+     - ``signoff-slice-1``
+     - SIGNOFF PASS
+   * - ``veq_adapt``
+     - ``signoff-adapt-2``
+     - SIGNOFF OPEN. ``scan_in[3]`` meets its chain's first flop with no
+       buffer, and hold misses there by 1.4 ps at SS in both modes.
+   * - ``veq_top``
+     - ``signoff-top-1``
+     - not finished. Clocks fail on the falling-edge capture flops at
+       ``scan_in[20]`` and ``scan_in[21]``, 247 ps before the mean arrival by
+       design, and on a clock slew of 62.9 ps at TT against 60 ps. Static
+       drop fails at the adaptation's pins (4.03% on VDD, 4.52% on VSS). DRC,
+       mutants and the level checks had not ended, so the run has no verdict
+       and its figures were not recorded.
+   * - flat timing
+     - ``ci-6``
+     - setup +8.0 ps and hold +30.3 ps at SS, hold +10.7 ps at FF. The clock
+       skew across the partition ports is 35.9 ps at SS against 33.875 ps on
+       six register pairs (open).
+
+Final sign-off
+--------------
+
+This table receives the results of the final sign-off run of every level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+     - Setup and hold slack (ps)
+     - Static drop
+   * - ``veq_slice``
+     -
+     -
+     -
+     -
+   * - ``veq_adapt``
+     -
+     -
+     -
+     -
+   * - ``veq_top``
+     -
+     -
+     -
+     -

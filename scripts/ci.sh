@@ -55,6 +55,10 @@ step flow-veq_top make flow-veq_top
 step check-power-sources make check-power-sources
 step check-power-sources-selftest make check-power-sources-selftest
 
+# Integration package and its check
+step handoff make -j4 handoff HANDOFF_RUN=ci
+step check-handoff-selftest make check-handoff-selftest
+
 # Constraints and taps on every placed level
 for level in veq_slice veq_adapt veq_top; do
   step early-$level make early-$level
