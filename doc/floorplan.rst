@@ -295,14 +295,16 @@ Power grid
 The static drop budget is 2% of the supply: 1.5% at the top and 0.5% in each
 partition.
 
-A partition has M1 and M2 rails, M5 straps (0.12 um at 5.4 um) and M6 straps
-(0.288 um at 5.4 um), and exposes its M6 straps as its supply pins. Its
-memories' M4 supply pins join M5 straps over them at 2.7 um.
+A partition has M1 and M2 rails, M5 straps (0.12 um at 1.35 um) and M6
+straps (0.288 um at 2.7 um). Its memories' M4 supply pins join M5 straps over
+them at 0.54 um. Its supply pins are pieces of its M6 straps, described
+below.
 
 The top has the same rails and M5 and M6 straps for its own cells, M7 straps
 (0.544 um at 10.8 um) and a grid on M8 and M9 over the whole die. M8 and M9
-carry no signals. The partitions' M6 pins join M7 straps over them, which
-join the grid, and the ADC's M7 strips join the M8 straps over it.
+carry no signals. Over each partition the top draws pairs of M7 straps, one
+of each rail, which join the partition's pin pieces below and the grid
+above, and the ADC's M7 strips join the M8 straps over it.
 
 .. list-table::
    :header-rows: 1
@@ -311,10 +313,14 @@ join the grid, and the ADC's M7 strips join the M8 straps over it.
      - Width (µm)
      - Pitch of one rail (µm)
      - Share of the layer per rail
-   * - M7 over the partitions
+   * - M7 over the slices
      - 0.544
      - 10.8
      - 5.0%
+   * - M7 over the adaptation
+     - 0.544
+     - 2.7
+     - 20.1%
    * - M8, M9
      - 1.6
      - 5.6
@@ -330,12 +336,55 @@ two by a single lengthened strap a rail.
 
 The drop analysis feeds a block's current into the middle of each of its
 supply pins. So the M8 straps of the two rails lie a quarter pitch either side
-of the ADC's middle row (M8 offset 4.4 um, M9 offset 2 um), and over each
-partition a pair of M7 straps of the two rails, 0.072 um apart, straddles the
-partition's middle. The via arrays between M6 and M7 use a cut pitch of
-0.078 um and those between M8 and M9 one of 0.114 um, because the default
-arrays break the kit's via spacing. M8 and M9 get the extraction rules'
-resistance (8.4 and 8.9 mΩ/µm), which the platform leaves out.
+of the ADC's middle row (M8 offset 4.4 um, M9 offset 2 um). The via arrays
+between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 one
+of 0.114 um, because the default arrays break the kit's via spacing. M8 and M9
+get the extraction rules' resistance (8.4 and 8.9 mΩ/µm), which the platform
+leaves out.
+
+Partition supply pins
+---------------------
+
+The top reaches a partition's M6 straps only where its own M7 straps cross
+them, and the drop analysis feeds each supply pin shape of a block at its
+middle. A partition's supply pins are therefore not its whole M6 straps but
+pieces of them, 1.16 um long, one under each pair of the top's M7 straps. Both
+the partition's own analysis and the top's then feed the partition exactly
+where the vias are. The two straps of a pair stand 0.072 um apart, the pairs
+straddle the partition's middle and repeat at the pitch that
+``flow/floorplan.py`` gives each level (``STRAP_PITCH``). Each piece spans
+both straps of its pair, so one cut serves a slice at R0 and at R180. The
+partition's grid script cuts its pins when the grid is built, and the top's
+grid script places the pairs by the same rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Pair pitch (µm)
+     - Pieces per rail
+   * - ``veq_slice``
+     - 10.8
+     - 637
+   * - ``veq_adapt``
+     - 2.7
+     - 513
+
+The adaptation draws 14.5 W/mm², three times the slice, and most of it in
+its coefficient banks. A bank's current runs along the 0.288 um M6 straps
+(1.3 Ω/µm) to the nearest piece, so the partition's own drop follows the pair
+pitch: 0.98% at 10.8 um, 0.60% at 5.4 um and 0.46% at 2.7 um, its own M6
+pitch. A partition with a new outline or other macros keeps the rule, since
+the pieces follow from its width and its pitch whenever its grid is built,
+but its own drop must be judged again.
+
+``scripts/check_power_sources.py`` reads the top's final DEF and the
+partitions' LEFs, and fails if any piece lies under no M7 strap of its net or
+takes no via:
+
+.. code-block:: sh
+
+   python3 scripts/check_power_sources.py --def TOP_DEF --lef SLICE_LEF ADAPT_LEF
 
 Bumps
 -----
@@ -348,9 +397,12 @@ to the adaptation. The routed top has 16 columns and 10 rows, with the first
 row 11.9 um from the south edge (80 bumps a rail). Where the rails fall
 relative to the ADC's middle row matters more than the count: a lattice
 stretched to 27.4 um in y, with 187 bumps, put a VSS bump nearest that row and
-raised the ADC's drop from 1.5% to 2.0%. Each bump has a 16 um pad, and the
-sources of the drop analysis are the points on the M9 straps of its rail
-under the pad, two or three a bump. ``floorplan.json``
+raised the ADC's drop from 1.5% to 2.0%. Each bump has a round 16 um pad,
+whose vias take every M9 strap of its rail that it covers, along the strap's
+chord under the pad. The sources of the drop analysis are points 1.6 um apart
+along those chords, each feeding a square of its strap, about 21 a bump.
+Points beyond the end of a strap (at the outermost M8 strap of its rail) are
+left out. ``floorplan.json``
 in the top's floorplan folder lists the bumps and these points
 (``mesh.bumps``, ``mesh.sources``), and the sign-off reads them from
 ``signoff/veq_top.power.toml``. Write that file again whenever the die or
@@ -363,11 +415,10 @@ the lattice changes (``make check-power-sources`` fails while it is stale):
 Static drop
 -----------
 
-The drop was analysed at sign-off (``--only power,ir``) on the routed top,
-with 507 mW in all: each slice at 75.1 mW and the adaptation at 61.5 mW
-(``macro_mw`` in ``signoff/veq_top.toml``, from their own power checks), the
-ADC at 105 mW and the top's own cells at 40.7 mW. The worst drop of each part
-is:
+The drop is judged at sign-off (``--only ir,grid``) on the routed top, with
+512 mW in all: each slice at 75.9 mW and the adaptation at 61.4 mW (from
+their own runs' power check), the ADC at 105 mW and the top's own cells. The
+worst drop of each part, in run ``so-top-1`` of the power-grid run record, is:
 
 .. list-table::
    :header-rows: 1
@@ -375,30 +426,23 @@ is:
    * - Where
      - VDD
      - VSS
-     - With split partition pins (VDD, VSS)
    * - Adaptation pins
-     - 4.79%
-     - 5.75%
-     - 0.72%, 0.96%
-   * - Top cells north of the adaptation
-     - 1.59%
-     - 1.82%
-     - 1.27%, 1.21%
-   * - ADC pins
-     - 1.51%
-     - 1.32%
-     - 1.52%, 1.32%
+     - 0.17%
+     - 0.23%
    * - Slice pins
-     - 1.40%
-     - 1.54%
-     - 0.34%, 0.34%
+     - 0.11%
+     - 0.11%
+   * - ADC pins
+     - 1.01%
+     - 1.04%
+   * - Top cells (east end of the middle channel)
+     - 1.35%
+     - 1.32%
 
-The partitions exceed the limit only because each of their M6 supply straps
-is one pin shape, into whose middle the analysis feeds the block's share of
-current: the adaptation's five straps a rail take 17.6 mA each at a single
-point. The last column comes from the same layout with each strap given as
-10.8 um pieces centred on the top's strap pairs, as the partitions' views
-should give it. The ADC's VDD, at 0.01% over the limit, stays open.
+The partitions' own runs read 0.46% (adaptation) and 0.25% (slice), so a
+partition's cells stay within the 2% budget. The top's worst cells are the
+clock and output buffers at the east end of the middle channel, where the
+top's own M5 straps are 5.4 um apart.
 
 Running the flow
 ================

@@ -91,3 +91,108 @@ trial with the partitions' M6 pins cut into 10.8 um pieces under the top's
 M7 straps gave 0.72% / 0.96% there and 1.52% / 1.32% at the ADC, but the
 views were not changed. The final figures are those of the whole sign-off
 run of the top.
+
+Partition supply pins and bump pads
+===================================
+
+The top's whole sign-off run 1 failed ``ir`` at the adaptation's pins::
+
+    FAIL  ir   drop/VDD: 4.0277 % (at most 1.5), 28.2 mV at u_adapt
+               drop/VSS: 4.5193 % (at most 1.5), 31.6 mV at u_adapt
+
+Each partition's supply pins were its whole M6 straps, nine a rail on the
+adaptation, and the analysis fed each strap's share of the block's current
+(9.8 mA) at its middle, next to the one M7 pair that straddles the middle. The
+top's other M7 pairs crossed the same straps every 10.8 um, but nothing was
+fed there. The partition's own run made the opposite error and held each
+strap ideal along its whole length. Neither was the real connection, which is
+a via array wherever a pair crosses a strap.
+
+The partitions now cut their pins to those crossings when their grid is
+built. Each piece is 1.16 um long and spans both straps of its pair, so it
+serves either orientation, and the top places its pairs by the same rule
+(the floorplan guide, section Partition supply pins). Fed only at the pieces,
+the adaptation's own run showed how far its banks' current runs along the
+M6 straps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Pair pitch over the adaptation
+     - Adaptation's own drop, VDD / VSS
+   * - ``so-adapt-base`` (whole straps as pins)
+     - 10.8 um
+     - 0.413% / 0.416%
+   * - ``so-adapt-1``
+     - 10.8 um
+     - 0.985% / 0.978%
+   * - trial on the same layout, pins cut again
+     - 5.4 um
+     - 0.600% / 0.621%
+   * - ``so-adapt-2``
+     - 2.7 um
+     - 0.462% / 0.463%
+
+Over the adaptation the pairs therefore repeat at 2.7 um, its own M6 pitch,
+and over the slices at 10.8 um, where the slice's own run reads 0.246% /
+0.245% (``so-slice-1``, against 0.19% with whole straps).
+
+With the cut pins, the top's drop at the adaptation fell below 0.7%, but the
+ADC stayed at 1.52% on VDD (run ``so-top-1-points``). The ADC's current
+reached the bumps through sources that were single 1.6 um squares on each M9
+strap at the bump's centre row, where a 16 um pad takes the strap along its
+whole chord. The sources are now points 1.6 um apart along each chord of a
+round pad (3,309 in all, against 455), and none lies beyond the end of a
+strap. The whole top, in run ``so-top-1``::
+
+    PASS  ir   drop/VDD: 1.3459 % (at most 1.5), 9.42 mV at clkbuf_9_10_0_net404 (473.688, 135.27)
+               drop/VSS: 1.3164 % (at most 1.5), 9.21 mV at output334 (472.608, 135)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst drop, VDD / VSS
+     - Adaptation pins
+     - Slice pins
+     - ADC pins
+     - Top cells
+   * - whole sign-off run 1
+     - 4.03% / 4.52%
+     - 1.15% / 1.27%
+     - 1.52% / 1.32%
+     - 1.49% / 1.79%
+   * - ``so-top-1-points``, cut pins
+     - 0.43% / 0.68%
+     - 0.28% / 0.27%
+     - 1.52% / 1.32%
+     - 1.49% / 1.40%
+   * - ``so-top-1``, cut pins and pad sources
+     - 0.17% / 0.23%
+     - 0.11% / 0.11%
+     - 1.01% / 1.04%
+     - 1.35% / 1.32%
+
+All three top runs drew 512 mW, with the partitions at their own runs' power
+(75.9 mW a slice, 61.4 mW for the adaptation). The worst top cells of run 1
+lay north of the adaptation; in ``so-top-1`` they are clock and output
+buffers at the east end of the middle channel, next to a VSS bump, so their
+drop comes from the top's own rails and M5 straps (5.4 um apart).
+
+Checks
+------
+
+``grid`` and ``lvs`` pass at every level (``so-slice-1``, ``so-adapt-2``,
+``so-top-1-lvs``), and ``scripts/check_power_sources.py`` finds all 6,122
+pin pieces of the five partitions under an M7 strap of their net with a via.
+It fails on both planted cases in ``tests/cases/power_sources``. The top's
+DRC was not run, since it takes most of an hour. The pairs over the
+adaptation have the same widths, spacing and via arrays as before at a
+quarter of the pitch, and the outermost pair at each end lies over the
+partition's margin and has no piece under it.
+
+The relaid partitions closed at 3.5 ps (slice, after the ECO) and 7.5 ps
+(adaptation) of setup slack at SS. The top missed setup by 1.8 ps at SS on
+the crossing from ``u_ahb_slave.request_word`` to ``u_register_rx.word``, and
+its ECO repair was rejected, so that layout still needs a timing fix. Its
+hold slack at FF was 1.0 ps.

@@ -6,11 +6,11 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails on M1 and M2, straps on M5 and M6; M6 becomes the partition's supply
-# pins along the whole of each strap, since the top feeds every strap from
-# M7. The M5 straps stand 1.35 um apart because the thin rails and their
-# stacked vias up to M5 carry most of the drop: beside a memory, where the
-# halo leaves a strap without rails, a clock buffer lost 0.5% at 2.7 um.
+# Rails on M1 and M2, straps on M5 and M6, whose straps carry the
+# partition's supply pins. The M5 straps stand 1.35 um apart because the
+# thin rails and their stacked vias up to M5 carry most of the drop: beside
+# a memory, where the halo leaves a strap without rails, a clock buffer lost
+# 0.5% at 2.7 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -34,3 +34,46 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memories -ha
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 0.54 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
+
+# Supply pins: the top joins each M6 strap only where one of its M7 strap
+# pairs crosses it, so the pins are cut to those places, and the drop
+# analysis at both levels feeds the partition there. The pairs straddle the
+# middle of the partition and repeat at the level's strap pitch, which holds
+# in either orientation, so each piece spans both straps of a pair.
+source $::env(FLOORPLAN_DIR)/floorplan.tcl
+
+proc cut_supply_pins {args} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  set half [expr {round(($::strap_width + $::strap_spacing / 2.0) * $micron)}]
+  set pitch [expr {round([dict get $::strap_pitch $::env(DESIGN_NAME)] * $micron)}]
+  set reach [expr {[$die dx] / $pitch + 1}]
+  foreach name {VDD VSS} {
+    foreach term [[$block findNet $name] getBTerms] {
+      foreach pin [$term getBPins] {
+        set straps [lmap box [$pin getBoxes] {
+          list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }]
+        odb::dbBPin_destroy $pin
+        set pin [odb::dbBPin_create $term]
+        foreach strap $straps {
+          lassign $strap layer x0 y0 x1 y1
+          for {set k -$reach} {$k <= $reach} {incr k} {
+            set centre [expr {$middle + $k * $pitch}]
+            if {$centre - $half >= $x0 && $centre + $half <= $x1} {
+              odb::dbBox_create $pin $layer [expr {$centre - $half}] $y0 [expr {$centre + $half}] $y1
+            }
+          }
+        }
+        $pin setPlacementStatus FIRM
+        puts "pdn: $name pins cut to [llength [$pin getBoxes]] pieces under the top's straps"
+      }
+    }
+  }
+}
+
+# The flow calls pdngen after this file, and the pins exist only then, so
+# the cut runs when that call returns
+trace add execution pdngen leave cut_supply_pins

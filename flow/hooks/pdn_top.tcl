@@ -27,20 +27,18 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Partitions: their M6 pins join M7 straps, which join the grid above. The
-# drop analysis feeds a block's current into the middle of each of its M6
-# pins, so a pair of straps of the two rails, at the least spacing,
-# straddles the middle of each partition.
+# Partitions: pairs of M7 straps of the two rails, at the least spacing,
+# straddle the middle of each partition and repeat at the strap pitch. Each
+# partition cuts its M6 pins to the places under these pairs by the same
+# rule, so every pin piece takes a via array.
 set micron [[ord::get_db_block] getDbUnitsPerMicron]
-set strap_width 0.544
-set strap_spacing 0.072
-set strap_pitch 10.8
 foreach partition {veq_slice veq_adapt} {
   set middle [expr {[[[ord::get_db] findMaster $partition] getWidth] / 2.0 / $micron}]
+  set pitch [dict get $strap_pitch $partition]
   set first [expr {$middle - ($strap_width + $strap_spacing) / 2}]
-  set offset [expr {$first - floor($first / $strap_pitch) * $strap_pitch}]
+  set offset [expr {$first - floor($first / $pitch) * $pitch}]
   define_pdn_grid -name $partition -voltage_domains CORE -macro -cells $partition
-  add_pdn_stripe -grid $partition -layer M7 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $offset
+  add_pdn_stripe -grid $partition -layer M7 -width $strap_width -spacing $strap_spacing -pitch $pitch -offset $offset
   add_pdn_connect -grid $partition -layers {M6 M7} -cut_pitch {0.078 0.078}
   add_pdn_connect -grid $partition -layers {M7 M8}
 }
