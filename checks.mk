@@ -244,3 +244,21 @@ check-power-sources-selftest:
 .PHONY: power-sources
 power-sources:
 	$(PYTHON) flow/floorplan.py sources --plan $(call floorplan_dir,veq_top)/floorplan.json --out $(POWER_SOURCES)
+
+# Partition supply pieces under the top's M7 straps, each with a via
+.PHONY: check-pin-feeds check-pin-feeds-selftest
+check-pin-feeds:
+	$(PYTHON) scripts/check_power_sources.py --def $(call final_def,veq_top) \
+		--lef $(call views_dir,veq_slice)/veq_slice.lef $(call views_dir,veq_adapt)/veq_adapt.lef
+
+# The fed layout must pass, and the two planted faults must fail
+check-pin-feeds-selftest:
+	@cases=tests/cases/power_sources; \
+	$(PYTHON) scripts/check_power_sources.py --def $$cases/fed.def --lef $$cases/partition.lef > /dev/null \
+		|| { echo "check-pin-feeds-selftest: FAIL, the fed layout failed"; exit 1; }; \
+	for bad in via_missing strap_moved; do \
+		if $(PYTHON) scripts/check_power_sources.py --def $$cases/$$bad.def --lef $$cases/partition.lef > /dev/null; then \
+			echo "check-pin-feeds-selftest: FAIL, $$bad passed"; exit 1; fi; \
+		echo "check-pin-feeds-selftest: $$bad failed as it must"; \
+	done
+	@echo "check-pin-feeds-selftest: PASS"

@@ -54,6 +54,8 @@ step equiv-veq_top make equiv-veq_top
 step flow-veq_top make flow-veq_top
 step check-power-sources make check-power-sources
 step check-power-sources-selftest make check-power-sources-selftest
+step check-pin-feeds make check-pin-feeds
+step check-pin-feeds-selftest make check-pin-feeds-selftest
 
 # Integration package and its check
 step handoff make -j4 handoff HANDOFF_RUN=ci
