@@ -767,7 +767,7 @@ an RTL change needs a reason from a sign-off or flow report, a review finding
 or a failing test, and the commit that makes it names that reason. The die
 above is fixed with the frozen RTL.
 
-The RTL was reopened for the adaptation at the commit that adds the eight
+The RTL was reopened for the adaptation at commit c1cc218, which adds the eight
 banks. The requirements give the pair masters eight banks at every SPAN,
 where the RTL built six at SPAN 4, and a review finding showed that a pair
 whose cycle followed its bank conflicts could lose an update. The same
