@@ -737,9 +737,9 @@ follows from its area.
    * - ``veq_slice``, cells and one ``fakeram7_64x256``
      - 9,306 + 1,556
      - 135.648 x 133.920
-   * - ``veq_adapt``, cells and six ``fakeregfile_32x46``
-     - 1,741 + 613
-     - 159.840 x 26.460
+   * - ``veq_adapt``, cells and eight ``fakeregfile_32x46``
+     - 1,791 + 817
+     - 159.840 x 29.160
    * - ``rx_adc`` with its halo (10 um west and east, 3 um north)
      -
      - 160 x 93
@@ -757,6 +757,10 @@ result is
 * channels 11.46 to 11.88 um;
 * the top's own cells at 7% of the area left between the partitions and the
   halo.
+
+With eight banks (at commit c1cc218) the adaptation grew by 2.7 um in height
+at the same width. It still fits the centre column above the ADC's halo, so
+the die is unchanged.
 
 RTL freeze
 ==========
