@@ -31,12 +31,6 @@ set_clock_uncertainty -hold 42 -fall_from [get_clocks rx_clk] -rise_to [get_cloc
 # keep 100 ps outside, which leaves a stitched chain end timed without an
 # exception.
 set scan_budget 100
-
-# Chains 20 and 21 start at the falling-edge ADC capture flops, so their
-# scan inputs are launched on the falling edge in this mode. The capture
-# flops sit above the ADC, far from the north-edge scan pins, and half a
-# cycle does not reach them.
-set falling_heads {20 21}
 source [file join [file dirname [info script]] veq_top_interfaces.sdc]
 
 # Decisions, timed against fec_clk at its pin

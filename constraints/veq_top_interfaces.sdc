@@ -69,13 +69,7 @@ foreach {clock first last} {rx_clk 0 21 tx_clk 22 22 hclk 23 23} {
   set chain_out [chain_ports scan_out $first $last]
   set_output_delay {*}$outside -max $scan_budget $chain_out
   set_output_delay {*}$outside -min 0 $chain_out
-  for {set chain $first} {$chain <= $last} {incr chain} {
-    set chain_in [chain_ports scan_in $chain $chain]
-    set edge {}
-    if {[lsearch -exact $falling_heads $chain] >= 0} {
-      set edge -clock_fall
-    }
-    set_input_delay {*}$outside {*}$edge -max $scan_budget $chain_in
-    set_input_delay {*}$outside {*}$edge -min 0 $chain_in
-  }
+  set chain_in [chain_ports scan_in $first $last]
+  set_input_delay {*}$outside -max $scan_budget $chain_in
+  set_input_delay {*}$outside -min 0 $chain_in
 }

@@ -19,7 +19,7 @@ set_case_analysis 0 [get_pins u_adc/clk_div]
 set_case_analysis 1 [get_ports scan_en]
 
 # Duty-cycle allowance of 5% of the period (250 ps) on the half-cycle paths
-# from the falling-edge capture flops that head the rx_clk chains
+# into and out of the falling-edge flops of the rx_clk chains
 set_clock_uncertainty -setup 270 -rise_from [get_clocks rx_clk] -fall_to [get_clocks rx_clk]
 set_clock_uncertainty -hold 258 -rise_from [get_clocks rx_clk] -fall_to [get_clocks rx_clk]
 set_clock_uncertainty -setup 270 -fall_from [get_clocks rx_clk] -rise_to [get_clocks rx_clk]
@@ -28,10 +28,6 @@ set_clock_uncertainty -hold 258 -fall_from [get_clocks rx_clk] -rise_to [get_clo
 # Ports, crossings and resets, with 40% of the shift period outside the
 # scan ports
 set scan_budget 2000
-
-# Chains 20 and 21 start at falling-edge flops, so their scan inputs count
-# from the falling edge here too
-set falling_heads {20 21}
 source [file join [file dirname [info script]] veq_top_interfaces.sdc]
 
 # Decisions carry no data in shift, so they take the ordinary budget against

@@ -50,3 +50,14 @@ route-8,2026-12-23,veq_adapt,final,7.5,0.0,10.6,,0,,,supply pins cut to pieces u
 route-12,2026-12-23,veq_top,final,-1.8,-1.8,1.0,,0,,,M7 pairs every 2.7 um over the adaptation; misses 1.8 ps on u_ahb_slave.request_word to u_register_rx.word; ECO rejected
 ir-1,2026-12-23,veq_top,signoff,,,,,,,,--only ir on route-12 with the old point sources (so-top-1-points); 1.52% VDD at the ADC; adaptation 0.43% / 0.68%
 ir-2,2026-12-23,veq_top,signoff,,,,,,,,--only ir on route-12 with sources along each pad's chords (so-top-1); 1.35% VDD / 1.32% VSS at the east end of the middle channel; ADC 1.01%; grid and lvs pass
+route-12,2026-12-23,veq_slice,final,3.5,0.0,10.7,,0,,,FF hold 11.9; buffer at every scan input; sign-off slack and electrical pass (setup 1.7 hold 12.8)
+route-12,2026-12-23,veq_adapt,final,3.9,0.0,17.4,,0,,,FF hold 10.8; buffer at every scan input; sign-off slack and electrical pass (setup 2.7 hold 10.9)
+route-12,2026-12-23,veq_top,final,4.3,0.0,16.0,,0,,,FF hold 5.7; lockup flops lead chains 20 and 21; hold margin -40 after global routing; 3075 hold buffers; sign-off clocks pass (port skew 32.5 ps slew 57.3 ps); rx_rst_n unbuffered; FF hold -0.25 at tx_in; flat skew 41.7 ps (12 pairs)
+route-13,2026-12-23,veq_top,final,-29.8,-267.5,27.4,,0,,,FF hold 9.3; partition pins moved up the tree; 5192 hold buffers; flat skew 32.4 ps (0 pairs); sizing ECO rejected on 1 router violation
+route-14,2026-12-23,veq_top,final,-26.2,-267.7,33.6,,0,,,stopped in the ECO: a hold margin of 0 padded 3264 ends with 2740 buffers
+route-15,2026-12-23,veq_top,eco,3.2,0.0,34.6,502,0,,,FF hold 7.0; no repair after global routing; ECO with buffering from -31.2; 4765 hold buffers (4278 from the hook after global routing); flat skew 29.8 ps SS 15.9 FF; sign-off port skew 37.5 ps and clock slew 70.2 ps TT
+route-15x,2026-12-23,veq_top,eco,-11.8,-23.2,1.7,,0,,,route-15 clock tree without the hold pass after global routing; 487 hold buffers; routed hold -6.0 SS -3.7 FF before the ECO
+route-16,2026-12-23,veq_top,eco,10.1,0.0,25.1,,0,,,FF hold 2.6; ports without a buffer get one; pins moved two levels up; 6691 hold buffers; flat skew 47.9 ps (50 pairs); sign-off slew 337 ps at the root multiplexer's scan_clk input and FF hold -1.7 at tx_in
+route-17,2026-12-23,veq_top,eco,7.9,0.0,22.0,,0,,,FF hold 6.4; pins moved past the leaf buffer only; no repair after global routing; 3880 hold buffers; flat skew 23.1 ps (0 pairs); sign-off slew 370 ps on 13 pins and shift hold -6.0 ps at scan_in[20]; equiv passed
+route-18,2026-12-23,veq_top,final,3.2,0.0,20.0,,0,,,FF hold 7.2; hold margin -40 after global routing again; own chain heads behind two delay buffers; 4798 hold buffers; flat skew 34.1 ps (1 pair) SS 25.7 FF; sign-off slack and electrical pass (setup 9.3 hold 4.5); gather leaf of 85 um at 87 ps clock slew TT and 46.5 ps port skew
+route-19,2026-12-23,veq_top,eco,10.2,0.0,12.5,,0,,,FF hold 14.7; leaves within 40 um; ECO with buffering from -5.3; 3843 hold buffers; flat skew 23.6 ps SS 21.4 FF (0 pairs); sign-off slack and electrical pass (setup 19.3 hold 7.2); port skew 34.6 ps at the gather output registers

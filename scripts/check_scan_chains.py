@@ -9,6 +9,7 @@ from pathlib import Path
 
 PARTITIONS = ("veq_slice", "veq_adapt")
 FLOP = re.compile(r"^(S?DFF|SDF|DHL|DLL|ASYNC)")
+NEGATIVE = re.compile(r"^(SDFL|DFFL)")
 
 
 def log(message):
@@ -310,6 +311,11 @@ def check_level(level, chain_list, problems):
     for port in sorted(ports, key=lambda bit: int(re.search(r"\d+", bit).group())):
         index = int(re.search(r"\d+", port).group())
         label = f"{level.name} chain {index}"
+        direct = [f"{instance}/{pin}" for instance, pin in level.loads.get(level.net(port), [])
+                  if instance and (FLOP.match(level.instances[instance]["cell"])
+                                   or level.instances[instance]["cell"] in PARTITIONS)]
+        if direct:
+            problems.append(f"{label}: {port} meets {direct[0]} with no buffer")
         flops, hops, end = trace(level, level.net(port), problems, label)
         if end is None:
             continue
@@ -327,7 +333,8 @@ def check_level(level, chain_list, problems):
             root, inversions = level.clock_root(flop)
             roots.setdefault(root, 0)
             roots[root] += 1
-            edges.append("fall" if inversions % 2 else "rise")
+            negative = bool(NEGATIVE.match(level.instances[flop]["cell"]))
+            edges.append("fall" if (inversions + negative) % 2 else "rise")
             if flop in on_chain:
                 problems.append(f"{label}: {flop} is also on chain {on_chain[flop]}")
             on_chain[flop] = index

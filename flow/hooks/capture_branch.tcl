@@ -25,11 +25,16 @@ proc is_clock_repeater {inst} {
   regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
 
-# Capture flops and their mean latency from the falling edge
+# Capture flops and their mean latency from the falling edge. The scan
+# stitch's lockup flops also take the falling edge, but belong on the main
+# tree.
 set capture {}
 set total 0.0
 foreach cell [all_registers -cells -edge_triggered -fall_clock rx_clk] {
   set inst [$block findInst [get_full_name $cell]]
+  if {[string match "scan_lockup_*" [$inst getName]]} {
+    continue
+  }
   dict set capture $inst 1
   set total [expr {$total + [get_property [sta_pin [$inst findITerm CLK]] arrival_max_rise] - $half}]
 }

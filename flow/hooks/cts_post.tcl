@@ -38,6 +38,11 @@ proc clock_source {net} {
   list $net $inversions
 }
 
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 proc distance {box x y} {
   expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}
 }
@@ -154,6 +159,81 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
+
+# Split every leaf whose registers spread over more than 60 um between its
+# driver and a copy of it at the far half's middle. The tree builder let one
+# leaf of the gather stage run 81 um along the east strip, and its clock pins
+# saw 63 ps of slew at TT against 60. This comes after the repair, which can
+# place the registers again and spread a leaf it found compact.
+set split 0
+set reach [expr {60 * [$block getDbUnitsPerMicron]}]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver "NULL"
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[string match "SDF*" [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks $iterm
+    } else {
+      set leaf 0
+    }
+  }
+  if {!$leaf || $driver eq "NULL" || [llength $sinks] < 2 || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set points [lmap iterm $sinks {centre [$iterm getInst]}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $reach} {
+    continue
+  }
+
+  # Order the sinks along the longer side, and move the half away from the driver
+  set axis [expr {$width > $height ? 0 : 1}]
+  set order [lsort -integer -index 1 [lmap iterm $sinks point $points {list $iterm [lindex $point $axis]}]]
+  set half [expr {[llength $order] / 2}]
+  set near [lrange $order 0 [expr {$half - 1}]]
+  set far [lrange $order $half end]
+  set origin [lindex [centre [$driver getInst]] $axis]
+  if {abs([lindex $near 0 1] - $origin) > abs([lindex $far end 1] - $origin)} {
+    set far $near
+  }
+  set feed "NULL"
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set feed [$iterm getNet]
+    }
+  }
+  set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] "clkbuf_split_$split"]
+  set clock_net [odb::dbNet_create $block "clknet_split_$split"]
+  $clock_net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $feed
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $clock_net
+    }
+  }
+  foreach item $far {
+    [lindex $item 0] disconnect
+    [lindex $item 0] connect $clock_net
+  }
+  set middle [[lindex $far [expr {[llength $far] / 2}] 0] getInst]
+  $buffer setLocation {*}[$middle getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s split, %d of %d registers over %.1f um moved to %s" [$net getName] [llength $far] \
+    [llength $sinks] [expr {double($width + $height) / [$block getDbUnitsPerMicron]}] [$buffer getName]]
+  incr split
+}
+global_connect
+detailed_placement
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

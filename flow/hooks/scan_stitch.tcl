@@ -3,8 +3,8 @@
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
-# Chains by clock: first port index and count. The top's rx_clk chains are
-# headed by the falling-edge capture flops.
+# Chains by clock: first port index and count. The top's rx_clk chains carry
+# the falling-edge capture flops near their heads.
 if {$::env(DESIGN_NAME) eq "veq_top"} {
   set plan {rx_clk 20 2 tx_clk 22 1 hclk 23 1}
 } else {
@@ -205,9 +205,41 @@ proc remove_dangling {net} {
   odb::dbNet_destroy $net
 }
 
+# Most common clock net of a set of flops, the main tree's before it is built
+proc main_clock_net {flops} {
+  set counts {}
+  foreach inst $flops {
+    dict incr counts [[$inst findITerm CLK] getNet]
+  }
+  set best "NULL"
+  set most 0
+  dict for {net count} $counts {
+    if {$count > $most} {
+      set best $net
+      set most $count
+    }
+  }
+  return $best
+}
+
+proc nearest_flop {flops x y} {
+  set best ""
+  foreach inst $flops {
+    lassign [centre $inst] fx fy
+    set gap [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $inst
+      set best_gap $gap
+    }
+  }
+  return $best
+}
+
 # Build the chains
 set scan_en [[$block findBTerm scan_en] getNet]
 set chains {}
+set falling {}
+set lockups {}
 set claimed 0
 foreach {clock first count} $plan {
   set heads {}
@@ -215,22 +247,51 @@ foreach {clock first count} $plan {
     set heads [scan_flops $clock fall]
   }
   set rest [scan_flops $clock rise]
+  set main [main_clock_net $rest]
+  foreach inst $heads {
+    dict set falling $inst 1
+  }
   set head_groups [split_west_east $heads $count]
   set rest_groups [split_west_east $rest $count]
   for {set group 0} {$group < $count} {incr group} {
     set chain [expr {$first + $group}]
+    set group_heads [lindex $head_groups $group]
+    set group_rest [lindex $rest_groups $group]
     lassign [port_centre "scan_in\[$chain\]"] x y
-    set order [nearest_order [lindex $head_groups $group] $x $y]
+    set order {}
+
+    # Lead a chain of capture flops with the rising-edge flop on the main
+    # tree nearest its port, so that the port's register is clocked with the
+    # others. The capture flops are clocked some 250 ps early for the ADC's
+    # eye, which a rising-edge launch cannot reach in half a cycle, so a
+    # falling-edge lockup flop on the main tree stands between, with D and SI
+    # both on the lead's output.
+    if {[llength $group_heads]} {
+      set candidates [lmap inst $group_rest {expr {[[$inst findITerm CLK] getNet] eq $main ? $inst : [continue]}}]
+      set lead [nearest_flop $candidates $x $y]
+      set index [lsearch -exact $group_rest $lead]
+      set group_rest [lreplace $group_rest $index $index]
+      set lockup [odb::dbInst_create $block [[ord::get_db] findMaster SDFLx2_ASAP7_75t_R] "scan_lockup_$chain"]
+      $lockup setLocation {*}[$lead getLocation]
+      $lockup setPlacementStatus PLACED
+      [$lockup findITerm CLK] connect $main
+      dict set falling $lockup 1
+      dict set lockups $lockup 1
+      lappend order $lead $lockup
+      lassign [centre $lead] x y
+    }
+
+    set order [concat $order [nearest_order $group_heads $x $y]]
     if {[llength $order]} {
       lassign [centre [lindex $order end]] x y
     }
-    set order [concat $order [nearest_order [lindex $rest_groups $group] $x $y]]
+    set order [concat $order [nearest_order $group_rest $x $y]]
 
     # Never end on a synchronizer's first stage
     if {[is_synchronizer_first [lindex $order end]]} {
       set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
     }
-    dict set chains $chain [list $clock [llength [lindex $head_groups $group]] $order]
+    dict set chains $chain [list $clock [llength $group_heads] $order]
     incr claimed [llength $order]
   }
 }
@@ -255,13 +316,16 @@ dict for {chain entry} $chains {
   foreach inst $order {
     [$inst findITerm SI] connect $net
     [$inst findITerm SE] connect $scan_en
+    if {[dict exists $lockups $inst]} {
+      [$inst findITerm D] connect $net
+    }
     set net [output_net $inst "scan_chain${chain}_$position"]
     set name [string map {\\ ""} [$inst getName]]
-    puts $listing "$chain\t$position\t$name\t[expr {$position < $heads ? "fall" : "rise"}]"
+    puts $listing "$chain\t$position\t$name\t[expr {[dict exists $falling $inst] ? "fall" : "rise"}]"
     incr position
   }
   drive_port [$block findBTerm "scan_out\[$chain\]"] $net
-  puts "scan: chain $chain on $clock, $position flops, $heads on the falling edge"
+  puts "scan: chain $chain on $clock, $position flops, $heads capture flops"
 }
 close $listing
 puts "scan: chain list in $::env(RESULTS_DIR)/scan_chains.tsv"
@@ -300,3 +364,61 @@ if {$::env(DESIGN_NAME) eq "veq_top"} {
   global_connect
   puts "scan: $delays partition scan inputs behind two delay buffers each"
 }
+
+# Buffer every scan input at its port. The ports were buffered before the
+# chains existed, so a chain head would otherwise meet its port directly,
+# which fails the port-buffer rule and leaves hold to chance. The buffers
+# are kept from the repair's buffer removal.
+set buffered 0
+foreach port [$block getBTerms] {
+  if {![regexp {^scan_in\[([0-9]+)\]$} [$port getName] -> chain] || [$port getNet] eq "NULL"} {
+    continue
+  }
+  set net [$port getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  set name "scan_in_buffer_$chain"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  lassign [port_centre [$port getName]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set out [odb::dbNet_create $block ${name}_out]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  set_dont_touch [get_cells $name]
+  incr buffered
+
+  # Delay the top's own chain heads like the partitions' scan inputs, for
+  # the same reason: a head on a late leaf missed hold by 6 ps in shift
+  if {$::env(DESIGN_NAME) eq "veq_top" && [dict exists $chains $chain]} {
+    set head [lindex [dict get $chains $chain] 2 0]
+    foreach stage {0 1} {
+      set delay_name "scan_in_delay_${chain}_$stage"
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $delay_name]
+      $delay setLocation {*}[$head getLocation]
+      $delay setPlacementStatus PLACED
+      set delayed [odb::dbNet_create $block ${delay_name}_out]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $delayed
+      }
+      [$delay findITerm A] connect $out
+      [$delay findITerm Y] connect $delayed
+      set_dont_touch [get_cells $delay_name]
+      set out $delayed
+    }
+  }
+}
+global_connect
+puts "scan: $buffered scan inputs buffered at their ports"

@@ -30,8 +30,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 
 # Clock tree skew: unbounded, the tree builder spends skew on the top's own
 # paths, so the registers at the partition ports drift from the partitions'
-# port registers and the scan paths take thousands of hold buffers
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
+# port registers and the scan paths take thousands of hold buffers. Leaves
+# span at most 40 um, since the gather stage's output registers lie along the
+# 22 um east strip, and one leaf of them ran 85 um and reached 87 ps of clock
+# slew at TT against 60.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -sink_clustering_max_diameter 40
 
 
 # Delay the partitions' clock pins to the top's registers after the tree
@@ -41,3 +44,15 @@ export PARTITION_CLOCKS = 1
 # the 5% derates take up to 45 ps from paths whose clocks part near the root,
 # and the layout moves by some 15 ps between runs that differ in a few cells.
 export SETUP_SLACK_MARGIN = 10
+
+# Hold after global routing: no padding of ends that meet hold. That
+# estimate prices the clock trunks, which carry a non-default rule, at 1.5
+# times their extracted capacitance (42 fF against 28 fF on one trunk net), so
+# the tree reads 40 to 70 ps late at FF, and a positive margin buffered
+# thousands of partition and capture paths that met hold once routed. The
+# repair there still sizes for setup and slew, which the routed top needs.
+do-5_1_grt: export HOLD_SLACK_MARGIN = -40
+
+# ECO: the routed top may also be repaired with buffers, now that the west
+# strip no longer holds two thousand hold buffers
+export ECO_BUFFERING = 1

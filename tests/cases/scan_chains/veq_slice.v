@@ -1,4 +1,4 @@
-// Slice with a flop on no chain and a chain over two clock roots
+// Slice with a flop on no chain, a chain over two clock roots and unbuffered scan inputs
 
 module veq_slice (rx_clk, scan_en, scan_in, scan_out, data_in, data_out);
  input rx_clk;
