@@ -162,7 +162,7 @@ strap. The whole top, in run ``so-top-1``::
      - 1.15% / 1.27%
      - 1.52% / 1.32%
      - 1.49% / 1.79%
-   * - ``so-top-1-points``, cut pins
+   * - ``so-top-1-points``, cut pins (layout ``grid-2``)
      - 0.43% / 0.68%
      - 0.28% / 0.27%
      - 1.52% / 1.32%

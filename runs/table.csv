@@ -45,9 +45,9 @@ signoff-slice-1,2026-12-23,veq_slice,signoff,4.5,0.0,9.3,,0,18166,69047,SIGNOFF 
 signoff-adapt-2,2026-12-23,veq_adapt,signoff,14.1,0.0,-1.4,,0,4229,14644,SIGNOFF OPEN at c4456ca; scan_in[3] unbuffered to its chain head (hold -1.4 ps SS, port buffer); IR 0.42%; clock slew 31.7 ps; port skew 7.9 ps; power 61.4 mW
 ci-6,2026-12-23,veq_top,final,12.0,0.0,33.5,515,0,,36923,clean clone at c4456ca; FF hold +11.6; 5619 hold buffers; top netlist synthesized on the current views; the same layout in a second clone
 ci-6,2026-12-23,flat,final,8.0,0.0,10.7,,,,,clean clone at c4456ca; SS hold +30.3; skew across the partition ports 35.9 ps SS (6 pairs over 33.875) and 20.8 ps FF; ADC least margin 84.4 ps; 33 of 34 CI steps passed
-route-8,2026-12-23,veq_slice,final,3.5,0.0,8.0,,0,,,supply pins cut to pieces under the top's M7 pairs every 10.8 um; ECO repair from -3.1 ps; own IR 0.25% (so-slice-1); FF hold 12.2
-route-8,2026-12-23,veq_adapt,final,7.5,0.0,10.6,,0,,,supply pins cut to pieces under M7 pairs every 2.7 um; own IR 0.46% (so-adapt-2; 0.98% at 10.8 um in so-adapt-1)
-route-12,2026-12-23,veq_top,final,-1.8,-1.8,1.0,,0,,,M7 pairs every 2.7 um over the adaptation; misses 1.8 ps on u_ahb_slave.request_word to u_register_rx.word; ECO rejected
+grid-1,2026-12-23,veq_slice,final,3.5,0.0,8.0,,0,,,supply pins cut to pieces under the top's M7 pairs every 10.8 um; ECO repair from -3.1 ps; own IR 0.25% (so-slice-1); FF hold 12.2
+grid-1,2026-12-23,veq_adapt,final,7.5,0.0,10.6,,0,,,supply pins cut to pieces under M7 pairs every 2.7 um; own IR 0.46% (so-adapt-2; 0.98% at 10.8 um in so-adapt-1)
+grid-2,2026-12-23,veq_top,final,-1.8,-1.8,1.0,,0,,,M7 pairs every 2.7 um over the adaptation; misses 1.8 ps on u_ahb_slave.request_word to u_register_rx.word; ECO rejected
 ir-1,2026-12-23,veq_top,signoff,,,,,,,,--only ir on route-12 with the old point sources (so-top-1-points); 1.52% VDD at the ADC; adaptation 0.43% / 0.68%
 ir-2,2026-12-23,veq_top,signoff,,,,,,,,--only ir on route-12 with sources along each pad's chords (so-top-1); 1.35% VDD / 1.32% VSS at the east end of the middle channel; ADC 1.01%; grid and lvs pass
 route-12,2026-12-23,veq_slice,final,3.5,0.0,10.7,,0,,,FF hold 11.9; buffer at every scan input; sign-off slack and electrical pass (setup 1.7 hold 12.8)
