@@ -231,7 +231,7 @@ every stage of a chain.
      - 626
    * - 20, 21
      - ``scan_clk``
-     - top, headed by the falling-edge ADC capture flops
+     - top, through the falling-edge ADC capture flops
      - 2,895 and 2,896
    * - 22
      - ``tx_clk``
@@ -265,9 +265,9 @@ stitched.
        deselected at the root multiplexer.
 
 In func the scan ports keep 100 ps outside the block, and in shift 2000 ps.
-Chains 20 and 21 take their ``scan_in`` on the falling edge of the shift
-clock, because their first flops are the falling-edge capture flops above the
-ADC.
+Every chain takes its ``scan_in`` on the rising edge of the shift clock.
+Chains 20 and 21 begin with a rising-edge flop and a falling-edge lockup flop
+ahead of the falling-edge capture flops above the ADC.
 
 Resets
 ======

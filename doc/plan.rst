@@ -710,8 +710,9 @@ Test
 
 Every flop is on a scan chain. Chains stay within one clock domain and one
 level, and the partition chains are brought to top ports (four chains a slice,
-four for the adaptation, four in the top: two of rx_clk, headed by the
-falling-edge capture flops, one of tx_clk, one of hclk). Clock gates pass the
+four for the adaptation, four in the top: two of rx_clk through the
+falling-edge capture flops, each headed by a rising-edge flop and a lockup
+flop, one of tx_clk, one of hclk). Clock gates pass the
 clock when ``scan_en`` is 1. ``scan_en`` reaches the partitions unregistered,
 with its own buffer tree, and so do rx_clk and the chain ends.
 

@@ -203,7 +203,7 @@ The scan chains shift on these clocks:
      - adaptation
    * - 20, 21
      - ``rx_clk``
-     - top, headed by the falling-edge capture flops
+     - top, through the falling-edge capture flops
    * - 22
      - ``tx_clk``
      - top
@@ -212,11 +212,16 @@ The scan chains shift on these clocks:
      - top
 
 In ``func`` the scan ports carry nothing. They keep 100 ps outside, so a
-stitched chain end stays timed without an exception. Chains 20 and 21 start
-at the falling-edge ADC capture flops above the ADC, far from the north-edge
-scan pins, so in both modes their ``scan_in`` delays count from the falling
-edge. From the rising edge, half a cycle did not reach them (-300 ps at the
-first routed top).
+stitched chain end stays timed without an exception. Every scan input meets
+a buffer at its port before its chain. Chains 20 and 21 start at the
+rising-edge flop of the main tree nearest their port, then pass a
+falling-edge lockup flop on the main tree (``scan_lockup_20`` and
+``scan_lockup_21``) before the falling-edge ADC capture flops, so their
+``scan_in`` delays count from the rising edge like every other scan input.
+The lockup is needed because the capture flops are clocked early on purpose,
+and a half-cycle hop from a rising-edge flop would miss setup by some 130 ps
+in ``func``. The lockup flops drive only scan inputs, so they take no part
+in the function.
 
 Partition ports
 ===============
