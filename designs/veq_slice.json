@@ -79,7 +79,9 @@
       "+test=tx",
       "+test=control",
       "+test=workload +seed=2",
-      "+test=resets +seed=3"
+      "+test=resets +seed=3 +verilator+rand+reset+2",
+      "+test=capture",
+      "+test=reset_edges"
     ]
   },
   "spec": "doc/plan.rst",

@@ -113,9 +113,8 @@ Top-level ports
        for the top
 
 The transmit bus passes three tx_clk registers, so ``tx_out_*`` at edge t+3
-equals ``tx_in_*`` sampled at edge t. ``dec_valid`` rises after an rx reset
-with the first block that enters the front end after the release, and stays
-high until the next rx reset.
+equals ``tx_in_*`` sampled at edge t. ``dec_valid`` stays high from the first
+block after an rx reset (see *Resets*) until the next rx reset.
 
 ADC macro (``rx_adc``)
 ----------------------
@@ -282,7 +281,7 @@ read back sign-extended to 32 bits, and write data above a field is ignored.
    * - 0x0008
      - STATUS
      - RO
-     - 0x8 during clearing
+     - 0x8 while the banks are cleared, then 0
      - 0 CAPTURE_BUSY, 1 PASS_BUSY, 2 LOAD_BUSY, 3 CLEARING,
        4 CAP_PENDING, 5 PASS_PENDING, 6 LOAD_PENDING
    * - 0x000C
@@ -334,6 +333,11 @@ read back sign-extended to 32 bits, and write data above a field is ignored.
 A TAP or PAIR write changes the master only. The slices see it after the next
 load or pass.
 
+Every register belongs to the rx domain and takes its reset value at an rx
+reset. The tx and AHB resets leave the registers unchanged. The capture RAMs
+have no reset, so CAPTURE reads back whatever the last capture, or the part of
+it written before an rx reset, left there.
+
 Transfers and responses
 =======================
 
@@ -365,6 +369,49 @@ ERROR is the two-cycle response of AHB-Lite: ``ahb_hresp`` high with
 Bursts are accepted as a sequence of single transfers. ``ahb_hburst`` and
 ``ahb_hprot`` are not used.
 
+Resets
+======
+
+The three resets are independent, and a reset of one domain leaves the
+others running. ``rx_rst_n`` and ``tx_rst_n`` are asynchronous at the pins and
+pass a two-stage synchronizer on their own clock, so their effect starts and
+ends two rising edges after the pin changes. ``ahb_hresetn`` is sampled at the
+rising edge of hclk. The edges below are counted from the pin's release, the
+first rising edge after it being edge 1. Where the pin changes within the
+synchronizer's resolution window of an edge, the effect comes one edge later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - First traffic after the release
+     - First register access after the release
+   * - ``rx_rst_n``
+     - 6.1 ns (the longer of 6 ns and nine rx_clk cycles)
+     - ``dec_valid`` rises with the block launched at edge 2 of rx_clk
+     - ERROR until the rx half of the crossing is ready again, a few hclk
+       cycles later. TAP and PAIR accesses also end with ERROR while CLEARING
+       is set, for 32 rx_clk cycles.
+   * - ``tx_rst_n``
+     - three tx_clk cycles
+     - ``tx_in_valid`` sampled at edge 3 of tx_clk is the first to pass,
+       and the one sampled at edge 2 leaves as not valid
+     - not affected
+   * - ``ahb_hresetn``
+     - three hclk cycles
+     - not affected
+     - an address phase at the first rising edge of hclk at which
+       ``ahb_hresetn`` is sampled high is accepted, and completes with OKAY
+       after wait states
+
+During an rx reset the decisions still flow, but ``dec_valid`` is 0 within
+four rx_clk edges of the pin falling, and every register access ends with
+ERROR. During a tx reset ``tx_out_valid`` is 0 from the third tx_clk edge
+after the pin falls. An access that an AHB reset cuts is dropped, and the
+interface launches no new request for three hclk edges, so the first access
+after the release takes a few more wait states than usual.
+
 Where requests meet
 ===================
 
@@ -381,18 +428,71 @@ Where requests meet
      - the load waits until the pass ends
    * - several requests pending at once
      - they start in the order capture, pass, load
+   * - capture request while a capture runs
+     - the request stays pending and starts when the capture ends
+   * - MU write while a pass runs
+     - the pass keeps the MU_LIN and MU_PAIR that it read when it started, and
+       the new values take effect from the next pass
+   * - rx reset while a capture, pass or load runs or waits
+     - the work and every pending request are dropped, the masters and the
+       live tables return to their reset values, and the banks are cleared
    * - a host write to THR or LVL during a broadcast
-     - sent to the slices on a free cycle; the order against the broadcast's
-       beats is free, since they write other entries
+     - sent to the slices on a cycle with no broadcast beat, and the slices
+       end with the value that the register holds
+   * - both lanes of one broadcast beat name the same live entry
+     - lane 1 wins
    * - a broadcast while the slices equalize
-     - each live entry is old or new; decisions in the cycles of a broadcast
-       may use a mix
-   * - a capture window read and a pass on the capture RAMs
-     - cannot meet: the read ends with ERROR while a pass or capture runs
-   * - AHB table access and the adaptation on the banks
-     - cannot meet: the access ends with ERROR while the banks are in use
+     - each live entry holds its old or its new value and changes once, in
+       any order against the others, so the decisions of the cycles during
+       a broadcast may use a mix of old and new entries
+   * - a host write to OFFSET or GAIN while the slices equalize
+     - every position of one block uses either the old or the new value
+   * - a capture window read and a capture or pass on the capture RAMs
+     - cannot meet, because the read ends with ERROR while CAPTURE_BUSY or
+       PASS_BUSY is set. Reads during a load or the clearing are served.
+   * - a table window access (TAP, PAIR) and a pass, load or clearing on the
+       masters and banks
+     - cannot meet, because the access ends with ERROR while PASS_BUSY,
+       LOAD_BUSY or CLEARING is set, and no pass or load starts while a host
+       access is being served
+   * - two pairs of one position on one bank
+     - see *Master banks* below
    * - rx reset and an access in the crossing
-     - see the table above
+     - see *Transfers and responses*
    * - ahb_hresetn and an access in the crossing
-     - the access is dropped; the rx half may still serve it once, and the
-       next access is launched only after that acknowledge has cleared
+     - the access is dropped, but the rx half may still serve it once. The
+       next access is launched only after that acknowledge has cleared.
+
+Master banks
+------------
+
+The master pair entries are kept in eight banks, each with one read and one
+write port. The host sees the entries at their PAIR addresses whatever bank
+holds them, and reaches them only while no pass runs. A pass updates the pair
+entries of one position over two cycles. At SPAN 4 the entries are placed as
+follows (a is the entry address, 4*q[n-i] + q[n-j]):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Bank of entry a
+     - Updated in the position's
+   * - p = 0 to 3
+     - 2p + a[3]
+     - first cycle
+   * - 4
+     - 2 * a[3:2] (an even bank)
+     - second cycle
+   * - 5
+     - 2 * a[3:2] + 1 (an odd bank)
+     - second cycle
+
+In the first cycle each of pairs 0 to 3 uses a bank of its own. In the second
+cycle pair 4 uses an even bank and pair 5 an odd one, so they never meet. Pair
+4 shares bank 2k with pair k, and pair 5 shares bank 2k+1 with pair k (k = a[3:2]
+of the pair 4 or pair 5 entry), but the two update in different cycles of a
+position. Every read of a bank is compared, word by word, with every write in
+flight to that bank, and takes the newest value, so each position sees every
+update of the positions before it, also where consecutive positions update the
+same entry. The bank count is not visible at the ports or in any register.

@@ -52,7 +52,7 @@ module veq_ahb_master (
   endtask
 
   // Run transfers back to back, each address phase in the previous data phase
-  task automatic run(ref ahb_transfer_t list [$], input bit now);
+  task automatic serve(ref ahb_transfer_t list [$], input bit now);
     int next;
     int data;
     bit ready;
@@ -133,6 +133,26 @@ module veq_ahb_master (
       if (data < 0 && next >= list.size())
         break;
     end
+  endtask
+
+  // Hand a list to the one process that drives the bus. The simulator inlines a task at
+  // every call, so keeping the transfer loop in one place keeps the bench small.
+  ahb_transfer_t pending_list [$];
+  bit pending_now;
+  bit pending = 1'b0;
+
+  initial forever begin
+    wait (pending);
+    serve(pending_list, pending_now);
+    pending = 1'b0;
+  end
+
+  task automatic run(ref ahb_transfer_t list [$], input bit now);
+    pending_list = list;
+    pending_now = now;
+    pending = 1'b1;
+    wait (!pending);
+    list = pending_list;
   endtask
 
   task automatic access(input logic [31:0] address, input logic write, input logic [31:0] wdata,

@@ -127,6 +127,7 @@ module veq_tb;
                    decisions_checked, vector_blocks_checked, blocks_skipped));
     note($sformatf("capture fields %0d, masters %0d, register reads %0d, error responses %0d, reset cases %0d, tx cycles %0d",
                    capture_fields_checked, masters_checked, registers_checked, error_cases, reset_cases, tx_checked));
+    window_summary();
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -342,6 +343,8 @@ module veq_tb;
     b = edge_index - lag;
     if (edge_index < 2)
       return;
+    poll_model();
+    judge_deferred();
 
     // Forwarded clock in phase with the ADC launch edge
     if (fec_rise - block_time[edge_index % LOG_DEPTH] > 0.002 || block_time[edge_index % LOG_DEPTH] - fec_rise > 0.002)
@@ -381,8 +384,7 @@ module veq_tb;
     if (!in_log(b))
       return;
     if (!trim_known(b)) begin
-      blocks_skipped++;
-      skip_directed(b, "a trim change");
+      defer_decisions(b, dec_data);
       return;
     end
 
@@ -392,8 +394,7 @@ module veq_tb;
     for (int m = 0; m < POSITIONS; m++)
       rows[b % ROW_DEPTH][m] = capture_field(result, m);
     if (!live_known(b)) begin
-      blocks_skipped++;
-      skip_directed(b, "a live value change");
+      defer_decisions(b, dec_data);
       return;
     end
 
@@ -456,9 +457,9 @@ module veq_tb;
     k = tx_edge;
 
     // Input for the next edge
-    word[2*POSITIONS] = tx_traffic && random_range(0, 99) < tx_valid_percent;
     for (int i = 0; i < 2 * POSITIONS; i += 32)
       word[i +: 32] = random_word();
+    word[2*POSITIONS] = tx_traffic && random_range(0, 99) < tx_valid_percent;
     tx_in_valid = word[2*POSITIONS];
     tx_in_data = word[2*POSITIONS-1:0];
     tx_sent[(k + 1) % TX_DEPTH] = word;
@@ -652,6 +653,7 @@ module veq_tb;
       REG_GAIN: trim.gain[index] = data[7:0];
       REG_TAP: master.tap[index] = sign_extend(data, 24);
       REG_PAIR: master.pair[index][entry] = sign_extend(data, 24);
+      REG_CTRL: request_load(data[LOAD]);
       default: ;
     endcase
   endfunction
@@ -1105,11 +1107,13 @@ module veq_tb;
 
   // Tests
   `include "veq_tb_tests.svh"
+  `include "veq_tb_resets.svh"
 
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("capture_reads=%d", capture_reads));
+    void'($value$plusargs("plant=%s", plant));
     seed_random(seed);
     tx_phase = 0.05 + 0.5 * adc_period_ns * (random_range(1, 99) / 100.0);
     hclk_phase = 0.05 + hclk_period * (random_range(1, 99) / 100.0);
@@ -1128,6 +1132,8 @@ module veq_tb;
       "resets": run_resets();
       "tx": run_tx();
       "control": run_control();
+      "capture": run_capture();
+      "reset_edges": run_reset_edges();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -542,6 +542,8 @@
     list.push_back(ahb_single(gain_address(9), 1'b1, 32'd77));
     begin_trim_change();
     u_ahb.run(list, 1'b0);
+    if (!list[0].error)
+      apply_write(list[0].address, list[0].wdata);
     access_ns = list[0].finished - list[0].started;
     for (int cycle = 0; cycle <= int'(access_ns / hclk_period) + 1; cycle++) begin
       fork
@@ -551,6 +553,8 @@
           u_ahb.run(dropped, 1'b0);
           if (!dropped[0].dropped && !dropped[0].error)
             apply_write(gain_address(9), 32'(100 + cycle));
+          else
+            possible_write(gain_address(9), 32'(100 + cycle));
         end
         begin
           repeat (cycle + 1) @(posedge hclk);
@@ -626,6 +630,8 @@
     list.push_back(ahb_single(gain_address(30), 1'b1, 32'd90));
     begin_trim_change();
     u_ahb.run(list, 1'b0);
+    if (!list[0].error)
+      apply_write(list[0].address, list[0].wdata);
     access_ns = list[0].finished - list[0].started + 2.0 * hclk_period;
     outcomes = '{0, 0, 0, 0};
     for (real offset = -hclk_period; offset < access_ns; offset += 0.9 * adc_period_ns) begin
@@ -636,6 +642,8 @@
           reg_write(gain_address(30), 32'(60 + random_range(0, 60)));
         end
         prior = expected_read(gain_address(30), known);
+        if (write)
+          possible_write(gain_address(30), 32'd200);
         list.delete();
         list.push_back(ahb_single(gain_address(30), write[0], 32'd200));
         @(posedge hclk);
