@@ -1,8 +1,13 @@
 # Timing at global routing
 
-# Repair hold without the margin where the flow's pass left ports short
+# Repair hold without the margin where the flow's pass left ports short. A
+# level may skip it (ROUTE_HOLD_REPAIR = 0) where the estimate at global
+# routing reads its clock trunks late and pads paths that meet hold once
+# routed; its ECO then repairs the real misses.
 global_route -start_incremental
-repair_timing -hold -hold_margin 0 -verbose
+if {![info exists ::env(ROUTE_HOLD_REPAIR)] || $::env(ROUTE_HOLD_REPAIR)} {
+  repair_timing -hold -hold_margin 0 -verbose
+}
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

@@ -56,3 +56,6 @@ do-5_1_grt: export HOLD_SLACK_MARGIN = -40
 # ECO: the routed top may also be repaired with buffers, now that the west
 # strip no longer holds two thousand hold buffers
 export ECO_BUFFERING = 1
+
+# The repair after global routing pads paths that meet hold once routed
+export ROUTE_HOLD_REPAIR = 0
