@@ -61,3 +61,7 @@ route-16,2026-12-23,veq_top,eco,10.1,0.0,25.1,,0,,,FF hold 2.6; ports without a 
 route-17,2026-12-23,veq_top,eco,7.9,0.0,22.0,,0,,,FF hold 6.4; pins moved past the leaf buffer only; no repair after global routing; 3880 hold buffers; flat skew 23.1 ps (0 pairs); sign-off slew 370 ps on 13 pins and shift hold -6.0 ps at scan_in[20]; equiv passed
 route-18,2026-12-23,veq_top,final,3.2,0.0,20.0,,0,,,FF hold 7.2; hold margin -40 after global routing again; own chain heads behind two delay buffers; 4798 hold buffers; flat skew 34.1 ps (1 pair) SS 25.7 FF; sign-off slack and electrical pass (setup 9.3 hold 4.5); gather leaf of 85 um at 87 ps clock slew TT and 46.5 ps port skew
 route-19,2026-12-23,veq_top,eco,10.2,0.0,12.5,,0,,,FF hold 14.7; leaves within 40 um; ECO with buffering from -5.3; 3843 hold buffers; flat skew 23.6 ps SS 21.4 FF (0 pairs); sign-off slack and electrical pass (setup 19.3 hold 7.2); port skew 34.6 ps at the gather output registers
+route-20,2026-12-23,veq_slice,eco,5.2,0.0,5.2,,0,,,eight-bank RTL at 2a22549 with the merged grid and scan changes; FF hold 9.7; ECO from -4.4 ps
+route-20,2026-12-23,veq_adapt,eco,6.0,0.0,11.1,,0,,,eight banks along the south edge; FF hold 11.2; nothing for the ECO
+route-20,2026-12-23,veq_top,eco,19.0,0.0,17.8,,0,,,hold repair at global routing kept; FF hold 1.1; 4956 hold buffers
+route-21,2026-12-23,veq_top,eco,16.9,0.0,17.8,,0,,,route-20 partitions; no hold repair at global routing (ROUTE_HOLD_REPAIR = 0); ECO from -89.4 ps TNS; FF hold 1.1; 887 hold buffers
