@@ -97,6 +97,7 @@
       "+test=resets",
       "+test=tx",
       "+test=control",
+      "+test=lms_directed",
       "+test=workload +seed=2",
       "+test=resets +seed=3 +verilator+rand+reset+2",
       "+test=capture",

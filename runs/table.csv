@@ -65,3 +65,4 @@ route-20,2026-12-23,veq_slice,eco,5.2,0.0,5.2,,0,,,eight-bank RTL at 2a22549 wit
 route-20,2026-12-23,veq_adapt,eco,6.0,0.0,11.1,,0,,,eight banks along the south edge; FF hold 11.2; nothing for the ECO
 route-20,2026-12-23,veq_top,eco,19.0,0.0,17.8,,0,,,hold repair at global routing kept; FF hold 1.1; 4956 hold buffers
 route-21,2026-12-23,veq_top,eco,16.9,0.0,17.8,,0,,,route-20 partitions; no hold repair at global routing (ROUTE_HOLD_REPAIR = 0); ECO from -89.4 ps TNS; FF hold 1.1; 887 hold buffers
+route-22,2026-12-23,veq_top,eco,15.3,0.0,0.7,,0,,,route-21 with four delay buffers at the top's own chain heads; sign-off slack 15.3 / 0.7 ps; clocks pass (port skew inside the bound); electrical fails on one scan input slew at u_ring_close.carry_out[31]

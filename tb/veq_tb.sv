@@ -1108,6 +1108,7 @@ module veq_tb;
   // Tests
   `include "veq_tb_tests.svh"
   `include "veq_tb_resets.svh"
+  `include "veq_tb_lms.svh"
 
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -1134,6 +1135,9 @@ module veq_tb;
       "control": run_control();
       "capture": run_capture();
       "reset_edges": run_reset_edges();
+      "lms_streams": run_lms_streams();
+      "lms_banks": run_lms_banks();
+      "lms_directed": run_lms_directed();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -400,10 +400,11 @@ foreach port [$block getBTerms] {
   incr buffered
 
   # Delay the top's own chain heads like the partitions' scan inputs, for
-  # the same reason: a head on a late leaf missed hold by 6 ps in shift
+  # the same reason. Two buffers left the head of chain 21 21 ps short of
+  # hold in shift at FF, so these get four.
   if {$::env(DESIGN_NAME) eq "veq_top" && [dict exists $chains $chain]} {
     set head [lindex [dict get $chains $chain] 2 0]
-    foreach stage {0 1} {
+    foreach stage {0 1 2 3} {
       set delay_name "scan_in_delay_${chain}_$stage"
       set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $delay_name]
       $delay setLocation {*}[$head getLocation]
