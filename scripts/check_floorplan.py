@@ -33,7 +33,7 @@ SLICE_SIDES = [
 ADAPT_SIDES = [
     (r"rx_clk|rst_n|cfg_\w+|cap_\w+|upd_\w+|scan_\w+", "south"),
 ]
-MACROS = {"veq_slice": 1, "veq_adapt": 6}
+MACROS = {"veq_slice": 1, "veq_adapt": 8}
 
 failures = []
 passes = []
