@@ -14,30 +14,32 @@ held at full size, about 300,000 cells, from its first synthesis.
 
 ## Targets and results
 
-Figures come from the clean-clone CI build at commit c4456ca (`ci-6` in
-[runs/table.csv](runs/table.csv)) and the whole sign-off runs on its layouts
-(`signoff-slice-1`, `signoff-adapt-2`, `signoff-top-1`), unless the row names
-another run. The slice is signed off (`SIGNOFF PASS`); the adaptation and the
-top are not.
+Figures come from the clean-clone CI build at commit 1499f03 (`ci-8` in
+[runs/table.csv](runs/table.csv)), which is the layout of every level at
+commit a7a5a60, and from sign-off runs with `--only` on the same layouts
+(`route-22`, `grid-2`), unless the row names another run. No level has a
+whole sign-off run on these layouts, so none is signed off at this commit.
+The slice's `SIGNOFF PASS` (`signoff-slice-1`) was on the six-bank layout
+before this round.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| rx_clk, tx_clk | 677.5 ps (1.476 GHz) | slice +4.5 / +9.3 ps (SS setup / hold), FF hold +12.4; adaptation +14.1 ps setup, FF hold +7.5, hold 1.4 ps short at SS on one scan input; top +12.0 / +33.5 in its flow, FF hold +11.6 | signoff-slice-1, signoff-adapt-2, ci-6 |
-| Flat timing across both levels, extracted parasitics | no negative slack | SS setup +8.0 ps, SS hold +30.3 ps, FF hold +10.7 ps, shift mode met | ci-6, `make check-flat-timing` |
-| Clock skew across the partition ports | at most 33.875 ps (5% of the period) | 35.9 ps at SS on 6 of 2,484 register pairs (open), 20.8 ps at FF | ci-6, `make check-flat-timing` |
-| ADC window, both bounds at both corners | 60 to 237 ps after clk_div | met; least margin 84.4 ps (late bound at FF) | ci-6 |
+| rx_clk, tx_clk | 677.5 ps (1.476 GHz) | slice +5.2 / +5.2 ps (SS setup / hold), FF hold +9.7; adaptation +6.0 / +11.1, FF hold +11.2; top +12.0 / +3.7, FF hold +1.9 in the flow; top sign-off slack +15.3 / +0.7 ps | ci-8, route-22 |
+| Flat timing across both levels | no negative slack | SS setup +6.2 ps, SS hold +4.1 ps; shift mode at FF misses hold by 4.21 ps at the head of chain 21 (open) | ci-8, `make check-flat-timing` |
+| Clock skew across the partition ports | at most 33.875 ps | within the bound at SS and FF | ci-8 |
+| ADC window, both bounds at both corners | 60 to 237 ps after clk_div | met; margins 106.7 ps (late) and 129.3 ps (early) at SS | ci-8 |
 | Decisions per cycle | 72 | 72 | bench workload |
-| LMS cycles per position | at most 2.0 | 2.0 | bench workload |
+| LMS cycles per position | at most 2.0 | 2.0, also in the four directed streams and during a MU write | bench workload, lms_directed |
 | ADC pins to decisions | at most 16 cycles | 15 | bench workload |
-| Transmit feedthrough | exactly 3 cycles | 3 in simulation; 145 of 145 bits pass three one-cycle stages in timing | bench workload, ci-6 |
-| Coverage | 90% of lines and branches | slice 100% / 100%, adaptation 97.9% / 97.6%, top 98.2% / 97.4% | signoff-slice-1; coverage runs at 554ff25 |
+| Transmit feedthrough | exactly 3 cycles | 3 in simulation; 145 of 145 bits pass three one-cycle stages in timing | bench workload, ci-8 |
+| Coverage | 90% of lines and branches | slice 100% / 100%, adaptation 98.9% / 98.8%, top 98.9% / 98.3% | function runs before the directed LMS runs were merged |
 | SLVT share | at most 25% of cells | 0% | `make check-slvt` |
-| Partition utilization at start | 62% | slice 61.8%, adaptation 61.1% | `make check-floorplan` |
-| Channels | at most 12 um | 11.46 to 11.88 um | `make check-floorplan` |
-| Outline | about 1.7:1, long side east-west | 498.776 x 293.760 um (146,520 µm², 1.70:1), derived in the specification | `flow/floorplan.py` |
+| Master banks | eight at every SPAN, 12 SRAMs in the block | eight banks, 12 SRAMs | synthesis at c1cc218 |
+| Outline | 146,520 to 146,521 µm² | 498.776 x 293.760 um (146,520 µm², 1.70:1) | `flow/floorplan.py` |
 | Routing | partitions M1-M6, top M1-M7 | held; 0 router violations at every level | `make check-routing-layers` |
-| Static IR drop | 1.5% top, 0.5% a partition | slice 0.18%, adaptation 0.42%; top 4.03% VDD / 4.52% VSS at the adaptation's pins (open) | signoff-slice-1, signoff-adapt-2, signoff-top-1 |
-| Sign-off | SIGNOFF PASS at every level | slice PASS; adaptation OPEN (two listed items); top fails `clocks` and `ir` (listed) | signoff runs |
+| Static IR drop | 1.5% top, 0.5% a partition | top 1.35% VDD / 1.32% VSS, slice 0.25%, adaptation 0.46%, on the six-bank layouts with the cut supply pins; not measured on the eight-bank adaptation | grid-2, ir-2 (runs/power-grid.rst) |
+| Hold buffers at the top | as few as the paths need | 887 (5,619 in ci-6) | route-21 |
+| Sign-off | SIGNOFF PASS at every level | no whole run on these layouts; the top's `--only` runs pass slack and clocks and fail electrical on one scan slew | route-22 |
 
 SPAN is 4. The first synthesis of the slice gave 44,595, 49,637, 57,792,
 67,588 and 80,803 cells at SPAN 2 to 6, and SPAN 4 is nearest the planned
@@ -87,72 +89,60 @@ checks. It ends with a line `N passed, N failed`.
 | `make views-LEVEL` | a partition's abstract LEF and Liberty views |
 | `make equiv-LEVEL` | prove the level's netlist equal to its RTL |
 | `make function-LEVEL` | testbench and function checks of the sign-off command |
-| `make check-reset`, `check-slvt`, `check-flat-timing`, `check-scan`, `check-scan-chains`, `check-routing-layers`, `check-floorplan`, `check-power-sources` | the project's own checks |
+| `make check-reset`, `check-slvt`, `check-flat-timing`, `check-scan`, `check-scan-chains`, `check-routing-layers`, `check-floorplan`, `check-power-sources`, `check-pin-feeds`, `check-handoff` | the project's own checks |
+| `make handoff` | the integration package and its check |
 | `make signoff` | every level from a clean checkout to GDS, then the whole sign-off |
 | `make ci` | the CI steps |
 
 ## What is closed and what is open
 
-The RTL is frozen at commit 1df69b4, and the die outline is derived from the
-measured partition areas in the specification (section Outline). Closed, in
-the layouts built at commit c4456ca:
+The RTL was frozen at commit 1df69b4 and reopened for the adaptation at
+commit c1cc218, which builds all eight master banks and takes MU when a pass
+starts. The die outline is derived from the measured partition areas in the
+specification (section Outline) and is unchanged. Closed, in the layouts
+built at commit 1499f03:
 
 - the specification, the interface, the reference model and its vectors;
 - the RTL of every level, its unit benches and the top-level testbench, whose
-  runs pass on the RTL of every level, with coverage and mutants in
-  CI;
+  runs pass on the RTL of every level, with coverage and mutants in CI; the
+  bench reads back a whole capture, judges the decisions inside register
+  change windows, tests every reset at its minimum length with an access in
+  the first cycle after it, and trains four directed symbol streams;
 - synthesis of every level, proved equal to its RTL;
 - floorplan, power grids, scan, clock trees, routing, fill and GDS at full
   size for every level, with no router violation and timing met at SS and
-  FF; the top's GDS merges the partitions' GDS;
-- the slice's whole sign-off run: `SIGNOFF PASS`, with its figures recorded
-  in [runs/signoff.csv](runs/signoff.csv);
-- flat timing across the levels with each level's parasitics in both modes
-  at SS and FF, the skew across the partition ports, the ADC window and the
-  three-cycle transmit path, the scan shift through all 24 chains, the chain
-  structure, the routing layers, the four-state reset check, the SLVT share
-  and the bump feed points, each with a planted case that it fails on.
+  FF in the flow; every scan input has a port buffer, and the partitions'
+  supply pins are cut to the top's strap crossings;
+- the integration package with its check;
+- flat timing across the levels in both modes at SS and FF (one listed miss),
+  the skew across the partition ports, the ADC window and the three-cycle
+  transmit path, the scan shift, the chain structure, the routing layers,
+  the reset check, the SLVT share, the bump feed points and the supply
+  pieces, each with a planted case that it fails on.
 
-Open, each listed in [signoff/pending](signoff/pending) where the sign-off
-command reports it:
+Open, each listed in [signoff/pending](signoff/pending) or
+[checks.pending](checks.pending):
 
-- the adaptation's scan_in[3] meets its chain's first flop with no buffer,
-  and hold on that scan path is 1.4 ps short at SS in both modes. Buffering
-  the scan inputs fixed both, but moved the top to a 12 ps setup miss, so the
-  change was taken back; the slice and the top reach every scan input through
-  a hold buffer;
-- the top's whole sign-off run (`signoff-top-1`) fails `clocks`: the
-  falling-edge capture flops head scan chains 20 and 21, so the sign-off
-  takes them for the registers at scan_in[20] and scan_in[21], and they sit
-  247 ps before the mean arrival by design; and the clock slew reaches
-  62.9 ps at TT on 19 pins of one leaf in the gather stage, against 60 ps;
-  and `ir`: 4.03% on VDD and 4.52% on VSS at the adaptation's pins against
-  1.5%, because the analysis feeds each partition's current into the middle
-  of each of its M6 pins (a trial with those pins cut under the top's M7
-  straps gave under 1% there, but the views were not changed). Its `levels`
-  check stays open while the adaptation's run is open. Its drc, mutants and
-  record checks had not ended when these figures were committed, so the
-  top's figures are not yet in runs/signoff.csv. See
-  [runs/signoff-top-1.rst](runs/signoff-top-1.rst) for the rest of the run;
-- surviving mutants that have no killing test yet: in the adaptation a step
-  register loaded outside a valid position (survivor 97, which may show that
-  a MU write between the pair and linear steps of one position trains them
-  with different step sizes), and at the top the capture multiplexer's reset
-  (16), a broadcast lane select that is unreachable at SPAN 4 (91) and a bank
-  write enable whose extra writes repeat the last one (105); the adaptation's
-  run also names survivors 103 (a bank's host-write condition) and 108 (a
-  reset value in the pair pipeline). The earlier
-  single failure of the vectors run without a mutant (176 of 192 impulse
-  blocks) was not reproduced at twelve seeds; the bench now names the blocks
-  that a change window hides;
-- the testbench reads back 360 of the 4,608 capture fields, and skips the
-  decisions inside register-change windows instead of checking them as old
-  or new;
-- the clock skew across the partition ports reaches 35.9 ps at SS on six of
-  2,484 register pairs against the 33.875 ps bound (listed in
-  [checks.pending](checks.pending)). An earlier working build had laid the
-  top out from a netlist synthesized on earlier partition views and gave
-  30.5 ps; the clean-clone builds in two folders give the same layout as
-  each other. An ECO repair that reroutes nets through the crowded west strip
-  loses hundreds of ps there, so the top's ECO stage only sizes cells;
-- no metal fill beyond the fill cells is drawn.
+- no whole sign-off run has been made on the eight-bank layouts, at any
+  level. The top's earlier whole run was stopped by the machine's memory
+  limit after its lvs check, with other jobs running, so the top has no
+  figures in runs/signoff.csv;
+- the top's electrical check fails on one scan input: the SI pin of
+  u_ring_close.carry_out[31] in the west strip sees 0.38 ns of slew at FF
+  against 0.32 ns;
+- the flat timing misses shift-mode hold by 4.21 ps at FF at the head of
+  chain 21, where the sign-off's own slack check gave +0.7 ps;
+- the static drop has not been measured on the eight-bank adaptation;
+- surviving mutants: adaptation 97 (the step register's enable, which
+  reloads a value that cannot change before use, because the error is held
+  for both cycles of a position and MU is fixed for the pass), top 17 (the
+  capture multiplexer's reset, which changes nothing that the interface
+  defines) and 91 (a broadcast lane select bit that is always 0 at SPAN 4).
+  The adaptation's write-stage compare is never reached in a pass, since
+  reads of one word are an even number of cycles apart;
+- the release 1.0 tag waits for the whole sign-off runs;
+- no metal fill beyond the fill cells is drawn (doc/integration.rst says what
+  the chip must add).
+
+The integration package is built by `make handoff` into build/handoff and
+checked by `make check-handoff`; see [doc/integration.rst](doc/integration.rst).
