@@ -397,28 +397,11 @@ at c4456ca (``ci-6``), from which the package was made:
 Final sign-off
 --------------
 
-This table receives the results of the final sign-off run of every level.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Run
-     - Verdict
-     - Setup and hold slack (ps)
-     - Static drop
-   * - ``veq_slice``
-     -
-     -
-     -
-     -
-   * - ``veq_adapt``
-     -
-     -
-     -
-     -
-   * - ``veq_top``
-     -
-     -
-     -
-     -
+The table above gives the whole runs on the six-bank layouts. The
+eight-bank layouts at commit 1499f03 have no whole sign-off run yet, so no
+level is signed off at that commit. On them the top's sign-off slack check
+gives +15.3 ps of setup and +0.7 ps of hold, its clocks check passes, and
+its electrical check fails on the slew at one scan input in the west strip
+(``route-22``). The flat timing misses shift-mode hold at FF by 4.21 ps at
+the head of chain 21 (``ci-8``). The open items are listed with their
+reasons in ``signoff/pending`` and ``checks.pending`` of the repository.
