@@ -66,3 +66,5 @@ route-20,2026-12-23,veq_adapt,eco,6.0,0.0,11.1,,0,,,eight banks along the south 
 route-20,2026-12-23,veq_top,eco,19.0,0.0,17.8,,0,,,hold repair at global routing kept; FF hold 1.1; 4956 hold buffers
 route-21,2026-12-23,veq_top,eco,16.9,0.0,17.8,,0,,,route-20 partitions; no hold repair at global routing (ROUTE_HOLD_REPAIR = 0); ECO from -89.4 ps TNS; FF hold 1.1; 887 hold buffers
 route-22,2026-12-23,veq_top,eco,15.3,0.0,0.7,,0,,,route-21 with four delay buffers at the top's own chain heads; sign-off slack 15.3 / 0.7 ps; clocks pass (port skew inside the bound); electrical fails on one scan input slew at u_ring_close.carry_out[31]
+ci-8,2026-12-23,veq_top,eco,12.0,0.0,3.7,,0,,,clean clone at 1499f03; FF hold +1.9; same partitions as route-20; 36 of 38 CI steps passed (floorplan check wanted six banks, flat FF shift hold -4.21 ps at the chain 21 head), both mended or listed at a7a5a60
+ci-8,2026-12-23,flat,final,6.2,0.0,4.1,,,,,clean clone at 1499f03; skew across the partition ports within 33.875 ps; ADC margins 106.7 / 129.3 ps at SS; FF shift hold -4.21 ps at scan_in[21] (listed)
