@@ -10,7 +10,41 @@ set hold [worst_slack -min]
 set tns [expr {[total_negative_slack -max] + [total_negative_slack -min]}]
 puts [format "eco: worst setup slack %.1f, worst hold slack %.1f" $setup $hold]
 
-if {$setup >= 0 && $hold >= 0} {
+# Slew and load on the extracted wires. The repair at placement judges a
+# net by its estimate, and a routed detour can exceed it: one scan hop of
+# 90 um at the top was laid as 46 fF of wire and reached 469 ps of slew
+# against 320. Slew is judged with scan_en free: held at 0 by the
+# functional constraints, its nets get no slew here, while sign-off found
+# 14 scan-enable pins of the top over the limit.
+# Every level's functional constraints hold scan_en at 0
+proc scan_en_free {free} {
+  set port [get_ports -quiet scan_en]
+  if {![llength $port]} {
+    return
+  }
+  if {$free} {
+    unset_case_analysis $port
+  } else {
+    set_case_analysis 0 $port
+  }
+}
+proc electrical_misses {} {
+  scan_en_free 1
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  scan_en_free 0
+  return $count
+}
+set electrical [electrical_misses]
+puts "eco: $electrical slew and load misses"
+
+# Hold margin of the repair, in ps. The default repairs only the ends that
+# miss hold: at a margin of 0 the repair also pads every end that meets hold
+# narrowly, which put 2,740 buffers into an early routed top and left the
+# router short of room. A level may ask for a margin where sign-off's
+# extraction reads hold a few ps below the flow's.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : -0.01}]
+
+if {$setup >= 0 && $hold >= $hold_margin && $electrical == 0} {
   puts "eco: nothing to repair, the final database stands"
 } else {
   set block [ord::get_db_block]
@@ -27,16 +61,18 @@ if {$setup >= 0 && $hold >= 0} {
   # there.
   remove_fillers
   global_route -start_incremental
+  if {$electrical > 0} {
+    scan_en_free 1
+    repair_design -verbose
+    scan_en_free 0
+  }
   if {[info exists ::env(ECO_BUFFERING)]} {
     repair_timing_helper -setup
   } else {
     repair_timing -setup -setup_margin 2 -sequence sizeup,swap,vt_swap -skip_last_gasp -verbose
   }
 
-  # Repair only the ends that miss hold. At a margin of 0 the repair also
-  # pads every end that meets hold narrowly, which put 2,740 buffers into the
-  # routed top and left the router short of room.
-  repair_timing -hold -hold_margin -0.01 -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
   set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -73,7 +109,8 @@ if {$setup >= 0 && $hold >= 0} {
 
   # Keep the change only if it routed clean and the worst misses shrank, or
   # held while the total shrank, since a hold repair that the ports cannot
-  # take only costs setup
+  # take only costs setup. A repair of slew or load is kept where it left
+  # fewer of those misses and the worst timing misses held.
   set left [drc_count $::route_drc_report]
   if {$left > 0} {
     puts "eco: the route left $left violations, the final database stands"
@@ -88,9 +125,14 @@ if {$setup >= 0 && $hold >= 0} {
   puts [format "eco: worst setup slack %.1f, worst hold slack %.1f after the repair" $new_setup $new_hold]
   set new_tns [expr {[total_negative_slack -max] + [total_negative_slack -min]}]
   puts [format "eco: total negative slack %.1f before, %.1f after" $tns $new_tns]
-  set before [expr {min($setup, 0) + min($hold, 0)}]
-  set after [expr {min($new_setup, 0) + min($new_hold, 0)}]
-  if {$after > $before + 0.5 || ($after >= $before - 0.5 && $new_tns > $tns + 1.0)} {
+  set new_electrical [electrical_misses]
+  puts "eco: $electrical slew and load misses before, $new_electrical after"
+  set floor [expr {max($hold_margin, 0)}]
+  set before [expr {min($setup, 0) + min($hold - $floor, 0)}]
+  set after [expr {min($new_setup, 0) + min($new_hold - $floor, 0)}]
+  set timing_gain [expr {$after > $before + 0.5 || ($after >= $before - 0.5 && $new_tns > $tns + 1.0)}]
+  set electrical_gain [expr {$new_electrical < $electrical && $after >= $before - 0.5}]
+  if {($timing_gain && $new_electrical <= $electrical) || $electrical_gain} {
     write_db $::env(RESULTS_DIR)/6_1_fill.odb
     write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
     close [open $::env(RESULTS_DIR)/7_eco.changed w]

@@ -57,5 +57,10 @@ do-5_1_grt: export HOLD_SLACK_MARGIN = -40
 # strip no longer holds two thousand hold buffers
 export ECO_BUFFERING = 1
 
+# ECO: repair hold to 4 ps beyond the flow's figure. Sign-off's extraction
+# read an input port's hold at FF 2.7 ps below the flow's, and 14 ends lay
+# below 4 ps in the flow.
+export ECO_HOLD_MARGIN = 4
+
 # The repair after global routing pads paths that meet hold once routed
 export ROUTE_HOLD_REPAIR = 0
