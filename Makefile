@@ -133,6 +133,12 @@ $(addprefix route-,$(LEVELS)): route-%:
 $(addprefix finish-,$(LEVELS)): finish-%:
 	@test -f $(call results,$*)/5_route.odb || { echo "finish-$*: not routed; run make route-$*"; exit 1; }
 	$(call layout_make,$*,do-finish do-gds)
+	$(call level_vias,$*)
+
+# A partition's via cells get its name in its GDS, since the slice and the
+# adaptation draw different vias under one name, and the top's merge keeps
+# only one of them
+level_vias = $(if $(filter $(1),$(PARTITIONS)),$(PYTHON) scripts/gds_level_vias.py $(call results,$(1))/6_final.gds --level $(1))
 
 # The ECO reads the final database and, where it changes it, hands it back
 # as the filled database, from which the final one and the GDS are made again
@@ -142,6 +148,7 @@ $(addprefix eco-,$(LEVELS)): eco-%:
 	rm -f $(call results,$*)/7_eco.changed
 	$(call layout_script,$*,$(PROJECT_DIR)/flow/hooks/eco.tcl,7_eco)
 	if [ -f $(call results,$*)/7_eco.changed ]; then $(call layout_make,$*,do-6_report do-gds); fi
+	$(call level_vias,$*)
 
 .PHONY: $(addprefix flow-,$(LEVELS))
 $(addprefix flow-,$(LEVELS)): flow-%:

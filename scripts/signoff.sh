@@ -22,12 +22,24 @@ build make synth-veq_top
 build make flow-veq_top
 build make eco-veq_top
 
-# Sign off one level at a time, partitions first, keeping the figures
+# Sign off the partitions side by side, then the top, keeping the figures.
+# The top's check of the partitions' layouts reads their runs.
 jobs=${SIGNOFF_JOBS:-8}
-for level in veq_slice veq_adapt veq_top; do
-  echo "== signoff run signoff/$level.toml -j $jobs --record"
-  signoff run signoff/$level.toml -j "$jobs" --record || status=1
+pids=()
+for level in veq_slice veq_adapt; do
+  echo "== signoff run signoff/$level.toml -j $jobs --record, log in build/signoff-$level.log"
+  signoff run signoff/$level.toml -j "$jobs" --record > build/signoff-$level.log 2>&1 &
+  pids+=($!)
 done
+for index in 0 1; do
+  wait "${pids[$index]}" || status=1
+done
+for level in veq_slice veq_adapt; do
+  echo "== signoff run signoff/$level.toml"
+  cat build/signoff-$level.log
+done
+echo "== signoff run signoff/veq_top.toml -j $jobs --record"
+signoff run signoff/veq_top.toml -j "$jobs" --record || status=1
 
 # Run the project's own checks
 for check in check-flat-timing check-scan check-reset check-reset-netlist check-slvt check-floorplan check-flow; do
