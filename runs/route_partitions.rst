@@ -10,10 +10,10 @@ propagated clocks and parasitics extracted from the routed layout.
 Memory pins off the tracks
 ==========================
 
-In route-1 global routing of both partitions stopped at once::
-
-    [ERROR DRT-0073] No access point for u_capture.u_ram.u_macro/rd_out[0] (fakeram7_64x256).
-    517 pins have none ... 517 pins of blocks lie on no track of their layer
+In route-1 global routing of both partitions stopped at once: the router
+found no access point for ``u_capture.u_ram.u_macro/rd_out[0]`` and 516
+other memory pins, which lay on no track of their layer (router log excerpt
+in ``tools/logs/route_partitions.txt``).
 
 The memories were placed at the floorplan's exact coordinates, on the row
 grid. Their M4 pins then lie between the M4 tracks (pitch 0.048 um), because

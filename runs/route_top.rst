@@ -63,11 +63,10 @@ Routing
 In route-1 global routing stopped on its overflow (687 tracks over the
 derated capacity, 15 edges short of tracks), at the east end of the middle
 channel. With ``-allow_congestion`` the repair after global routing then
-inserted 7,134 buffers on nets into and over the partitions::
-
-    [INFO RSZ-9972] Found 5786 net(s) into or over blocks that need sharper edges.
-    [INFO RSZ-0038] Inserted 7134 buffers in 7039 nets.
-    Incremental routing of 0 nets left an overflow of 12431.
+inserted 7,134 buffers on 7,039 nets: it found 5,786 nets into or over the
+partitions that it judged to need sharper edges, and the incremental route
+afterwards left an overflow of 12,431 (log excerpt in
+``tools/logs/route_top.txt``).
 
 That buffering answers crosstalk, which no limit of the constraints asks
 for, and it is turned off now before global routing. In route-2 the repair
