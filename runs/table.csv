@@ -68,3 +68,11 @@ route-21,2026-12-23,veq_top,eco,16.9,0.0,17.8,,0,,,route-20 partitions; no hold 
 route-22,2026-12-23,veq_top,eco,15.3,0.0,0.7,,0,,,route-21 with four delay buffers at the top's own chain heads; sign-off slack 15.3 / 0.7 ps; clocks pass (port skew inside the bound); electrical fails on one scan input slew at u_ring_close.carry_out[31]
 ci-8,2026-12-23,veq_top,eco,12.0,0.0,3.7,,0,,,clean clone at 1499f03; FF hold +1.9; same partitions as route-20; 36 of 38 CI steps passed (floorplan check wanted six banks, flat FF shift hold -4.21 ps at the chain 21 head), both mended or listed at a7a5a60
 ci-8,2026-12-23,flat,final,6.2,0.0,4.1,,,,,clean clone at 1499f03; skew across the partition ports within 33.875 ps; ADC margins 106.7 / 129.3 ps at SS; FF shift hold -4.21 ps at scan_in[21] (listed)
+slice-8,2026-12-23,veq_slice,signoff,7.4,0.0,5.7,,0,10994,,whole sign-off of the eight-bank slice (layout of ci-8 and of this round; views identical by checksum); SIGNOFF PASS; power 75.9 mW
+adapt-8,2026-12-23,veq_adapt,signoff,7.2,0.0,11.0,,0,2207,,whole sign-off of the eight-bank adaptation without --record; 26 checks pass (IR included) and record fails only on figures not yet written; power 79.6 mW
+route-23,2026-12-23,veq_top,eco,13.8,0.0,1.9,,0,,,six delay buffers at the top's own chain heads; flat FF shift hold +2.25 ps but the clock tree came out 48 ps shorter and slice 0's port registers 40 ps late: flat skew 55.5 ps at SS (955 of 2484 pairs over); sign-off hold -0.8 ps at tx_in_data[106] and 14 scan-enable slews; rejected
+route-24,2026-12-23,veq_top,eco,16.5,0.0,1.9,,0,,,ci-8 layout again (same clock tree) with slew repair in the ECO, scan_en still held: 6 slew and load misses to 1
+route-25,2026-12-23,veq_top,eco,16.5,0.0,9.4,,0,,,route-24 with scan_en free for slew and a 4 ps hold margin in the ECO (605 hold buffers, 1874 in all); sign-off slack +22.3 / +0.8 ps and clocks pass; electrical open on 2 west-strip pins; flat SS setup +6.2 hold +20.7 skew 21.8 ps; FF hold +10.1; FF shift hold -4.52 ps at the chain 21 head (listed)
+eco-ndr-1,2026-12-23,veq_top,eco,,,,,1,,,scratch session on route-25: the two west-strip slew nets given double width and spacing on M2 to M7 and routed again; one short left after ten rounds and extraction refused the layout; not taken into the flow
+rel-1,2026-12-23,all,signoff,22.3,0.0,0.8,,0,,,make signoff on a clean clone of ebc69b6: slice and adaptation SIGNOFF PASS; top FAIL on lvs and drc (the partitions' via cell VIA56_4_2_66_58 clashed in the top's GDS merge) and open on electrical (2 slews)
+rel-2,2026-12-23,all,signoff,22.3,0.0,0.8,,0,,,make signoff on a clean clone of ba6dae7 with an empty HOME: veq_slice and veq_adapt SIGNOFF PASS; veq_top SIGNOFF OPEN (27 passed; electrical open on 2 west-strip slews); flat timing OPEN on the listed chain 21 head only; make signoff exits 1 for the open top
