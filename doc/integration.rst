@@ -326,25 +326,25 @@ straps above it inside the block.
      - Current at 0.7 V (mA)
      - Run
    * - each of four slices
-     - 75.9
+     - 75.9 (10.1 of it the capture RAM, an estimate)
      - 108.4
-     - ``signoff-slice-1``
+     - ``rel-2``
    * - adaptation
-     - 61.4
-     - 87.7
-     - ``signoff-adapt-2``
+     - 79.6 (72.6 of it the bank register files, an estimate)
+     - 113.7
+     - ``rel-2``
    * - top's own cells
-     - 40.7
-     - 58.1
-     - the top's sign-off power analysis (Floorplan, section Static drop)
+     - 39.5
+     - 56.4
+     - ``rel-2``
    * - ADC
      - 105
      - 150
      - the ADC's own figures
    * - block
-     - 510.7
-     - 729.6
-     -
+     - 527.9
+     - 754.2
+     - ``rel-2``, the top's power analysis, which adds the parts
 
 The static drop limit of 2% a rail is shared out as 1.5% (10.5 mV) for the
 top's grid and 0.5% (3.5 mV) inside each partition. Your chip's grid must
@@ -364,8 +364,8 @@ memories.
 Sign-off status
 ===============
 
-The block is not signed off. These are the runs on the layout of the build
-at c4456ca (``ci-6``), from which the package was made:
+Release 1.0 was signed off by ``make signoff`` on a clean checkout of the
+design at commit ba6dae7 (run ``rel-2``), from which the package was made:
 
 .. list-table::
    :header-rows: 1
@@ -374,34 +374,28 @@ at c4456ca (``ci-6``), from which the package was made:
      - Run
      - Result
    * - ``veq_slice``
-     - ``signoff-slice-1``
+     - ``rel-2``
      - SIGNOFF PASS
    * - ``veq_adapt``
-     - ``signoff-adapt-2``
-     - SIGNOFF OPEN. ``scan_in[3]`` meets its chain's first flop with no
-       buffer, and hold misses there by 1.4 ps at SS in both modes.
+     - ``rel-2``
+     - SIGNOFF PASS
    * - ``veq_top``
-     - ``signoff-top-1``
-     - not finished. Clocks fail on the falling-edge capture flops at
-       ``scan_in[20]`` and ``scan_in[21]``, 247 ps before the mean arrival by
-       design, and on a clock slew of 62.9 ps at TT against 60 ps. Static
-       drop fails at the adaptation's pins (4.03% on VDD, 4.52% on VSS). DRC,
-       mutants and the level checks had not ended, so the run has no verdict
-       and its figures were not recorded.
+     - ``rel-2``
+     - not signed off. Every check passes but electrical, which is open on
+       the slew of two pins in the west strip: ``_30210_/A`` (0.447 ns at
+       SS) and the scan input of ``u_ring_close.carry_out[31]`` (0.376 ns at
+       SS), against 0.32 ns. Sign-off slack is +22.3 ps of setup and +0.8 ps
+       of hold; the static drop is 1.24% on VDD and 1.12% on VSS.
    * - flat timing
-     - ``ci-6``
-     - setup +8.0 ps and hold +30.3 ps at SS, hold +10.7 ps at FF. The clock
-       skew across the partition ports is 35.9 ps at SS against 33.875 ps on
-       six register pairs (open).
+     - ``rel-2``
+     - setup +6.2 ps and hold +20.7 ps at SS, hold +10.1 ps at FF. The clock
+       skew across the partition ports is 21.8 ps at SS and 25.7 ps at FF
+       against 33.875 ps. Shift-mode hold misses by 4.52 ps at FF at the
+       head of chain 21 (``scan_in[21]`` to
+       ``u_register_rx.response_data[29]/SI``), which the sign-off's own
+       slack check of the top meets. The path starts at the port, so a
+       tester that launches ``scan_in[21]`` 5 ps later than its minimum
+       budget would cover it; no run has checked that.
 
-Final sign-off
---------------
-
-The table above gives the whole runs on the six-bank layouts. The
-eight-bank layouts at commit 1499f03 have no whole sign-off run yet, so no
-level is signed off at that commit. On them the top's sign-off slack check
-gives +15.3 ps of setup and +0.7 ps of hold, its clocks check passes, and
-its electrical check fails on the slew at one scan input in the west strip
-(``route-22``). The flat timing misses shift-mode hold at FF by 4.21 ps at
-the head of chain 21 (``ci-8``). The open items are listed with their
-reasons in ``signoff/pending`` and ``checks.pending`` of the repository.
+The open items are listed with their reasons in ``signoff/pending`` and
+``checks.pending`` of the repository.

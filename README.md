@@ -12,41 +12,55 @@ held at full size, about 300,000 cells, from its first synthesis.
 
 ![The routed top level: four slices, the adaptation, and the ADC on the south edge](doc/images/veq_top_route.png)
 
+## Status
+
+Release 1.0 carries the figures of `rel-2`, the `make signoff` run on a
+clean checkout of commit ba6dae7 (see [Release 1.0](#release-10)). The
+slice and the adaptation are signed off: both gave `SIGNOFF PASS`. The top,
+`veq_top`, is **not signed off**: its electrical check stays open on the
+slew of two pins in the west strip, and the flat timing of the whole die
+misses shift-mode hold at FF by 4.52 ps at one chain head. Both are listed
+with their causes below.
+
 ## Targets and results
 
-Figures come from the clean-clone CI build at commit 1499f03 (`ci-8` in
-[runs/table.csv](runs/table.csv)), which is the layout of every level at
-commit a7a5a60, and from sign-off runs with `--only` on the same layouts
-(`route-22`, `grid-2`), unless the row names another run. No level has a
-whole sign-off run on these layouts, so none is signed off at this commit.
-The slice's `SIGNOFF PASS` (`signoff-slice-1`) was on the six-bank layout
-before this round.
+Every figure comes from `rel-2` (commit ba6dae7) unless the row names
+another run. Levels were timed in both modes (functional and scan shift) at
+SS, TT and FF by the sign-off command; the flat timing is the project's
+`make check-flat-timing`, which `make signoff` runs after the sign-off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| rx_clk, tx_clk | 677.5 ps (1.476 GHz) | slice +5.2 / +5.2 ps (SS setup / hold), FF hold +9.7; adaptation +6.0 / +11.1, FF hold +11.2; top +12.0 / +3.7, FF hold +1.9 in the flow; top sign-off slack +15.3 / +0.7 ps | ci-8, route-22 |
-| Flat timing across both levels | no negative slack | SS setup +6.2 ps, SS hold +4.1 ps; shift mode at FF misses hold by 4.21 ps at the head of chain 21 (open) | ci-8, `make check-flat-timing` |
-| Clock skew across the partition ports | at most 33.875 ps | within the bound at SS and FF | ci-8 |
-| ADC window, both bounds at both corners | 60 to 237 ps after clk_div | met; margins 106.7 ps (late) and 129.3 ps (early) at SS | ci-8 |
-| Decisions per cycle | 72 | 72 | bench workload |
-| LMS cycles per position | at most 2.0 | 2.0, also in the four directed streams and during a MU write | bench workload, lms_directed |
-| ADC pins to decisions | at most 16 cycles | 15 | bench workload |
-| Transmit feedthrough | exactly 3 cycles | 3 in simulation; 145 of 145 bits pass three one-cycle stages in timing | bench workload, ci-8 |
-| Coverage | 90% of lines and branches | slice 100% / 100%, adaptation 98.9% / 98.8%, top 98.9% / 98.3% | function runs before the directed LMS runs were merged |
-| SLVT share | at most 25% of cells | 0% | `make check-slvt` |
+| rx_clk, tx_clk | 677.5 ps (1.476 GHz) | sign-off setup / hold: slice +7.4 / +5.7 ps, adaptation +7.2 / +11.0 ps, top +22.3 / +0.8 ps | rel-2 |
+| Flat timing across both levels | no negative slack | SS setup +6.2 ps, hold +20.7 ps; FF hold +10.1 ps; shift mode at FF misses hold by 4.52 ps at the head of chain 21 (open) | rel-2, `make check-flat-timing` |
+| Clock skew across the partition ports | at most 33.875 ps | 21.8 ps at SS, 25.7 ps at FF in the flat timing; the top's port skew 33.4 ps at SS | rel-2 |
+| ADC window, both bounds at both corners | 60 to 237 ps after clk_div | met; margins 106.7 ps (late) and 129.3 ps (early) at SS | rel-2 |
+| Decisions per cycle | 72 | 72 | rel-2, bench workload |
+| LMS cycles per position | at most 2.0 | 2.0, also in the five directed streams | rel-2, bench workload and lms_directed |
+| ADC pins to decisions | at most 16 cycles | 15 | rel-2, bench workload |
+| Transmit feedthrough | exactly 3 cycles | 3 in simulation; 145 of 145 bits pass three one-cycle stages in timing | rel-2, bench workload and flat timing |
+| Coverage | 90% of lines and branches | slice 100% / 100%, adaptation 99.0% / 98.8%, top 98.9% / 98.3% | rel-2 |
+| Mutants caught | at least 85% of all, 70% of control mutants | all / control: slice 100% / 100%, adaptation 100% / 95% (97 survives), top 96.7% / 95% (17 and 91 survive) | rel-2 |
+| SLVT share | at most 25% of cells | 0% | rel-2, `make check-slvt` |
 | Master banks | eight at every SPAN, 12 SRAMs in the block | eight banks, 12 SRAMs | synthesis at c1cc218 |
 | Outline | 146,520 to 146,521 µm² | 498.776 x 293.760 um (146,520 µm², 1.70:1) | `flow/floorplan.py` |
-| Routing | partitions M1-M6, top M1-M7 | held; 0 router violations at every level | `make check-routing-layers` |
-| Static IR drop | 1.5% top, 0.5% a partition | top 1.35% VDD / 1.32% VSS, slice 0.25%, adaptation 0.46%, on the six-bank layouts with the cut supply pins; not measured on the eight-bank adaptation | grid-2, ir-2 (runs/power-grid.rst) |
-| Hold buffers at the top | as few as the paths need | 887 (5,619 in ci-6) | route-21 |
-| Sign-off | SIGNOFF PASS at every level | no whole run on these layouts; the top's `--only` runs pass slack and clocks and fail electrical on one scan slew | route-22 |
+| Routing | partitions M1-M6, top M1-M7 | held; 0 router violations at every level | rel-2 |
+| Static IR drop | 1.5% top, 0.5% a partition | top 1.24% VDD / 1.12% VSS, slice 0.25%, adaptation 0.46% | rel-2 |
+| Power at TT on the workload | none set | block 527.9 mW: each slice 75.9, adaptation 79.6, top's own cells 39.5, ADC 105 (its stated figure); estimates where the memories' Liberty views give their power | rel-2 |
+| Sign-off | SIGNOFF PASS at every level | slice PASS, adaptation PASS; top SIGNOFF OPEN (27 checks pass, electrical open), not signed off | rel-2 |
+
+The memories (the slice's capture RAM and the adaptation's eight bank
+register files) are abstract models: their power is what their Liberty views
+state, so the slice's 10.1 mW and the adaptation's 72.6 mW of memory power,
+and the block's total, are estimates.
 
 SPAN is 4. The first synthesis of the slice gave 44,595, 49,637, 57,792,
 67,588 and 80,803 cells at SPAN 2 to 6, and SPAN 4 is nearest the planned
-58,000 ([runs/tree-trial.rst](runs/tree-trial.rst)). Synthesis of the frozen
-RTL gives 58,534 cells a slice; after scan, the clock trees and repair the
-slice holds 69,047 placed cells, the adaptation 14,644 and the top
-36,923 (5,619 of them hold buffers), about 327,800 in all with four slices.
+58,000 ([runs/tree-trial.rst](runs/tree-trial.rst)). Synthesis gives 58,534
+cells a slice, 12,984 for the adaptation and 24,824 for the top; after scan,
+the clock trees and repair the slice holds 68,649 placed cells, the
+adaptation 15,637 and the top 32,668 (1,874 of them hold buffers), 322,901
+in all with four slices.
 
 ## Documents
 
@@ -100,19 +114,19 @@ The RTL was frozen at commit 1df69b4 and reopened for the adaptation at
 commit c1cc218, which builds all eight master banks and takes MU when a pass
 starts. The die outline is derived from the measured partition areas in the
 specification (section Outline) and is unchanged. Closed, in the layouts
-built at commit 1499f03:
+of `rel-2`:
 
 - the specification, the interface, the reference model and its vectors;
 - the RTL of every level, its unit benches and the top-level testbench, whose
-  runs pass on the RTL of every level, with coverage and mutants in CI; the
-  bench reads back a whole capture, judges the decisions inside register
-  change windows, tests every reset at its minimum length with an access in
-  the first cycle after it, and trains four directed symbol streams;
+  runs pass on the RTL and the netlist of every level, with coverage and
+  mutants; the bench reads back a whole capture, judges the decisions inside
+  register change windows, tests every reset at its minimum length with an
+  access in the first cycle after it, and trains five directed LMS streams;
 - synthesis of every level, proved equal to its RTL;
 - floorplan, power grids, scan, clock trees, routing, fill and GDS at full
-  size for every level, with no router violation and timing met at SS and
-  FF in the flow; every scan input has a port buffer, and the partitions'
-  supply pins are cut to the top's strap crossings;
+  size for every level, with no router violation;
+- whole sign-off of the slice and the adaptation (`SIGNOFF PASS`), and of the
+  top in every check but electrical;
 - the integration package with its check;
 - flat timing across the levels in both modes at SS and FF (one listed miss),
   the skew across the partition ports, the ADC window and the three-cycle
@@ -123,26 +137,48 @@ built at commit 1499f03:
 Open, each listed in [signoff/pending](signoff/pending) or
 [checks.pending](checks.pending):
 
-- no whole sign-off run has been made on the eight-bank layouts, at any
-  level. The top's earlier whole run was stopped by the machine's memory
-  limit after its lvs check, with other jobs running, so the top has no
-  figures in runs/signoff.csv;
-- the top's electrical check fails on one scan input: the SI pin of
-  u_ring_close.carry_out[31] in the west strip sees 0.38 ns of slew at FF
-  against 0.32 ns;
-- the flat timing misses shift-mode hold by 4.21 ps at FF at the head of
-  chain 21, where the sign-off's own slack check gave +0.7 ps;
-- the static drop has not been measured on the eight-bank adaptation;
+- the top's electrical check: two pins in the west strip stay over the
+  0.32 ns slew limit, `_30210_/A` (0.447 ns at SS) and the scan input of
+  `u_ring_close.carry_out[31]` (0.376 ns at SS). Their nets were routed
+  far round the crowded ring-close rows (57 fF of wire on a 30 um net), and
+  the repairs tried so far (buffering in the ECO, slew repair with scan_en
+  free, and a wide rule on the two nets) did not clear them
+  ([runs/release-1.rst](runs/release-1.rst)). Room for those routes in the
+  west strip is the likely cure;
+- the flat timing misses shift-mode hold by 4.52 ps at FF at the head of
+  chain 21, while the sign-off's own slack check of the top meets hold in
+  shift mode. Six delay buffers met it, but moved the top's clock tree and
+  broke the skew across the partition ports, so four stay;
 - surviving mutants: adaptation 97 (the step register's enable, which
   reloads a value that cannot change before use, because the error is held
   for both cycles of a position and MU is fixed for the pass), top 17 (the
   capture multiplexer's reset, which changes nothing that the interface
-  defines) and 91 (a broadcast lane select bit that is always 0 at SPAN 4).
-  The adaptation's write-stage compare is never reached in a pass, since
-  reads of one word are an even number of cycles apart;
-- the release 1.0 tag waits for the whole sign-off runs;
+  defines) and 91 (a broadcast lane select bit that is always 0 at SPAN 4);
+  each needs a better test. The adaptation's write-stage compare is never
+  reached in a pass, since reads of one word are an even number of cycles
+  apart;
 - no metal fill beyond the fill cells is drawn (doc/integration.rst says what
   the chip must add).
 
 The integration package is built by `make handoff` into build/handoff and
 checked by `make check-handoff`; see [doc/integration.rst](doc/integration.rst).
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. Its design files are those of commit ba6dae7,
+on which `rel-2` ran: `make signoff` on a clean checkout with an empty HOME,
+which built every level from its RTL, signed off the slice and the
+adaptation side by side and then the top, each whole and with `--record`
+(figures in [runs/signoff.csv](runs/signoff.csv)), and ran the project's own
+checks. Later commits up to the tag change only documents and run records.
+
+| Exit criterion | Result | Run |
+|---|---|---|
+| Every level passes sign-off in both modes with the ADC views | slice and adaptation `SIGNOFF PASS`; the top passes every check but electrical, which is open on two slews, so it is not signed off | rel-2 |
+| Flat timing meets the ADC window at both bounds and corners, and the feedthrough shows three cycles in simulation and timing | met at SS and FF; 3 cycles in the bench workload and 145 of 145 bits in the flat timing | rel-2 |
+| The package, built by `make handoff` from a clean checkout, and its check | complete; `check-handoff` passes | rel-2 |
+
+Open at the release: the top's electrical check, the chain 21 head's
+shift-mode hold in the flat timing, and the three surviving mutants, as
+listed above. The record of the last repairs and of the release run is
+[runs/release-1.rst](runs/release-1.rst).
