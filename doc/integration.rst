@@ -327,7 +327,7 @@ straps above it inside the block.
      - Run
    * - each of four slices
      - 75.9 (10.1 of it the capture RAM, an estimate)
-     - 108.4
+     - 108.5
      - ``rel-2``
    * - adaptation
      - 79.6 (72.6 of it the bank register files, an estimate)
