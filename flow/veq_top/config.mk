@@ -62,5 +62,10 @@ export ECO_BUFFERING = 1
 # below 4 ps in the flow.
 export ECO_HOLD_MARGIN = 4
 
+# ECO: shift-mode hold at the chain heads to 5 ps. The head of chain 21
+# missed it by 4.1 ps at FF behind four delay buffers, and the flat timing
+# read it 0.4 ps lower still.
+export ECO_SHIFT_HOLD_MARGIN = 5
+
 # The repair after global routing pads paths that meet hold once routed
 export ROUTE_HOLD_REPAIR = 0
