@@ -47,6 +47,51 @@ proc distance {box x y} {
   expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}
 }
 
+# Put the fences back, and let every clock buffer that the tree placed
+# inside one join it
+proc clock_buffer {inst} {
+  if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+foreach fence $::fences {
+  lassign $fence name region_name boxes members
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $region_name]
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach member $members {
+    set inst [$block findInst $member]
+    if {$inst ne "NULL"} {
+      $group addInst $inst
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![clock_buffer $inst]} {
+      continue
+    }
+    lassign [centre $inst] x y
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "cts: fence $name back with [llength $members] cells and $joined clock buffers"
+}
+
 # Give each memory a strong clock buffer of its own beside the nearest
 # register that the same root clocks without a gate or an inversion. The
 # buffer hangs on the net that feeds that register's leaf driver, so the
@@ -228,6 +273,9 @@ foreach net [$block getNets] {
   set middle [[lindex $far [expr {[llength $far] / 2}] 0] getInst]
   $buffer setLocation {*}[$middle getLocation]
   $buffer setPlacementStatus PLACED
+  if {[$middle getGroup] ne "NULL"} {
+    [$middle getGroup] addInst $buffer
+  }
   puts [format "cts: %s split, %d of %d registers over %.1f um moved to %s" [$net getName] [llength $far] \
     [llength $sinks] [expr {double($width + $height) / [$block getDbUnitsPerMicron]}] [$buffer getName]]
   incr split

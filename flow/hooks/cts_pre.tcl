@@ -18,3 +18,22 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "cts: [expr {[llength $::memory_clock_pins] / 2}] memory clock pins taken off the clock"
+
+# Lift the strips' fences while the tree is built and legalized. The
+# legalizer keeps cells of no group out of a fence, so the tree's buffers
+# for the gather registers were pushed into the middle channel, 60 um north
+# of their registers. cts_post.tcl puts the fences back, with the buffers
+# that stand inside them.
+set ::fences {}
+foreach group [[ord::get_db_block] getGroups] {
+  set region [$group getRegion]
+  if {$region eq "NULL"} {
+    continue
+  }
+  set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+  set members [lmap inst [$group getInsts] {$inst getName}]
+  lappend ::fences [list [$group getName] [$region getName] $boxes $members]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+puts "cts: [llength $::fences] fences lifted for the tree"

@@ -84,6 +84,39 @@ if {$::env(DESIGN_NAME) eq "veq_top"} {
         }
       }
     }
+
+    # Take along the inverter between a strip register and a partition pin.
+    # The scan flops give only QN, so each ring-close bit leaves through an
+    # inverter, and the placer packed 200 of them into the west mouth of the
+    # middle channel, where two nets of the strip were then routed round by
+    # 300 um and broke the slew limit.
+    foreach inst [$group getInsts] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+          continue
+        }
+        foreach load [$net getITerms] {
+          set gate [$load getInst]
+          if {$gate eq $inst || [$gate getGroup] ne "NULL" || ![string match INV* [[$gate getMaster] getName]]} {
+            continue
+          }
+          foreach out [$gate getITerms] {
+            if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+              continue
+            }
+            foreach sink [[$out getNet] getITerms] {
+              if {[[[$sink getInst] getMaster] isBlock]} {
+                $group addInst $gate
+                incr count
+                break
+              }
+            }
+            break
+          }
+        }
+      }
+    }
     puts "strip $name holds $count cells"
   }
 }
