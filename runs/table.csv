@@ -76,3 +76,12 @@ route-25,2026-12-23,veq_top,eco,16.5,0.0,9.4,,0,,,route-24 with scan_en free for
 eco-ndr-1,2026-12-23,veq_top,eco,,,,,1,,,scratch session on route-25: the two west-strip slew nets given double width and spacing on M2 to M7 and routed again; one short left after ten rounds and extraction refused the layout; not taken into the flow
 rel-1,2026-12-23,all,signoff,22.3,0.0,0.8,,0,,,make signoff on a clean clone of ebc69b6: slice and adaptation SIGNOFF PASS; top FAIL on lvs and drc (the partitions' via cell VIA56_4_2_66_58 clashed in the top's GDS merge) and open on electrical (2 slews)
 rel-2,2026-12-23,all,signoff,22.3,0.0,0.8,,0,,,make signoff on a clean clone of ba6dae7 with an empty HOME: veq_slice and veq_adapt SIGNOFF PASS; veq_top SIGNOFF OPEN (27 passed; electrical open on 2 west-strip slews); flat timing OPEN on the listed chain 21 head only; make signoff exits 1 for the open top
+route-26,2026-12-23,veq_top,eco,16.5,0.0,9.4,,0,,,route-25 again on a fresh machine (same DEF by checksum) with the shift-mode hold ECO after the functional one: chain 21 head -4.12 to +8.26 ps with one buffer; flat FF shift hold +7.86; sign-off setup / hold +22.3 / +12.4 ps; electrical open on the same 2 slews
+eco-order-1,2026-12-23,veq_top,eco,-418.7,-1041.3,9.2,,0,,,shift-mode hold ECO ahead of the functional one: the functional repair then ended at -418.7 ps and 24 slew misses and was not kept; order reversed
+eco-round-2,2026-12-23,veq_top,eco,16.5,0.0,9.4,,2,,,second functional ECO round on route-25 for the 2 slews: 4 cells sized and 1 buffer; the route left 2 M6 shorts at the slice corners of the middle channel's west mouth; not kept
+route-27,2026-12-23,veq_top,eco,10.5,0.0,6.5,,0,,,ring-close inverters joined to the west strip (530 to 770 cells): 0 slew misses before the ECO; sign-off electrical passes, slack +16.3 / +2.0 ps; clocks fail on a gather leaf (clock slew 64.5 ps at TT, port skew 41.1 ps at SS); flat SS boundary skew 34.5 ps
+route-28,2026-12-23,veq_top,eco,19.9,0.0,5.5,,0,,,leaf buffers more than 20 um from their registers moved to them (33): the strip leaves were legalized back; clock slew passes, port skew 38.4 ps at SS; sign-off +24.1 / +0.7 ps
+route-29,2026-12-23,veq_top,eco,16.2,0.0,6.7,,0,,,route-28 with a strip's leaf buffers joined to its group (66 moved): port skew 53.4 ps at SS (96 of 149 over); not kept
+route-30,2026-12-23,veq_top,eco,13.3,0.0,9.5,,0,,,tree built and legalized with the strips' fences lifted and its buffers inside a strip joined to it: electrical passes, port skew 35.8 ps at SS (31 of 149, listed); sign-off +16.7 / +2.9 ps; flat SS setup +6.2 hold +30.5 skew 25.4; FF hold +8.0 skew 14.8
+route-31,2026-12-23,veq_top,eco,13.3,0.0,9.5,,0,,,route-30 with -max_skew 15: the tree builder kept the same tree (same DEF by checksum); dropped
+eco-clock-1,2026-12-23,veq_top,eco,13.3,0.0,1.9,,0,,,routed ECO on route-30 feeding 14 strip leaves from one level higher: extraction read the gather leaves 47.4 ps after the mean (40.3 before) and hold 1.9 ps; not kept
