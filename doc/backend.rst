@@ -161,6 +161,16 @@ to about 325 ps). The tree builder balances them with every other sink, so
 ``flow/hooks/capture_branch.tcl`` cuts their branch off where it joins the
 rest of the tree and hangs it on a buffer of its own at the multiplexer.
 
+The strips' placement regions are lifted while the tree is built and
+legalized, and put back after it, with every clock buffer that stands
+inside a strip joined to it. The legalizer keeps a cell of no group out of
+a region, and it had pushed the leaf buffers of the gather registers 60 um
+into the middle channel, where their clock pins saw 64 ps of slew at TT.
+Because the ADC's capture flops count in the mean arrival that the port
+budgets take, that mean lies about 20 ps below the other registers, and
+the gather registers at the far east edge come out near the bound of the
+port skew, as the run record "The top's last misses" shows.
+
 .. list-table:: Clock latency at the slow corner after global routing (ps)
    :header-rows: 1
 
@@ -244,6 +254,14 @@ routes again and fills the rows. The change is kept only if it routed clean
 and the worst setup and hold misses together shrank (or held while their
 total shrank), and the finish stage then writes the final files again. With
 nothing to repair it leaves the final database as it is.
+
+The flow repairs hold in the functional mode only, where the scan inputs are
+held still. A second ECO step therefore times the routed level under its
+shift constraints and puts delay buffers ahead of each chain head that
+meets shift-mode hold at FF by less than ``ECO_SHIFT_HOLD_MARGIN`` (5 ps at
+the top, none in the partitions). It runs after the functional repair,
+since it routes only the few nets that it touches and leaves the clock tree
+as it is.
 
 Partition views
 ---------------

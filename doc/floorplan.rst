@@ -128,7 +128,10 @@ Strips
 
 The registers that the plan puts in the strips are held there by placement
 regions, with the one gate that may stand between such a register and its
-port. The north region covers only the strip above the centre column, so that
+port, and the inverter between a ring-close register and a slice's
+``ring_in`` pin (the scan flops give only QN). Left out, those 192 inverters
+were packed into the west mouth of the middle channel, and two nets of the
+strip were routed 300 um round it. The north region covers only the strip above the centre column, so that
 both hops of the transmit bus stay near 250 um.
 
 .. list-table::

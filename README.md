@@ -134,6 +134,24 @@ of `rel-2`:
   the reset check, the SLVT share, the bump feed points and the supply
   pieces, each with a planted case that it fails on.
 
+Three mutants survive at the levels above the slice, and no test can kill
+them, because each changes nothing that a run can reach. This was found by
+reading the RTL, not by a proof:
+
+- adaptation 97, the enable of the step register. The error changes only
+  when a sample arrives, which is every second cycle in a pass, and the step
+  sizes change only when a pass starts, so the value that the register would
+  reload in the second cycle of a position is the one that it already holds;
+- top 17, the capture multiplexer's reset of `adapt_busy`. Without it the
+  flag follows the slices' busy for up to three cycles into a reset, but the
+  adaptation, whose reset comes one register later, is in reset in each
+  cycle that reads it, and clears the register that took it;
+- top 91, bit 2 of the broadcast's count of pair couples. At SPAN 4 the
+  count stops at 3.
+
+The adaptation's write-stage compare is never reached in a pass either,
+since reads of one word are an even number of cycles apart.
+
 Open, each listed in [signoff/pending](signoff/pending) or
 [checks.pending](checks.pending):
 
@@ -149,14 +167,6 @@ Open, each listed in [signoff/pending](signoff/pending) or
   chain 21, while the sign-off's own slack check of the top meets hold in
   shift mode. Six delay buffers met it, but moved the top's clock tree and
   broke the skew across the partition ports, so four stay;
-- surviving mutants: adaptation 97 (the step register's enable, which
-  reloads a value that cannot change before use, because the error is held
-  for both cycles of a position and MU is fixed for the pass), top 17 (the
-  capture multiplexer's reset, which changes nothing that the interface
-  defines) and 91 (a broadcast lane select bit that is always 0 at SPAN 4);
-  each needs a better test. The adaptation's write-stage compare is never
-  reached in a pass, since reads of one word are an even number of cycles
-  apart;
 - no metal fill beyond the fill cells is drawn (doc/integration.rst says what
   the chip must add).
 
