@@ -328,23 +328,23 @@ straps above it inside the block.
    * - each of four slices
      - 75.9 (10.1 of it the capture RAM, an estimate)
      - 108.5
-     - ``rel-2``
+     - ``rel-3``
    * - adaptation
      - 79.6 (72.6 of it the bank register files, an estimate)
      - 113.7
-     - ``rel-2``
+     - ``rel-3``
    * - top's own cells
-     - 39.5
-     - 56.4
-     - ``rel-2``
+     - 38.8
+     - 55.5
+     - ``rel-3``
    * - ADC
      - 105
      - 150
      - the ADC's own figures
    * - block
-     - 527.9
-     - 754.2
-     - ``rel-2``, the top's power analysis, which adds the parts
+     - 527.3
+     - 753.3
+     - ``rel-3``, the top's power analysis, which adds the parts
 
 The static drop limit of 2% a rail is shared out as 1.5% (10.5 mV) for the
 top's grid and 0.5% (3.5 mV) inside each partition. Your chip's grid must
@@ -365,7 +365,7 @@ Sign-off status
 ===============
 
 Release 1.0 was signed off by ``make signoff`` on a clean checkout of the
-design at commit ba6dae7 (run ``rel-2``), from which the package was made:
+design at commit 3ecaba9 (run ``rel-3``), from which the package was made:
 
 .. list-table::
    :header-rows: 1
@@ -374,28 +374,23 @@ design at commit ba6dae7 (run ``rel-2``), from which the package was made:
      - Run
      - Result
    * - ``veq_slice``
-     - ``rel-2``
+     - ``rel-3``
      - SIGNOFF PASS
    * - ``veq_adapt``
-     - ``rel-2``
+     - ``rel-3``
      - SIGNOFF PASS
    * - ``veq_top``
-     - ``rel-2``
-     - not signed off. Every check passes but electrical, which is open on
-       the slew of two pins in the west strip: ``_30210_/A`` (0.447 ns at
-       SS) and the scan input of ``u_ring_close.carry_out[31]`` (0.376 ns at
-       SS), against 0.32 ns. Sign-off slack is +22.3 ps of setup and +0.8 ps
-       of hold; the static drop is 1.24% on VDD and 1.12% on VSS.
+     - ``rel-3``
+     - not signed off. Every check passes but clocks, which is open on the
+       port skew of the gather registers in the east strip: they lie up to
+       35.8 ps after the mean clock arrival at SS, against 33.875 ps. The
+       outputs still meet their budgets in the sign-off's timing. Sign-off slack is +16.7 ps of setup and +2.9 ps of
+       hold; the static drop is 1.03% on VDD and 1.13% on VSS.
    * - flat timing
-     - ``rel-2``
-     - setup +6.2 ps and hold +20.7 ps at SS, hold +10.1 ps at FF. The clock
-       skew across the partition ports is 21.8 ps at SS and 25.7 ps at FF
-       against 33.875 ps. Shift-mode hold misses by 4.52 ps at FF at the
-       head of chain 21 (``scan_in[21]`` to
-       ``u_register_rx.response_data[29]/SI``), which the sign-off's own
-       slack check of the top meets. The path starts at the port, so a
-       tester that launches ``scan_in[21]`` 5 ps later than its minimum
-       budget would cover it; no run has checked that.
+     - ``rel-3``
+     - setup +6.2 ps and hold +30.5 ps at SS, hold +8.0 ps at FF in both
+       modes. The clock skew across the partition ports is 25.4 ps at SS and
+       14.8 ps at FF against 33.875 ps.
 
 The open items are listed with their reasons in ``signoff/pending`` and
 ``checks.pending`` of the repository.

@@ -85,3 +85,4 @@ route-29,2026-12-23,veq_top,eco,16.2,0.0,6.7,,0,,,route-28 with a strip's leaf b
 route-30,2026-12-23,veq_top,eco,13.3,0.0,9.5,,0,,,tree built and legalized with the strips' fences lifted and its buffers inside a strip joined to it: electrical passes, port skew 35.8 ps at SS (31 of 149, listed); sign-off +16.7 / +2.9 ps; flat SS setup +6.2 hold +30.5 skew 25.4; FF hold +8.0 skew 14.8
 route-31,2026-12-23,veq_top,eco,13.3,0.0,9.5,,0,,,route-30 with -max_skew 15: the tree builder kept the same tree (same DEF by checksum); dropped
 eco-clock-1,2026-12-23,veq_top,eco,13.3,0.0,1.9,,0,,,routed ECO on route-30 feeding 14 strip leaves from one level higher: extraction read the gather leaves 47.4 ps after the mean (40.3 before) and hold 1.9 ps; not kept
+rel-3,2026-12-24,all,signoff,16.7,0.0,2.9,,0,,,make signoff on a clean clone of 3ecaba9 with an empty HOME: veq_slice and veq_adapt SIGNOFF PASS; veq_top SIGNOFF OPEN (27 passed; clocks open on the gather registers' port skew 35.8 ps at SS); the project's own checks pass; the top's sign-off ran again alone after being killed for memory beside a CI run

@@ -14,40 +14,41 @@ held at full size, about 300,000 cells, from its first synthesis.
 
 ## Status
 
-Release 1.0 carries the figures of `rel-2`, the `make signoff` run on a
-clean checkout of commit ba6dae7 (see [Release 1.0](#release-10)). The
+Release 1.0 carries the figures of `rel-3`, the `make signoff` run on a
+clean checkout of commit 3ecaba9 (see [Release 1.0](#release-10)). The
 slice and the adaptation are signed off: both gave `SIGNOFF PASS`. The top,
-`veq_top`, is **not signed off**: its electrical check stays open on the
-slew of two pins in the west strip, and the flat timing of the whole die
-misses shift-mode hold at FF by 4.52 ps at one chain head. Both are listed
-with their causes below.
+`veq_top`, is **not signed off**: 27 of its checks pass, and its clocks check
+stays open on the port skew of the gather registers in the east strip,
+35.8 ps at SS against 33.875 ps. The project's own checks, flat timing
+included, all pass. The open item is listed with its cause below.
 
 ## Targets and results
 
-Every figure comes from `rel-2` (commit ba6dae7) unless the row names
+Every figure comes from `rel-3` (commit 3ecaba9) unless the row names
 another run. Levels were timed in both modes (functional and scan shift) at
 SS, TT and FF by the sign-off command; the flat timing is the project's
 `make check-flat-timing`, which `make signoff` runs after the sign-off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| rx_clk, tx_clk | 677.5 ps (1.476 GHz) | sign-off setup / hold: slice +7.4 / +5.7 ps, adaptation +7.2 / +11.0 ps, top +22.3 / +0.8 ps | rel-2 |
-| Flat timing across both levels | no negative slack | SS setup +6.2 ps, hold +20.7 ps; FF hold +10.1 ps; shift mode at FF misses hold by 4.52 ps at the head of chain 21 (open) | rel-2, `make check-flat-timing` |
-| Clock skew across the partition ports | at most 33.875 ps | 21.8 ps at SS, 25.7 ps at FF in the flat timing; the top's port skew 33.4 ps at SS | rel-2 |
-| ADC window, both bounds at both corners | 60 to 237 ps after clk_div | met; margins 106.7 ps (late) and 129.3 ps (early) at SS | rel-2 |
-| Decisions per cycle | 72 | 72 | rel-2, bench workload |
-| LMS cycles per position | at most 2.0 | 2.0, also in the five directed streams | rel-2, bench workload and lms_directed |
-| ADC pins to decisions | at most 16 cycles | 15 | rel-2, bench workload |
-| Transmit feedthrough | exactly 3 cycles | 3 in simulation; 145 of 145 bits pass three one-cycle stages in timing | rel-2, bench workload and flat timing |
-| Coverage | 90% of lines and branches | slice 100% / 100%, adaptation 99.0% / 98.8%, top 98.9% / 98.3% | rel-2 |
-| Mutants caught | at least 85% of all, 70% of control mutants | all / control: slice 100% / 100%, adaptation 100% / 95% (97 survives), top 96.7% / 95% (17 and 91 survive) | rel-2 |
-| SLVT share | at most 25% of cells | 0% | rel-2, `make check-slvt` |
+| rx_clk, tx_clk | 677.5 ps (1.476 GHz) | sign-off setup / hold: slice +7.4 / +5.7 ps, adaptation +7.2 / +11.0 ps, top +16.7 / +2.9 ps | rel-3 |
+| Flat timing across both levels | no negative slack | SS setup +6.2 ps, hold +30.5 ps; FF hold +8.0 ps; shift mode hold +30.5 ps at SS and +8.0 ps at FF | rel-3, `make check-flat-timing` |
+| Clock skew across the partition ports | at most 33.875 ps | 25.4 ps at SS, 14.8 ps at FF in the flat timing | rel-3 |
+| Port skew of the top's port registers | at most 33.875 ps | 35.8 ps at SS at the gather registers (open) | rel-3 |
+| ADC window, both bounds at both corners | 60 to 237 ps after clk_div | met; margins 104.9 ps (late) and 160.3 ps (early) at SS, 78.1 ps and 231.4 ps at FF | rel-3 |
+| Decisions per cycle | 72 | 72 | rel-3, bench workload |
+| LMS cycles per position | at most 2.0 | 2.0, also in the five directed streams | rel-3, bench workload and lms_directed |
+| ADC pins to decisions | at most 16 cycles | 15 | rel-3, bench workload |
+| Transmit feedthrough | exactly 3 cycles | 3 in simulation; 145 of 145 bits pass three one-cycle stages in timing | rel-3, bench workload and flat timing |
+| Coverage | 90% of lines and branches | slice 100% / 100%, adaptation 99.0% / 98.8%, top 98.9% / 98.3% | rel-3 |
+| Mutants caught | at least 85% of all, 70% of control mutants | all / control: slice 100% / 100%, adaptation 100% / 95% (97 survives), top 96.7% / 95% (17 and 91 survive) | rel-3 |
+| SLVT share | at most 25% of cells | 0% | rel-3, `make check-slvt` |
 | Master banks | eight at every SPAN, 12 SRAMs in the block | eight banks, 12 SRAMs | synthesis at c1cc218 |
 | Outline | 146,520 to 146,521 µm² | 498.776 x 293.760 um (146,520 µm², 1.70:1) | `flow/floorplan.py` |
-| Routing | partitions M1-M6, top M1-M7 | held; 0 router violations at every level | rel-2 |
-| Static IR drop | 1.5% top, 0.5% a partition | top 1.24% VDD / 1.12% VSS, slice 0.25%, adaptation 0.46% | rel-2 |
-| Power at TT on the workload | none set | block 527.9 mW: each slice 75.9, adaptation 79.6, top's own cells 39.5, ADC 105 (its stated figure); estimates where the memories' Liberty views give their power | rel-2 |
-| Sign-off | SIGNOFF PASS at every level | slice PASS, adaptation PASS; top SIGNOFF OPEN (27 checks pass, electrical open), not signed off | rel-2 |
+| Routing | partitions M1-M6, top M1-M7 | held; 0 router violations at every level | rel-3 |
+| Static IR drop | 1.5% top, 0.5% a partition | top 1.03% VDD / 1.13% VSS, slice 0.25%, adaptation 0.46% | rel-3 |
+| Power at TT on the workload | none set | block 527.3 mW: each slice 75.9, adaptation 79.6, top's own cells 38.8, ADC 105 (its stated figure); estimates where the memories' Liberty views give their power | rel-3 |
+| Sign-off | SIGNOFF PASS at every level | slice PASS, adaptation PASS; top SIGNOFF OPEN (27 checks pass, clocks open on one port skew), not signed off | rel-3 |
 
 The memories (the slice's capture RAM and the adaptation's eight bank
 register files) are abstract models: their power is what their Liberty views
@@ -59,7 +60,7 @@ SPAN is 4. The first synthesis of the slice gave 44,595, 49,637, 57,792,
 58,000 ([runs/tree-trial.rst](runs/tree-trial.rst)). Synthesis gives 58,534
 cells a slice, 12,984 for the adaptation and 24,824 for the top; after scan,
 the clock trees and repair the slice holds 68,649 placed cells, the
-adaptation 15,637 and the top 32,668 (1,874 of them hold buffers), 322,901
+adaptation 15,637 and the top 32,091 (1,083 of them hold buffers), 322,324
 in all with four slices.
 
 ## Documents
@@ -114,7 +115,7 @@ The RTL was frozen at commit 1df69b4 and reopened for the adaptation at
 commit c1cc218, which builds all eight master banks and takes MU when a pass
 starts. The die outline is derived from the measured partition areas in the
 specification (section Outline) and is unchanged. Closed, in the layouts
-of `rel-2`:
+of `rel-3`:
 
 - the specification, the interface, the reference model and its vectors;
 - the RTL of every level, its unit benches and the top-level testbench, whose
@@ -126,9 +127,9 @@ of `rel-2`:
 - floorplan, power grids, scan, clock trees, routing, fill and GDS at full
   size for every level, with no router violation;
 - whole sign-off of the slice and the adaptation (`SIGNOFF PASS`), and of the
-  top in every check but electrical;
+  top in every check but clocks, where one port skew stays open;
 - the integration package with its check;
-- flat timing across the levels in both modes at SS and FF (one listed miss),
+- flat timing across the levels in both modes at SS and FF,
   the skew across the partition ports, the ADC window and the three-cycle
   transmit path, the scan shift, the chain structure, the routing layers,
   the reset check, the SLVT share, the bump feed points and the supply
@@ -155,18 +156,13 @@ since reads of one word are an even number of cycles apart.
 Open, each listed in [signoff/pending](signoff/pending) or
 [checks.pending](checks.pending):
 
-- the top's electrical check: two pins in the west strip stay over the
-  0.32 ns slew limit, `_30210_/A` (0.447 ns at SS) and the scan input of
-  `u_ring_close.carry_out[31]` (0.376 ns at SS). Their nets were routed
-  far round the crowded ring-close rows (57 fF of wire on a 30 um net), and
-  the repairs tried so far (buffering in the ECO, slew repair with scan_en
-  free, and a wide rule on the two nets) did not clear them
-  ([runs/release-1.rst](runs/release-1.rst)). Room for those routes in the
-  west strip is the likely cure;
-- the flat timing misses shift-mode hold by 4.52 ps at FF at the head of
-  chain 21, while the sign-off's own slack check of the top meets hold in
-  shift mode. Six delay buffers met it, but moved the top's clock tree and
-  broke the skew across the partition ports, so four stay;
+- the port skew of the top at SS: the gather registers in the east strip
+  lie up to 35.8 ps after the mean clock arrival, against 33.875 ps (31 of
+  149 port registers). The mean counts the ADC's 504 capture flops, which
+  are clocked about 250 ps early, so it lies some 20 ps below the other
+  registers, and the strips at the die's edges come last in the tree. Five
+  attempts missed it ([runs/closure-2.rst](runs/closure-2.rst)); a cure
+  would give the strips' registers an early branch of their own;
 - no metal fill beyond the fill cells is drawn (doc/integration.rst says what
   the chip must add).
 
@@ -175,8 +171,8 @@ checked by `make check-handoff`; see [doc/integration.rst](doc/integration.rst).
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its design files are those of commit ba6dae7,
-on which `rel-2` ran: `make signoff` on a clean checkout with an empty HOME,
+Release 1.0 is tagged `v1.0`. Its design files are those of commit 3ecaba9,
+on which `rel-3` ran: `make signoff` on a clean checkout with an empty HOME,
 which built every level from its RTL, signed off the slice and the
 adaptation side by side and then the top, each whole and with `--record`
 (figures in [runs/signoff.csv](runs/signoff.csv)), and ran the project's own
@@ -184,11 +180,11 @@ checks. Later commits up to the tag change only documents and run records.
 
 | Exit criterion | Result | Run |
 |---|---|---|
-| Every level passes sign-off in both modes with the ADC views | slice and adaptation `SIGNOFF PASS`; the top passes every check but electrical, which is open on two slews, so it is not signed off | rel-2 |
-| Flat timing meets the ADC window at both bounds and corners, and the feedthrough shows three cycles in simulation and timing | met at SS and FF; 3 cycles in the bench workload and 145 of 145 bits in the flat timing | rel-2 |
-| The package, built by `make handoff` from a clean checkout, and its check | complete; `check-handoff` passes | rel-2 |
+| Every level passes sign-off in both modes with the ADC views | slice and adaptation `SIGNOFF PASS`; the top passes every check but clocks, which is open on the port skew of the gather registers (35.8 ps at SS against 33.875 ps), so it is not signed off | rel-3 |
+| Flat timing meets the ADC window at both bounds and corners, and the feedthrough shows three cycles in simulation and timing | met at SS and FF; 3 cycles in the bench workload and 145 of 145 bits in the flat timing | rel-3 |
+| The package, built by `make handoff` from a clean checkout, and its check | complete; `check-handoff` passes | rel-3 |
 
-Open at the release: the top's electrical check, the chain 21 head's
-shift-mode hold in the flat timing, and the three surviving mutants, as
-listed above. The record of the last repairs and of the release run is
-[runs/release-1.rst](runs/release-1.rst).
+Open at the release: the top's port skew, as listed above. The records of
+the last repairs and of the release run are
+[runs/closure-2.rst](runs/closure-2.rst) and
+[runs/release-2.rst](runs/release-2.rst).
