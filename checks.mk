@@ -262,3 +262,26 @@ check-pin-feeds-selftest:
 		echo "check-pin-feeds-selftest: $$bad failed as it must"; \
 	done
 	@echo "check-pin-feeds-selftest: PASS"
+
+# Run table: rows after the release run fill the columns their stage reached
+
+CHECK_TABLE = $(PYTHON) scripts/check_table.py
+TABLE_CASES = tests/cases/table
+
+.PHONY: check-table check-table-selftest
+check-table:
+	$(CHECK_TABLE) runs/table.csv
+
+check-table-selftest:
+	@echo "check-table-selftest: the good table must pass, and the bad one and one without the release run fail"
+	@mkdir -p $(CHECKS_DIR)
+	@$(CHECK_TABLE) $(TABLE_CASES)/good.csv > $(CHECKS_DIR)/table_selftest_good.log 2>&1 || \
+		{ cat $(CHECKS_DIR)/table_selftest_good.log; echo "check-table-selftest: FAIL, the good table failed"; exit 1; }
+	@if $(CHECK_TABLE) $(TABLE_CASES)/no_start.csv > $(CHECKS_DIR)/table_selftest_start.log 2>&1; then \
+		cat $(CHECKS_DIR)/table_selftest_start.log; echo "check-table-selftest: FAIL, the table without rel-3 passed"; exit 1; fi
+	@if $(CHECK_TABLE) $(TABLE_CASES)/bad.csv > $(CHECKS_DIR)/table_selftest.log 2>&1; then \
+		cat $(CHECKS_DIR)/table_selftest.log; echo "check-table-selftest: FAIL, the bad table passed"; exit 1; fi
+	@grep -v '^#' $(TABLE_CASES)/bad.expected | while read -r fault; do \
+		grep -F -q "FAIL $$fault" $(CHECKS_DIR)/table_selftest.log || \
+		{ cat $(CHECKS_DIR)/table_selftest.log; echo "check-table-selftest: FAIL, not reported: $$fault"; exit 1; }; done
+	@echo "check-table-selftest: PASS, every planted fault was reported"

@@ -68,21 +68,21 @@ route-21,2026-12-23,veq_top,eco,16.9,0.0,17.8,,0,,,route-20 partitions; no hold 
 route-22,2026-12-23,veq_top,eco,15.3,0.0,0.7,,0,,,route-21 with four delay buffers at the top's own chain heads; sign-off slack 15.3 / 0.7 ps; clocks pass (port skew inside the bound); electrical fails on one scan input slew at u_ring_close.carry_out[31]
 ci-8,2026-12-23,veq_top,eco,12.0,0.0,3.7,,0,,,clean clone at 1499f03; FF hold +1.9; same partitions as route-20; 36 of 38 CI steps passed (floorplan check wanted six banks, flat FF shift hold -4.21 ps at the chain 21 head), both mended or listed at a7a5a60
 ci-8,2026-12-23,flat,final,6.2,0.0,4.1,,,,,clean clone at 1499f03; skew across the partition ports within 33.875 ps; ADC margins 106.7 / 129.3 ps at SS; FF shift hold -4.21 ps at scan_in[21] (listed)
-slice-8,2026-12-23,veq_slice,signoff,7.4,0.0,5.7,,0,10994,,whole sign-off of the eight-bank slice (layout of ci-8 and of this round; views identical by checksum); SIGNOFF PASS; power 75.9 mW
+slice-8,2026-12-23,veq_slice,signoff,7.4,0.0,5.7,,0,10994,68649,whole sign-off of the eight-bank slice (layout of ci-8 and of this round; views identical by checksum); SIGNOFF PASS; power 75.9 mW
 adapt-8,2026-12-23,veq_adapt,signoff,7.2,0.0,11.0,,0,2207,,whole sign-off of the eight-bank adaptation without --record; 26 checks pass (IR included) and record fails only on figures not yet written; power 79.6 mW
 route-23,2026-12-23,veq_top,eco,13.8,0.0,1.9,,0,,,six delay buffers at the top's own chain heads; flat FF shift hold +2.25 ps but the clock tree came out 48 ps shorter and slice 0's port registers 40 ps late: flat skew 55.5 ps at SS (955 of 2484 pairs over); sign-off hold -0.8 ps at tx_in_data[106] and 14 scan-enable slews; rejected
 route-24,2026-12-23,veq_top,eco,16.5,0.0,1.9,,0,,,ci-8 layout again (same clock tree) with slew repair in the ECO, scan_en still held: 6 slew and load misses to 1
-route-25,2026-12-23,veq_top,eco,16.5,0.0,9.4,,0,,,route-24 with scan_en free for slew and a 4 ps hold margin in the ECO (605 hold buffers, 1874 in all); sign-off slack +22.3 / +0.8 ps and clocks pass; electrical open on 2 west-strip pins; flat SS setup +6.2 hold +20.7 skew 21.8 ps; FF hold +10.1; FF shift hold -4.52 ps at the chain 21 head (listed)
+route-25,2026-12-23,veq_top,eco,16.5,0.0,9.4,,0,4955.57,32668,route-24 with scan_en free for slew and a 4 ps hold margin in the ECO (605 hold buffers, 1874 in all); sign-off slack +22.3 / +0.8 ps and clocks pass; electrical open on 2 west-strip pins; flat SS setup +6.2 hold +20.7 skew 21.8 ps; FF hold +10.1; FF shift hold -4.52 ps at the chain 21 head (listed)
 eco-ndr-1,2026-12-23,veq_top,eco,,,,,1,,,scratch session on route-25: the two west-strip slew nets given double width and spacing on M2 to M7 and routed again; one short left after ten rounds and extraction refused the layout; not taken into the flow
 rel-1,2026-12-23,all,signoff,22.3,0.0,0.8,,0,,,make signoff on a clean clone of ebc69b6: slice and adaptation SIGNOFF PASS; top FAIL on lvs and drc (the partitions' via cell VIA56_4_2_66_58 clashed in the top's GDS merge) and open on electrical (2 slews)
 rel-2,2026-12-23,all,signoff,22.3,0.0,0.8,,0,,,make signoff on a clean clone of ba6dae7 with an empty HOME: veq_slice and veq_adapt SIGNOFF PASS; veq_top SIGNOFF OPEN (27 passed; electrical open on 2 west-strip slews); flat timing OPEN on the listed chain 21 head only; make signoff exits 1 for the open top
-route-26,2026-12-23,veq_top,eco,16.5,0.0,9.4,,0,,,route-25 again on a fresh machine (same DEF by checksum) with the shift-mode hold ECO after the functional one: chain 21 head -4.12 to +8.26 ps with one buffer; flat FF shift hold +7.86; sign-off setup / hold +22.3 / +12.4 ps; electrical open on the same 2 slews
+route-26,2026-12-23,veq_top,eco,16.5,0.0,9.4,,0,4955.64,32669,route-25 again on a fresh machine (same DEF by checksum) with the shift-mode hold ECO after the functional one: chain 21 head -4.12 to +8.26 ps with one buffer; flat FF shift hold +7.86; sign-off setup / hold +22.3 / +12.4 ps; electrical open on the same 2 slews
 eco-order-1,2026-12-23,veq_top,eco,-418.7,-1041.3,9.2,,0,,,shift-mode hold ECO ahead of the functional one: the functional repair then ended at -418.7 ps and 24 slew misses and was not kept; order reversed
 eco-round-2,2026-12-23,veq_top,eco,16.5,0.0,9.4,,2,,,second functional ECO round on route-25 for the 2 slews: 4 cells sized and 1 buffer; the route left 2 M6 shorts at the slice corners of the middle channel's west mouth; not kept
-route-27,2026-12-23,veq_top,eco,10.5,0.0,6.5,,0,,,ring-close inverters joined to the west strip (530 to 770 cells): 0 slew misses before the ECO; sign-off electrical passes, slack +16.3 / +2.0 ps; clocks fail on a gather leaf (clock slew 64.5 ps at TT, port skew 41.1 ps at SS); flat SS boundary skew 34.5 ps
-route-28,2026-12-23,veq_top,eco,19.9,0.0,5.5,,0,,,leaf buffers more than 20 um from their registers moved to them (33): the strip leaves were legalized back; clock slew passes, port skew 38.4 ps at SS; sign-off +24.1 / +0.7 ps
-route-29,2026-12-23,veq_top,eco,16.2,0.0,6.7,,0,,,route-28 with a strip's leaf buffers joined to its group (66 moved): port skew 53.4 ps at SS (96 of 149 over); not kept
-route-30,2026-12-23,veq_top,eco,13.3,0.0,9.5,,0,,,tree built and legalized with the strips' fences lifted and its buffers inside a strip joined to it: electrical passes, port skew 35.8 ps at SS (31 of 149, listed); sign-off +16.7 / +2.9 ps; flat SS setup +6.2 hold +30.5 skew 25.4; FF hold +8.0 skew 14.8
-route-31,2026-12-23,veq_top,eco,13.3,0.0,9.5,,0,,,route-30 with -max_skew 15: the tree builder kept the same tree (same DEF by checksum); dropped
+route-27,2026-12-23,veq_top,eco,10.5,0.0,6.5,,0,4925.09,31991,ring-close inverters joined to the west strip (530 to 770 cells): 0 slew misses before the ECO; sign-off electrical passes, slack +16.3 / +2.0 ps; clocks fail on a gather leaf (clock slew 64.5 ps at TT, port skew 41.1 ps at SS); flat SS boundary skew 34.5 ps
+route-28,2026-12-23,veq_top,eco,19.9,0.0,5.5,,0,4977.83,32518,leaf buffers more than 20 um from their registers moved to them (33): the strip leaves were legalized back; clock slew passes, port skew 38.4 ps at SS; sign-off +24.1 / +0.7 ps
+route-29,2026-12-23,veq_top,eco,16.2,0.0,6.7,,0,4939.33,32147,route-28 with a strip's leaf buffers joined to its group (66 moved): port skew 53.4 ps at SS (96 of 149 over); not kept
+route-30,2026-12-23,veq_top,eco,13.3,0.0,9.5,126,0,4950.46,32091,tree built and legalized with the strips' fences lifted and its buffers inside a strip joined to it: electrical passes, port skew 35.8 ps at SS (31 of 149, listed); sign-off +16.7 / +2.9 ps; flat SS setup +6.2 hold +30.5 skew 25.4; FF hold +8.0 skew 14.8
+route-31,2026-12-23,veq_top,eco,13.3,0.0,9.5,126,0,4950.46,32091,route-30 with -max_skew 15: the tree builder kept the same tree (same DEF by checksum); dropped
 eco-clock-1,2026-12-23,veq_top,eco,13.3,0.0,1.9,,0,,,routed ECO on route-30 feeding 14 strip leaves from one level higher: extraction read the gather leaves 47.4 ps after the mean (40.3 before) and hold 1.9 ps; not kept
 rel-3,2026-12-24,all,signoff,16.7,0.0,2.9,,0,,,make signoff on a clean clone of 3ecaba9 with an empty HOME: veq_slice and veq_adapt SIGNOFF PASS; veq_top SIGNOFF OPEN (27 passed; clocks open on the gather registers' port skew 35.8 ps at SS); the project's own checks pass; the top's sign-off ran again alone after being killed for memory beside a CI run

@@ -27,6 +27,10 @@ step model python3 -m pytest -q model
 step lock signoff lock
 step unit make unit
 
+# Run table
+step check-table make check-table
+step check-table-selftest make check-table-selftest
+
 # Testbench, coverage and mutants of each level, beside the builds
 for level in veq_top veq_slice veq_adapt; do
   step function-$level make function-$level &

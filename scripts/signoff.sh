@@ -7,7 +7,12 @@ status=0
 # Run one step, stopping at the first failure of a build
 build() {
   echo "== $*"
-  "$@" || { echo "signoff: '$*' failed"; exit 1; }
+  if ! "$@"; then
+    echo "signoff: '$*' failed"
+    [ -n "${partitions:-}" ] && wait "$partitions"
+    echo "verdict make signoff: FAIL ($* failed)"
+    exit 1
+  fi
 }
 
 # Build the partitions, their views, then the top
@@ -18,33 +23,79 @@ for level in veq_slice veq_adapt; do
   build make eco-$level
   build make views-$level
 done
+
+# Sign off every level whole, each with its figures recorded. The command
+# rewrites runs/signoff.csv whole, with no lock, and records only from a whole
+# run, so each run holds build/signoff.lock and the levels go one after the
+# other. The partitions are signed off while the top is built, and the top
+# after them, since its layout check reads their runs.
+jobs=${SIGNOFF_JOBS:-8}
+mkdir -p build
+rm -f build/verdict-*.txt
+sign_off() {
+  local level=$1
+  local log=build/signoff-$level.log
+  echo "== signoff run signoff/$level.toml -j $jobs --record, log in $log"
+  flock build/signoff.lock signoff run "signoff/$level.toml" -j "$jobs" --record > "$log" 2>&1
+  local code=$?
+
+  # Only a last line of SIGNOFF PASS with exit 0 passes
+  local last verdict items
+  last=$(grep -v '^[[:space:]]*$' "$log" | tail -n 1)
+  case $last in
+    "SIGNOFF PASS" | "SIGNOFF PASS "*)
+      verdict="SIGNOFF PASS"
+      [ "$code" -eq 0 ] || verdict="SIGNOFF PASS, but exit $code" ;;
+    "SIGNOFF OPEN "* | "SIGNOFF PARTIAL "* | "SIGNOFF FAIL "* | "SIGNOFF ERROR "*)
+      verdict=$(cut -d' ' -f1,2 <<< "$last")
+      items=$(grep -o -E '(failed|open|not run): [^;]*' <<< "$last" | paste -s -d ';' | sed 's/;/; /g')
+      [ -n "$items" ] && verdict="$verdict ($items)" ;;
+    *)
+      verdict="no verdict line (exit $code)" ;;
+  esac
+  echo "verdict $level: $verdict" > build/verdict-$level.txt
+  echo "== signoff run signoff/$level.toml: $verdict"
+}
+
+( sign_off veq_slice; sign_off veq_adapt ) &
+partitions=$!
 build make synth-veq_top
 build make flow-veq_top
 build make eco-veq_top
-
-# Sign off the partitions side by side, then the top, keeping the figures.
-# The top's check of the partitions' layouts reads their runs.
-jobs=${SIGNOFF_JOBS:-8}
-pids=()
-for level in veq_slice veq_adapt; do
-  echo "== signoff run signoff/$level.toml -j $jobs --record, log in build/signoff-$level.log"
-  signoff run signoff/$level.toml -j "$jobs" --record > build/signoff-$level.log 2>&1 &
-  pids+=($!)
-done
-for index in 0 1; do
-  wait "${pids[$index]}" || status=1
-done
-for level in veq_slice veq_adapt; do
+wait $partitions
+sign_off veq_top
+for level in veq_slice veq_adapt veq_top; do
   echo "== signoff run signoff/$level.toml"
   cat build/signoff-$level.log
 done
-echo "== signoff run signoff/veq_top.toml -j $jobs --record"
-signoff run signoff/veq_top.toml -j "$jobs" --record || status=1
+verdicts=()
+for level in veq_slice veq_adapt veq_top; do
+  if [ -f build/verdict-$level.txt ]; then
+    verdicts+=("$(cat build/verdict-$level.txt)")
+  else
+    verdicts+=("verdict $level: no verdict line")
+  fi
+  grep -q "^verdict $level: SIGNOFF PASS$" build/verdict-$level.txt 2>/dev/null || status=1
+done
 
 # Run the project's own checks
-for check in check-flat-timing check-scan check-reset check-reset-netlist check-slvt check-floorplan check-flow; do
+for check in check-flat-timing check-scan check-reset check-reset-netlist check-slvt check-floorplan check-flow \
+  check-slice-handoff "check-flat-timing FLAT_CORNER=fast"; do
   echo "== make $check"
-  make $check || status=1
+  if make $check; then
+    verdicts+=("verdict $check: PASS")
+  else
+    verdicts+=("verdict $check: FAIL")
+    status=1
+  fi
 done
-make check-flat-timing FLAT_CORNER=fast || status=1
+
+# Close with one verdict a level and a check
+echo "== verdicts"
+printf '%s\n' "${verdicts[@]}"
+if [ $status -eq 0 ]; then
+  echo "verdict make signoff: PASS"
+else
+  echo "verdict make signoff: FAIL"
+fi
 exit $status
