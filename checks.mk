@@ -285,3 +285,28 @@ check-table-selftest:
 		grep -F -q "FAIL $$fault" $(CHECKS_DIR)/table_selftest.log || \
 		{ cat $(CHECKS_DIR)/table_selftest.log; echo "check-table-selftest: FAIL, not reported: $$fault"; exit 1; }; done
 	@echo "check-table-selftest: PASS, every planted fault was reported"
+
+# Ring hand-off between the slices, register to register with only buffers between
+
+CHECK_SLICE_HANDOFF = $(PYTHON) scripts/check_slice_handoff.py
+RING_NETLIST.veq_top ?= $(call final_netlist,veq_top)
+RING_NETLIST.veq_slice ?= $(call final_netlist,veq_slice)
+RING_LEFS = $(SCAN_LEFS) $(call views_dir,veq_slice)/veq_slice.lef $(call views_dir,veq_adapt)/veq_adapt.lef
+RING_CASES = tests/cases/slice_handoff
+
+.PHONY: check-slice-handoff check-slice-handoff-selftest
+check-slice-handoff:
+	$(CHECK_SLICE_HANDOFF) --lef $(RING_LEFS) --top $(RING_NETLIST.veq_top) --slice $(RING_NETLIST.veq_slice)
+
+check-slice-handoff-selftest:
+	@echo "check-slice-handoff-selftest: the planted ring must show every fault in $(RING_CASES)/expected.txt and no other"
+	@mkdir -p $(CHECKS_DIR)
+	@if $(CHECK_SLICE_HANDOFF) --lef $(platform_lefs) --top $(RING_CASES)/veq_top.v --slice $(RING_CASES)/veq_slice.v \
+		> $(CHECKS_DIR)/slice_handoff_selftest.log 2>&1; then \
+		cat $(CHECKS_DIR)/slice_handoff_selftest.log; echo "check-slice-handoff-selftest: FAIL, the bad case passed"; exit 1; fi
+	@grep -v '^#' $(RING_CASES)/expected.txt | while read -r fault; do \
+		grep -F -q "FAIL $$fault" $(CHECKS_DIR)/slice_handoff_selftest.log || \
+		{ cat $(CHECKS_DIR)/slice_handoff_selftest.log; echo "check-slice-handoff-selftest: FAIL, not reported: $$fault"; exit 1; }; done
+	@if [ $$(grep -c "FAIL [^,]" $(CHECKS_DIR)/slice_handoff_selftest.log) -ne $$(grep -vc '^#' $(RING_CASES)/expected.txt) ]; then \
+		cat $(CHECKS_DIR)/slice_handoff_selftest.log; echo "check-slice-handoff-selftest: FAIL, a clean bit was reported"; exit 1; fi
+	@echo "check-slice-handoff-selftest: PASS, every planted fault was reported"

@@ -232,6 +232,80 @@ in all. The west end uses 90% of its derated tracks, which is why the
 transmit bus is kept in the north strip. Global routing of the first placed
 top overflowed by 90 tracks on 86 gcell edges, none at the channel's ends.
 
+Routing at the channel's east end
+---------------------------------
+
+The top is globally routed with ``-allow_congestion``, because the middle
+channel stays above the global router's derated capacity where it opens into
+the east strip (x = 476.5 um), and the detailed router is left to clear it.
+In ``route-30`` global routing ended 142 tracks over on 97 gcell edges, all
+on the horizontal layers (M2 42, M4 64, M6 36). Of these, 62 tracks on 27
+edges lie at this east end, 43 and 34 at the two inner ends beside the
+column, and 3 elsewhere along the strip's edge. Its last iteration left 14
+edges with more wires than free tracks, and 2 once two clock nets gave up
+their non-default rule. After the repairs that follow in the same stage, 126
+tracks on 122 edges are over, and every edge has free tracks.
+
+The decisions crowd the east end. Of the 493 nets that cross the strip's
+edge inside the channel, 435 belong to the 145 decision bits, since each bit
+crosses three times: from the gather's first stage in the channel to its
+second-stage register in the strip, from that register's inverter back to
+its output buffer, and from the buffer to its port on the east edge. The
+146 buffers at the decision and ``fec_clk`` ports stand in the channel's
+mouth (x = 469 to 476 um) and not in the strip, because the port buffering
+adds them after the strips' groups are formed, and the legalizer keeps a cell
+of no group out of a fence, as it did with the ring-close inverters. The
+other 58 nets are transmit inputs (22 of their port buffers also stand in the
+mouth), scan enable and chain hops, and 7 clock nets. Neither the slices'
+port buses nor the ring cross there. The supply takes 40 M2 tracks under the
+rails and 24 M6 tracks under two strap pairs. Across the channel's 11.88 um
+at x = 476.52 um, the routing database gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Tracks
+     - Under supply
+     - Free
+     - After the 25% derating
+     - Nets crossing
+   * - M2
+     - 309
+     - 40
+     - 269
+     - 202
+     - 176
+   * - M4
+     - 248
+     - 0
+     - 248
+     - 186
+     - 194
+   * - M6
+     - 185
+     - 24
+     - 161
+     - 121
+     - 123
+   * - total
+     - 742
+     - 64
+     - 678
+     - 509
+     - 493
+
+The global router plans every layer to 75% of its free tracks, so a 0.57 um
+gcell edge in the channel offers it about 24 tracks where some 32 are free.
+The demand passes that figure on M4 and M6 but takes at most 78% of the free
+tracks on any layer. The detailed router works on the real tracks and may
+leave its guides by a gcell, so it spreads the few full edges into their
+neighbours. In ``route-30`` its first pass left 2,148 violations over the
+whole die (1,195 of them M2 spacing) and its fifth pass none. One of the last
+it reported lay at the east end, an M4 spacing between ``dec_data[52]`` and
+a neighbouring net at (476.42, 134.21) um. The routed top has 0 violations,
+and ``rel-3`` repeats these counts pass for pass.
+
 Macros in the partitions
 ========================
 

@@ -60,6 +60,8 @@ step check-power-sources make check-power-sources
 step check-power-sources-selftest make check-power-sources-selftest
 step check-pin-feeds make check-pin-feeds
 step check-pin-feeds-selftest make check-pin-feeds-selftest
+step check-slice-handoff make check-slice-handoff
+step check-slice-handoff-selftest make check-slice-handoff-selftest
 
 # Integration package and its check
 step handoff make -j4 handoff HANDOFF_RUN=ci

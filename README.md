@@ -35,16 +35,23 @@ SS, TT and FF by the sign-off command; the flat timing is the project's
 | Flat timing across both levels | no negative slack | SS setup +6.2 ps, hold +30.5 ps; FF hold +8.0 ps; shift mode hold +30.5 ps at SS and +8.0 ps at FF | rel-3, `make check-flat-timing` |
 | Clock skew across the partition ports | at most 33.875 ps | 25.4 ps at SS, 14.8 ps at FF in the flat timing | rel-3 |
 | Port skew of the top's port registers | at most 33.875 ps | 35.8 ps at SS at the gather registers (open) | rel-3 |
+| Decision outputs (`dec_data`, `dec_valid`) | 270 ps of output delay against `fec_clk` at its pin | met: setup +24.9 ps at SS (`dec_data[26]`), hold +29.2 ps at FF | rel-3, flat timing and sign-off |
+| Transmit ports (`tx_in_*` in, `tx_out_*` out) | 300 ps of input and of output delay on `tx_clk` | met: inputs +67.0 ps setup at SS, +8.0 ps hold at FF; outputs +35.0 ps setup at SS (`tx_out_data[95]`), +56.0 ps hold at FF | rel-3, flat timing and sign-off |
+| AHB-Lite ports, both ways | 1.0 ns of input and of output delay on `hclk` | met: inputs +450.3 ps setup at SS (`ahb_hsel`), +16.1 ps hold at FF; outputs +468.1 ps setup at SS (`ahb_hreadyout`), +96.5 ps hold at FF | rel-3, flat timing and sign-off |
 | ADC window, both bounds at both corners | 60 to 237 ps after clk_div | met; margins 104.9 ps (late) and 160.3 ps (early) at SS, 78.1 ps and 231.4 ps at FF | rel-3 |
 | Decisions per cycle | 72 | 72 | rel-3, bench workload |
 | LMS cycles per position | at most 2.0 | 2.0, also in the five directed streams | rel-3, bench workload and lms_directed |
 | ADC pins to decisions | at most 16 cycles | 15 | rel-3, bench workload |
 | Transmit feedthrough | exactly 3 cycles | 3 in simulation; 145 of 145 bits pass three one-cycle stages in timing | rel-3, bench workload and flat timing |
+| Ring hop from slice to slice | register to register in one cycle, no logic between | all 240 bits of each of the four hops run register to register with only buffers between (up to 3 on the top's wire, up to 4 in the two slices) and the one inverter behind each register's QN; timed in one cycle, setup +113.5 ps at SS, hold +9.5 ps at FF | rel-3, `make check-slice-handoff` and flat timing |
 | Coverage | 90% of lines and branches | slice 100% / 100%, adaptation 99.0% / 98.8%, top 98.9% / 98.3% | rel-3 |
 | Mutants caught | at least 85% of all, 70% of control mutants | all / control: slice 100% / 100%, adaptation 100% / 95% (97 survives), top 96.7% / 95% (17 and 91 survive) | rel-3 |
 | SLVT share | at most 25% of cells | 0% | rel-3, `make check-slvt` |
 | Master banks | eight at every SPAN, 12 SRAMs in the block | eight banks, 12 SRAMs | synthesis at c1cc218 |
 | Outline | 146,520 to 146,521 µm² | 498.776 x 293.760 um (146,520 µm², 1.70:1) | `flow/floorplan.py` |
+| Start utilization of the partitions | 62% of the core | slice 61.8%, adaptation 61.3% | rel-3, floorplan and `make check-floorplan` |
+| Channel widths | 12 um, none wider | middle 11.88, beside the adaptation 11.66 and 11.66, beside the ADC halo 11.72 (west) and 11.45 (east) um | rel-3, `make check-floorplan` on the placed top |
+| Placed cells, all levels | about 300,000 | 322,324: four slices of 68,649, the adaptation 15,637 and the top 32,091, without macros and the ADC | rel-3, final netlists |
 | Routing | partitions M1-M6, top M1-M7 | held; 0 router violations at every level | rel-3 |
 | Static IR drop | 1.5% top, 0.5% a partition | top 1.03% VDD / 1.13% VSS, slice 0.25%, adaptation 0.46% | rel-3 |
 | Power at TT on the workload | none set | block 527.3 mW: each slice 75.9, adaptation 79.6, top's own cells 38.8, ADC 105 (its stated figure); estimates where the memories' Liberty views give their power | rel-3 |
@@ -104,7 +111,7 @@ checks. It ends with a line `N passed, N failed`.
 | `make views-LEVEL` | a partition's abstract LEF and Liberty views |
 | `make equiv-LEVEL` | prove the level's netlist equal to its RTL |
 | `make function-LEVEL` | testbench and function checks of the sign-off command |
-| `make check-reset`, `check-slvt`, `check-flat-timing`, `check-scan`, `check-scan-chains`, `check-routing-layers`, `check-floorplan`, `check-power-sources`, `check-pin-feeds`, `check-handoff` | the project's own checks |
+| `make check-reset`, `check-slvt`, `check-flat-timing`, `check-scan`, `check-scan-chains`, `check-routing-layers`, `check-floorplan`, `check-power-sources`, `check-pin-feeds`, `check-slice-handoff`, `check-table`, `check-handoff` | the project's own checks |
 | `make handoff` | the integration package and its check |
 | `make signoff` | every level from a clean checkout to GDS, then the whole sign-off |
 | `make ci` | the CI steps |
