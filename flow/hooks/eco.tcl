@@ -2,7 +2,15 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
-read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# Read the parasitics for each corner: read once, the fast corner's hold
+# repair worked on the estimate
+proc read_parasitics {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+read_parasitics $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 
 set setup [worst_slack -max]
@@ -119,7 +127,7 @@ if {$setup >= 0 && $hold >= $hold_margin && $electrical == 0} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/7_eco.spef
-  read_spef $::env(RESULTS_DIR)/7_eco.spef
+  read_parasitics $::env(RESULTS_DIR)/7_eco.spef
   set new_setup [worst_slack -max]
   set new_hold [worst_slack -min]
   puts [format "eco: worst setup slack %.1f, worst hold slack %.1f after the repair" $new_setup $new_hold]
