@@ -142,12 +142,16 @@ level_vias = $(if $(filter $(1),$(PARTITIONS)),$(PYTHON) scripts/gds_level_vias.
 
 # The ECO reads the final database and, where it changes it, hands it back
 # as the filled database, from which the final one and the GDS are made again.
-# The functional repair goes first, and shift-mode hold at the chain heads,
-# which touches a few nets, last.
+# The clock branches' depth is set first, the functional repair follows,
+# and shift-mode hold at the chain heads, which touches a few nets, comes
+# last.
 .PHONY: $(addprefix eco-,$(LEVELS))
 $(addprefix eco-,$(LEVELS)): eco-%:
 	@test -f $(call results,$*)/6_final.odb || { echo "eco-$*: not finished; run make finish-$*"; exit 1; }
-	rm -f $(call results,$*)/7_eco.changed $(call results,$*)/7_eco_shift.changed
+	rm -f $(call results,$*)/7_eco_clock.changed $(call results,$*)/7_eco.changed $(call results,$*)/7_eco_shift.changed
+	$(call layout_script,$*,$(PROJECT_DIR)/flow/hooks/eco_clock.tcl,7_eco_clock)
+	if [ -f $(call results,$*)/7_eco_clock.changed ]; then \
+		cp $(call results,$*)/6_final.sdc $(call results,$*)/6_1_fill.sdc && $(call layout_make,$*,do-6_report do-gds); fi
 	$(call layout_script,$*,$(PROJECT_DIR)/flow/hooks/eco.tcl,7_eco)
 	if [ -f $(call results,$*)/7_eco.changed ]; then $(call layout_make,$*,do-6_report do-gds); fi
 	@# Shift constraints are read in the script, after the parasitics

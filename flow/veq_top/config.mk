@@ -24,8 +24,8 @@ export PLACE_DENSITY = 0.60
 export CAPTURE_LATENCY = 150
 
 # Routing: the middle channel's east end stays over the derated capacity
-# after global routing (about 700 tracks, 15 edges truly short), and the
-# detailed router is left to clear it
+# after global routing (about 140 tracks on 100 edges, 14 of them truly
+# short), and the detailed router is left to clear it
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # Clock tree skew: unbounded, the tree builder spends skew on the top's own
@@ -52,6 +52,15 @@ export SETUP_SLACK_MARGIN = 10
 # thousands of partition and capture paths that met hold once routed. The
 # repair there still sizes for setup and slew, which the routed top needs.
 do-5_1_grt: export HOLD_SLACK_MARGIN = -40
+
+# ECO: the east strip's branch of the rx_clk tree arrives 14 ps after the
+# bulk of the registers once routed, and its port registers up to 36 ps
+# after the mean at SS against 33.875 ps. The ADC's capture flops pull the
+# mean 22 ps below the bulk, whose own port registers lie 22 to 27 ps after
+# it, so padding stages come out of the strip's branch until its port
+# registers lie within 28 ps of the mean, among the bulk's.
+export CLOCK_BRANCH_CLOCK = rx_clk
+export CLOCK_BRANCH_TARGET = 28
 
 # ECO: the routed top may also be repaired with buffers, now that the west
 # strip no longer holds two thousand hold buffers
