@@ -167,9 +167,11 @@ inside a strip joined to it. The legalizer keeps a cell of no group out of
 a region, and it had pushed the leaf buffers of the gather registers 60 um
 into the middle channel, where their clock pins saw 64 ps of slew at TT.
 Because the ADC's capture flops count in the mean arrival that the port
-budgets take, that mean lies about 20 ps below the other registers, and
-the gather registers at the far east edge come out near the bound of the
-port skew, as the run record "The top's last misses" shows.
+budgets take, that mean lies about 22 ps below the other registers, and
+the gather registers at the far east edge came out 1.9 ps over the bound
+of the port skew (run record "The top's last misses"). The first ECO step
+gives their leaves a branch of their own (see "ECO" below, and the
+floorplan's clock section for the structure and its latencies).
 
 .. list-table:: Clock latency at the slow corner after global routing (ps)
    :header-rows: 1
@@ -247,16 +249,36 @@ GDS from their views folders.
 ECO
 ---
 
-``make eco-LEVEL`` reads the final database and its parasitics. Where setup
-or hold still fail, it removes the fillers, repairs on the extracted
-parasitics, drops the wires of every net on a new, moved or resized cell,
+``make eco-LEVEL`` runs three steps on the routed level, each reading the
+final database with its parasitics for each corner, and the finish stage
+writes the final files again after each step that changed it.
+
+The first step sets the clock of the port registers
+(``flow/hooks/eco_clock.tcl``, at the top only, where
+``CLOCK_BRANCH_TARGET`` is set). It measures every register's clock arrival
+as sign-off does (``flow/hooks/clock_arrivals.tcl``). Where a port register
+lies more than the target (28 ps) after the mean at SS, it follows that
+register's clock path up to the run of single-load delay buffers that the
+tree builder put above its branch. The leaves below, whose registers are
+mostly port registers, get a branch of their own: each node above them is
+copied, the copy fed from above as many padding stages as bring the port
+registers within the target, and the leaves move onto the copies. The other
+leaves, which clock the registers that exchange data with the slices, stay
+where they were, and a channel register on a port leaf joins the nearest of
+them. A stage is skipped only while the port leaves still arrive after the
+rest of the tree. Only the touched nets are routed again, and the change is
+kept where the route is clean, the port registers came nearer the mean, no
+corner exceeds 5% of the period and setup did not fall.
+
+The second step is the functional repair. Where setup or hold still
+fail, it removes the fillers, repairs on the extracted parasitics, drops the wires of every net on a new, moved or resized cell,
 routes again and fills the rows. The change is kept only if it routed clean
 and the worst setup and hold misses together shrank (or held while their
 total shrank), and the finish stage then writes the final files again. With
 nothing to repair it leaves the final database as it is.
 
 The flow repairs hold in the functional mode only, where the scan inputs are
-held still. A second ECO step therefore times the routed level under its
+held still. The third ECO step therefore times the routed level under its
 shift constraints and puts delay buffers ahead of each chain head that
 meets shift-mode hold at FF by less than ``ECO_SHIFT_HOLD_MARGIN`` (5 ps at
 the top, none in the partitions). It runs after the functional repair,

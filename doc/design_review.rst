@@ -6,7 +6,10 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 only faults that they could show. A second review of the plan added four
 cases (R2 rows), and a review of the change to eight master banks two more
-(R3 rows). Every row names the test or run that covers it. A row whose
+(R3 rows). The clock plan for the top's strips was reviewed against the
+requirements and the floorplan before it was built, and its findings are
+the R4 rows; the runs named there are in the run record "The port
+registers' own clock branch". Every row names the test or run that covers it. A row whose
 test or run does not exist yet says so.
 
 .. list-table::
@@ -227,3 +230,70 @@ test or run does not exist yet says so.
        on the pattern and on zero symbols, which fail with the update-stage
        compare removed; testbench runs of the pattern and of constant
        symbols against the reference masters.
+   * - R4-01
+     - serious
+     - Taking a padding stage out of the whole east branch also moves the
+       207 middle-channel registers below it, which take the slices'
+       decisions and feed their samples. In ``eco-branch-1`` the flat timing
+       put ``u_gather.middle_data[111]`` 35.8 ps ahead of its slice register
+       at SS, over the 33.875 ps bound across the partition ports.
+     - The leaves whose registers are mostly port registers get a branch of
+       their own, copies of the nodes above them fed from above the skipped
+       stage; the channel's leaves stay on the padded branch, and a channel
+       register on a port leaf joins the nearest channel leaf.
+     - ``make check-flat-timing`` at SS and FF on the release run; the run
+       record's ``eco-branch-4`` and ``eco-branch-5``.
+   * - R4-02
+     - serious
+     - The stage acted on whatever port register came last. With the target
+       below the bulk's own port registers, a second run of the ECO (the
+       release runs it twice) would walk another branch, and the ring-close
+       branch in the west has the same padded shape.
+     - The target (28 ps) lies above the bulk's port registers (22 to 27 ps
+       after the mean), the stage acts only where the port leaves come at
+       least 5 ps after the rest of the tree, and a second run finds the
+       target met.
+     - The second ECO pass of ``eco-branch-5`` and of the release run, which
+       log "every port register lies within 28 ps of the mean" and leave the
+       layout as it was.
+   * - R4-03
+     - minor
+     - How many stages come out depended on a 4 ps margin in the first
+       script, and its lower guard allowed two stages, about 22 ps ahead of
+       the bulk.
+     - A stage is skipped only while the port leaves still arrive after the
+       rest of the tree, so they end at most one stage ahead of it.
+     - ``eco-branch-5``: one stage skipped; port leaves 6.3 ps after the
+       rest before it.
+   * - R4-04
+     - minor
+     - The keep rule looked only at the port registers' offsets, and setup
+       and hold were printed only after the change.
+     - Setup is read before and after and may not fall below the lesser of
+       its old value and zero; hold is left to the functional ECO that
+       follows; the other bounds are judged by sign-off and the flat
+       timing.
+     - Sign-off of the release run; ``make check-flat-timing``.
+   * - R4-05
+     - minor
+     - The plan did not weigh listing the gather registers as registers
+       clocked apart for pin timing in the sign-off configuration.
+     - Not taken: the registers are not clocked apart on purpose, and the
+       listing would exempt them from the bound instead of meeting it.
+     - This row.
+   * - R4-06
+     - note
+     - The 5 ps by which the flow reads the strips early against sign-off
+       was not shown, and the flow counts 150 port registers where sign-off
+       counts 149.
+     - The comparison is recorded stage by stage; the flow's target lies
+       6 ps inside the bound to allow for it. The difference of one port
+       register was not traced.
+     - The run record "Clock arrivals in the flow and in sign-off".
+   * - R4-07
+     - note
+     - The plan called 60 to 237 ps the eye at the capture flops; it is the
+       ADC's output window after clk_div, and the capture latency allows 0
+       to about 325 ps.
+     - Corrected in the floorplan's clock section.
+     - This row.

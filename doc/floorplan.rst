@@ -306,6 +306,86 @@ it reported lay at the east end, an M4 spacing between ``dec_data[52]`` and
 a neighbouring net at (476.42, 134.21) um. The routed top has 0 violations,
 and ``rel-3`` repeats these counts pass for pass.
 
+Clock tree of the top
+=====================
+
+``rx_clk`` starts at the ADC's ``clk_div`` pin on the south edge and passes
+two small inverters and the root multiplexer, which stands in its region
+just north of the ADC. From there three parts of the tree are laid out by
+design, and the tree builder balances the rest:
+
+* The ADC's 504 falling-edge capture flops hang on a buffer of their own at
+  the multiplexer, so that they take the ADC's output in the middle of its
+  valid window (60 to 237 ps after ``clk_div``; ``CAPTURE_LATENCY`` of
+  150 ps, and the capture latency may lie between 0 and about 325 ps).
+* The partitions' clock pins are delayed after the tree so that both sides
+  of every partition port are clocked together. A partition's pin comes
+  about one partition insertion before the top's registers.
+* The registers of the gather's second stage, the only rx_clk port registers in the
+  east strip, have a branch of their own. The tree builder gave the whole
+  east side one branch, 352 registers under a run of three single-load
+  delay buffers (``clkbuf_6_3_0``, ``7_5_0`` and ``8_8_0``, BUFx6f, within
+  1 um of each other), sized from its placement estimate. Routed, that
+  branch came 14 ps after the bulk, and its port registers 36 ps after the
+  mean at SS. The first ECO step (see the back end's ECO section) copies
+  the three nodes above the port registers' leaves, feeds the copies from
+  above the last delay buffer and moves the leaves onto them, so that those
+  registers skip one stage, about 16 ps at SS and 10 ps at FF. The other
+  207 registers of the branch, in the middle channel, take the slices'
+  decisions and feed their samples, and they stay on the padded branch
+  with the slices.
+
+The west strip's receive registers (ring close) are no port registers of
+the top and stay on the tree builder's branch; the transmit registers in
+the north, east and west strips are clocked by ``tx_clk`` from its own port.
+
+The sign-off check judges each register on a port path against the mean of
+all the clock's registers, the capture flops included, which pull that mean
+22 ps below the bulk at SS. The bound is 5% of the period, 33.875 ps.
+
+.. list-table:: Clock latency from the clock's source, midway between early and late (ps, layout of ``eco-branch-5``)
+   :header-rows: 1
+
+   * - Sinks
+     - SS
+     - FF
+   * - capture flops (504), from the falling edge
+     - 156.0 (135 to 169)
+     - 96.7 (75 to 107)
+   * - slices' clock pins
+     - 163 to 166
+     - 105 to 107
+   * - adaptation's clock pin
+     - 255.6
+     - 152.3
+   * - bulk of the top's ``rx_clk`` registers (4,910)
+     - 406.1
+     - 246.6
+   * - port registers of the east strip's branch (145)
+     - 395.7 (392 to 399)
+     - 247.3 (244 to 251)
+   * - ring-close registers in the west strip (240)
+     - 413.0 (411 to 414)
+     - 252.2 (249 to 254)
+   * - mean of every ``rx_clk`` register, which the bound counts from
+     - 384.7
+     - 234.0
+   * - ``tx_clk`` registers (437), from the ``tx_clk`` port
+     - 363.8
+     - 233.2
+   * - ``hclk`` registers (104), from the ``hclk`` port
+     - 131.4
+     - 74.1
+
+The figures come from the sign-off command's own extraction of that layout,
+timed with its libraries and constraints one corner at a time, and the mean
+from its clocks check. The port skew is then 28.7 ps at SS (a ring-close
+register at the end of a scan chain), 23.6 ps at TT and 21.0 ps at FF. At
+SS the east strip's port registers come about 10 ps before the bulk and at
+FF with it: one delay stage is the finest step that the branch offers, and
+the flow, which reads the strips about 5 ps early against sign-off, keeps
+them within 28 ps of the mean.
+
 Macros in the partitions
 ========================
 
