@@ -321,8 +321,8 @@ design, and the tree builder balances the rest:
 * The partitions' clock pins are delayed after the tree so that both sides
   of every partition port are clocked together. A partition's pin comes
   about one partition insertion before the top's registers.
-* The registers of the gather's second stage, the only rx_clk port registers in the
-  east strip, have a branch of their own. The tree builder gave the whole
+* The registers of the gather's second stage, the only ``rx_clk`` port
+  registers in the east strip, have a branch of their own. The tree builder gave the whole
   east side one branch, 352 registers under a run of three single-load
   delay buffers (``clkbuf_6_3_0``, ``7_5_0`` and ``8_8_0``, BUFx6f, within
   1 um of each other), sized from its placement estimate. Routed, that
