@@ -86,3 +86,9 @@ route-30,2026-12-23,veq_top,eco,13.3,0.0,9.5,126,0,4950.46,32091,tree built and 
 route-31,2026-12-23,veq_top,eco,13.3,0.0,9.5,126,0,4950.46,32091,route-30 with -max_skew 15: the tree builder kept the same tree (same DEF by checksum); dropped
 eco-clock-1,2026-12-23,veq_top,eco,13.3,0.0,1.9,,0,,,routed ECO on route-30 feeding 14 strip leaves from one level higher: extraction read the gather leaves 47.4 ps after the mean (40.3 before) and hold 1.9 ps; not kept
 rel-3,2026-12-24,all,signoff,16.7,0.0,2.9,,0,,,make signoff on a clean clone of 3ecaba9 with an empty HOME: veq_slice and veq_adapt SIGNOFF PASS; veq_top SIGNOFF OPEN (27 passed; clocks open on the gather registers' port skew 35.8 ps at SS); the project's own checks pass; the top's sign-off ran again alone after being killed for memory beside a CI run
+clock-match-1,2026-12-24,veq_top,final,13.3,0.0,9.5,126,0,4950.46,32091,route-30 timed as the final report loads it and as sign-off does: the flow's report read the late arrival and the helper's mean left out the capture flops (407.0 against 385.2 ps); with clock_arrivals.tcl the mean agrees within 0.6 ps at SS and 1.5 ps at FF and the gather registers within about 5 ps
+eco-branch-1,2026-12-24,veq_top,eco,13.3,0.0,9.5,126,0,4946.20,32022,route-30 with one delay stage taken out of the whole east branch (target 20 ps): sign-off port skew 29.1/23.2/19.1 ps at SS/TT/FF; flat skew across the partition ports 35.8 ps at SS (slice 3 to gather middle_data[111]); not kept
+eco-branch-2,2026-12-24,veq_top,eco,13.3,0.0,9.5,126,0,4950.45,32091,port leaves only, no more than 10 ps ahead of the rest: the flow read them 6.1 ps late and a stage 16.3 ps, so nothing changed; the layout equals route-30's after the ECO
+eco-branch-3,2026-12-24,veq_top,eco,13.3,0.0,5.9,126,0,4949.65,32065,port leaves split but a leaf with the fec_clk port buffer counted as mixed and a scan end moved a channel leaf: dec_data[129] stayed at +26.6 ps in the flow; stopped
+eco-branch-4,2026-12-24,veq_top,eco,13.3,0.0,9.4,126,0,4951.27,32094,a leaf joins the port branch when port registers are half of it: sign-off port skew 28.7/23.1/20.6 ps; flat skew 35.05 ps at SS on middle_data[5] of a port leaf; not kept
+eco-branch-5,2026-12-24,veq_top,eco,13.3,0.0,9.4,126,0,4951.43,32096,channel registers of port leaves join the nearest channel leaf: sign-off clocks pass (28.7/23.6/21.0 ps) and 16 more checks (drc not run); setup +16.7 hold +2.5 ps; flat SS skew 25.4 FF 17.0 hold +7.7; 1085 hold buffers; kept (commit 8055bf9)
