@@ -45,16 +45,16 @@ veq_top,bench_lms_r3_02_cycles_per_position,2
 veq_top,bench_lms_repeat_cycles_per_position,2
 veq_top,bench_lms_zero_cycles_per_position,2
 veq_top,bench_tx_feedthrough_cycles,3
-veq_top,cell_area_um2,4950.46
+veq_top,cell_area_um2,4951.44
 veq_top,core_area_um2,146511
 veq_top,die_area_um2,146520
 veq_top,excepted_endpoints,344
 veq_top,exceptions,12
-veq_top,hold_slack_ns,0.002877
+veq_top,hold_slack_ns,0.002529
 veq_top,max_delays_ns,0.6775
 veq_top,period_ns,0.6775
-veq_top,power_mw,527.305
+veq_top,power_mw,527.353
 veq_top,setup_slack_ns,0.016661
 veq_top,synth_cells,24824
 veq_top,timed_endpoints,29466
-veq_top,wire_length_um,547845
+veq_top,wire_length_um,547958

@@ -92,3 +92,6 @@ eco-branch-2,2026-12-24,veq_top,eco,13.3,0.0,9.5,126,0,4950.45,32091,port leaves
 eco-branch-3,2026-12-24,veq_top,eco,13.3,0.0,5.9,126,0,4949.65,32065,port leaves split but a leaf with the fec_clk port buffer counted as mixed and a scan end moved a channel leaf: dec_data[129] stayed at +26.6 ps in the flow; stopped
 eco-branch-4,2026-12-24,veq_top,eco,13.3,0.0,9.4,126,0,4951.27,32094,a leaf joins the port branch when port registers are half of it: sign-off port skew 28.7/23.1/20.6 ps; flat skew 35.05 ps at SS on middle_data[5] of a port leaf; not kept
 eco-branch-5,2026-12-24,veq_top,eco,13.3,0.0,9.4,126,0,4951.43,32096,channel registers of port leaves join the nearest channel leaf: sign-off clocks pass (28.7/23.6/21.0 ps) and 16 more checks (drc not run); setup +16.7 hold +2.5 ps; flat SS skew 25.4 FF 17.0 hold +7.7; 1085 hold buffers; kept (commit 8055bf9)
+rel-4,2026-12-24,veq_slice,signoff,7.4,0.0,5.7,,0,10993.6,68649,make signoff on a clean clone of 8055bf9 with an empty HOME: SIGNOFF PASS (26 passed); figures as in rel-3
+rel-4,2026-12-24,veq_adapt,signoff,7.2,0.0,11.0,,0,2207,15637,make signoff on a clean clone of 8055bf9: SIGNOFF PASS (26 passed); figures as in rel-3
+rel-4,2026-12-24,veq_top,signoff,16.7,0.0,2.5,126,0,4951.44,32096,make signoff on a clean clone of 8055bf9: SIGNOFF PASS (28 passed); port skew 28.7/23.6/21.0 ps at SS/TT/FF; final DEF equals eco-branch-5; flat SS setup +6.2 hold +30.5 skew 25.4, FF hold +7.7 skew 17.0; every project check passes; make signoff exits 0 in 118.5 min
