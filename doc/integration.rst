@@ -328,23 +328,23 @@ straps above it inside the block.
    * - each of four slices
      - 75.9 (10.1 of it the capture RAM, an estimate)
      - 108.5
-     - ``rel-3``
+     - ``rel-4``
    * - adaptation
      - 79.6 (72.6 of it the bank register files, an estimate)
      - 113.7
-     - ``rel-3``
+     - ``rel-4``
    * - top's own cells
-     - 38.8
-     - 55.5
-     - ``rel-3``
+     - 38.9
+     - 55.6
+     - ``rel-4``
    * - ADC
      - 105
      - 150
      - the ADC's own figures
    * - block
-     - 527.3
-     - 753.3
-     - ``rel-3``, the top's power analysis, which adds the parts
+     - 527.4
+     - 753.4
+     - ``rel-4``, the top's power analysis, which adds the parts
 
 The static drop limit of 2% a rail is shared out as 1.5% (10.5 mV) for the
 top's grid and 0.5% (3.5 mV) inside each partition. Your chip's grid must
@@ -364,8 +364,8 @@ memories.
 Sign-off status
 ===============
 
-Release 1.0 was signed off by ``make signoff`` on a clean checkout of the
-design at commit 3ecaba9 (run ``rel-3``), from which the package was made:
+Release 1.1 was signed off by ``make signoff`` on a clean checkout of the
+design at commit 8055bf9 (run ``rel-4``), from which the package was made:
 
 .. list-table::
    :header-rows: 1
@@ -374,23 +374,22 @@ design at commit 3ecaba9 (run ``rel-3``), from which the package was made:
      - Run
      - Result
    * - ``veq_slice``
-     - ``rel-3``
+     - ``rel-4``
      - SIGNOFF PASS
    * - ``veq_adapt``
-     - ``rel-3``
+     - ``rel-4``
      - SIGNOFF PASS
    * - ``veq_top``
-     - ``rel-3``
-     - not signed off. Every check passes but clocks, which is open on the
-       port skew of the gather registers in the east strip: they lie up to
-       35.8 ps after the mean clock arrival at SS, against 33.875 ps. The
-       outputs still meet their budgets in the sign-off's timing. Sign-off slack is +16.7 ps of setup and +2.9 ps of
-       hold; the static drop is 1.03% on VDD and 1.13% on VSS.
+     - ``rel-4``
+     - SIGNOFF PASS. Sign-off slack is +16.7 ps of setup and +2.5 ps of
+       hold, the port registers lie within 28.7 ps of the mean clock arrival
+       at SS against 33.875 ps, and the static drop is 1.01% on VDD and
+       1.14% on VSS.
    * - flat timing
-     - ``rel-3``
-     - setup +6.2 ps and hold +30.5 ps at SS, hold +8.0 ps at FF in both
+     - ``rel-4``
+     - setup +6.2 ps and hold +30.5 ps at SS, hold +7.7 ps at FF in both
        modes. The clock skew across the partition ports is 25.4 ps at SS and
-       14.8 ps at FF against 33.875 ps.
+       17.0 ps at FF against 33.875 ps.
 
-The open items are listed with their reasons in ``signoff/pending`` and
-``checks.pending`` of the repository.
+Nothing is open in ``signoff/pending`` or ``checks.pending`` of the
+repository.

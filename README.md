@@ -14,48 +14,47 @@ held at full size, about 300,000 cells, from its first synthesis.
 
 ## Status
 
-Release 1.0 carries the figures of `rel-3`, the `make signoff` run on a
-clean checkout of commit 3ecaba9 (see [Release 1.0](#release-10)). The
-slice and the adaptation are signed off: both gave `SIGNOFF PASS`. The top,
-`veq_top`, is **not signed off**: 27 of its checks pass, and its clocks check
-stays open on the port skew of the gather registers in the east strip,
-35.8 ps at SS against 33.875 ps. The project's own checks, flat timing
-included, all pass. The open item is listed with its cause below.
+Release 1.1 carries the figures of `rel-4`, the `make signoff` run on a
+clean checkout of commit 8055bf9 (see [Release 1.1](#release-11)). Every
+level is signed off: the slice, the adaptation and the top, `veq_top`, each
+gave `SIGNOFF PASS`, and every project check, flat timing included, passed.
+Nothing is listed as pending in [signoff/pending](signoff/pending) or
+[checks.pending](checks.pending).
 
 ## Targets and results
 
-Every figure comes from `rel-3` (commit 3ecaba9) unless the row names
+Every figure comes from `rel-4` (commit 8055bf9) unless the row names
 another run. Levels were timed in both modes (functional and scan shift) at
 SS, TT and FF by the sign-off command; the flat timing is the project's
 `make check-flat-timing`, which `make signoff` runs after the sign-off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| rx_clk, tx_clk | 677.5 ps (1.476 GHz) | sign-off setup / hold: slice +7.4 / +5.7 ps, adaptation +7.2 / +11.0 ps, top +16.7 / +2.9 ps | rel-3 |
-| Flat timing across both levels | no negative slack | SS setup +6.2 ps, hold +30.5 ps; FF hold +8.0 ps; shift mode hold +30.5 ps at SS and +8.0 ps at FF | rel-3, `make check-flat-timing` |
-| Clock skew across the partition ports | at most 33.875 ps | 25.4 ps at SS, 14.8 ps at FF in the flat timing | rel-3 |
-| Port skew of the top's port registers | at most 33.875 ps | 35.8 ps at SS at the gather registers (open) | rel-3 |
-| Decision outputs (`dec_data`, `dec_valid`) | 270 ps of output delay against `fec_clk` at its pin | met: setup +24.9 ps at SS (`dec_data[26]`), hold +29.2 ps at FF | rel-3, flat timing and sign-off |
-| Transmit ports (`tx_in_*` in, `tx_out_*` out) | 300 ps of input and of output delay on `tx_clk` | met: inputs +67.0 ps setup at SS, +8.0 ps hold at FF; outputs +35.0 ps setup at SS (`tx_out_data[95]`), +56.0 ps hold at FF | rel-3, flat timing and sign-off |
-| AHB-Lite ports, both ways | 1.0 ns of input and of output delay on `hclk` | met: inputs +450.3 ps setup at SS (`ahb_hsel`), +16.1 ps hold at FF; outputs +468.1 ps setup at SS (`ahb_hreadyout`), +96.5 ps hold at FF | rel-3, flat timing and sign-off |
-| ADC window, both bounds at both corners | 60 to 237 ps after clk_div | met; margins 104.9 ps (late) and 160.3 ps (early) at SS, 78.1 ps and 231.4 ps at FF | rel-3 |
-| Decisions per cycle | 72 | 72 | rel-3, bench workload |
-| LMS cycles per position | at most 2.0 | 2.0, also in the five directed streams | rel-3, bench workload and lms_directed |
-| ADC pins to decisions | at most 16 cycles | 15 | rel-3, bench workload |
-| Transmit feedthrough | exactly 3 cycles | 3 in simulation; 145 of 145 bits pass three one-cycle stages in timing | rel-3, bench workload and flat timing |
-| Ring hop from slice to slice | register to register in one cycle, no logic between | all 240 bits of each of the four hops run register to register with only buffers between (up to 3 on the top's wire, up to 4 in the two slices) and the one inverter behind each register's QN; timed in one cycle, setup +113.5 ps at SS, hold +9.5 ps at FF | rel-3, `make check-slice-handoff` and flat timing |
-| Coverage | 90% of lines and branches | slice 100% / 100%, adaptation 99.0% / 98.8%, top 98.9% / 98.3% | rel-3 |
-| Mutants caught | at least 85% of all, 70% of control mutants | all / control: slice 100% / 100%, adaptation 100% / 95% (97 survives), top 96.7% / 95% (17 and 91 survive) | rel-3 |
-| SLVT share | at most 25% of cells | 0% | rel-3, `make check-slvt` |
+| rx_clk, tx_clk | 677.5 ps (1.476 GHz) | sign-off setup / hold: slice +7.4 / +5.7 ps, adaptation +7.2 / +11.0 ps, top +16.7 / +2.5 ps | rel-4 |
+| Flat timing across both levels | no negative slack | SS setup +6.2 ps, hold +30.5 ps; FF hold +7.7 ps; shift mode hold +30.5 ps at SS and +7.7 ps at FF | rel-4, `make check-flat-timing` |
+| Clock skew across the partition ports | at most 33.875 ps | 25.4 ps at SS, 17.0 ps at FF in the flat timing | rel-4 |
+| Port skew of the top's port registers | at most 33.875 ps | 28.7 ps at SS (a ring-close register at a scan chain's end), 23.6 ps at TT, 21.0 ps at FF; the gather registers have their own clock branch | rel-4 |
+| Decision outputs (`dec_data`, `dec_valid`) | 270 ps of output delay against `fec_clk` at its pin | met: setup +18.8 ps at SS (`dec_data[26]`), hold +28.7 ps at FF | rel-4, the top's sign-off |
+| Transmit ports (`tx_in_*` in, `tx_out_*` out) | 300 ps of input and of output delay on `tx_clk` | met: inputs +58.6 ps setup at SS, +2.5 ps hold at FF (`tx_in_data[96]`); outputs +51.9 ps setup at SS (`tx_out_data[4]`), +63.1 ps hold at FF | rel-4, the top's sign-off |
+| AHB-Lite ports, both ways | 1.0 ns of input and of output delay on `hclk` | met: inputs +463.4 ps setup at SS (`ahb_hsel`), +14.6 ps hold at FF; outputs +490.1 ps setup at SS (`ahb_hreadyout`), +103.2 ps hold at FF | rel-4, the top's sign-off |
+| ADC window, both bounds at both corners | 60 to 237 ps after clk_div | met; margins 104.9 ps (late) and 160.3 ps (early) at SS, 78.1 ps and 231.4 ps at FF | rel-4 |
+| Decisions per cycle | 72 | 72 | rel-4, bench workload |
+| LMS cycles per position | at most 2.0 | 2.0, also in the five directed streams | rel-4, bench workload and lms_directed |
+| ADC pins to decisions | at most 16 cycles | 15 | rel-4, bench workload |
+| Transmit feedthrough | exactly 3 cycles | 3 in simulation; 145 of 145 bits pass three one-cycle stages in timing | rel-4, bench workload and flat timing |
+| Ring hop from slice to slice | register to register in one cycle, no logic between | all 240 bits of each of the four hops run register to register with only buffers between (up to 3 on the top's wire, up to 4 in the two slices) and the one inverter behind each register's QN; timed in one cycle, setup +113.5 ps at SS, hold +9.5 ps at FF | rel-4, `make check-slice-handoff`; slacks from the flat timing of rel-3's layout, whose ring wires and clocks rel-4 keeps |
+| Coverage | 90% of lines and branches | slice 100% / 100%, adaptation 99.0% / 98.8%, top 98.9% / 98.3% | rel-4 |
+| Mutants caught | at least 85% of all, 70% of control mutants | all / control: slice 100% / 100%, adaptation 100% / 95% (97 survives), top 96.7% / 95% (17 and 91 survive) | rel-4 |
+| SLVT share | at most 25% of cells | 0% | rel-4, `make check-slvt` |
 | Master banks | eight at every SPAN, 12 SRAMs in the block | eight banks, 12 SRAMs | synthesis at c1cc218 |
 | Outline | 146,520 to 146,521 µm² | 498.776 x 293.760 um (146,520 µm², 1.70:1) | `flow/floorplan.py` |
-| Start utilization of the partitions | 62% of the core | slice 61.8%, adaptation 61.3% | rel-3, floorplan and `make check-floorplan` |
-| Channel widths | 12 um, none wider | middle 11.88, beside the adaptation 11.66 and 11.66, beside the ADC halo 11.72 (west) and 11.45 (east) um | rel-3, `make check-floorplan` on the placed top |
-| Placed cells, all levels | about 300,000 | 322,324: four slices of 68,649, the adaptation 15,637 and the top 32,091, without macros and the ADC | rel-3, final netlists |
-| Routing | partitions M1-M6, top M1-M7 | held; 0 router violations at every level | rel-3 |
-| Static IR drop | 1.5% top, 0.5% a partition | top 1.03% VDD / 1.13% VSS, slice 0.25%, adaptation 0.46% | rel-3 |
-| Power at TT on the workload | none set | block 527.3 mW: each slice 75.9, adaptation 79.6, top's own cells 38.8, ADC 105 (its stated figure); estimates where the memories' Liberty views give their power | rel-3 |
-| Sign-off | SIGNOFF PASS at every level | slice PASS, adaptation PASS; top SIGNOFF OPEN (27 checks pass, clocks open on one port skew), not signed off | rel-3 |
+| Start utilization of the partitions | 62% of the core | slice 61.8%, adaptation 61.3% | rel-4, floorplan and `make check-floorplan` |
+| Channel widths | 12 um, none wider | middle 11.88, beside the adaptation 11.66 and 11.66, beside the ADC halo 11.72 (west) and 11.45 (east) um | rel-3, `make check-floorplan` on the placed top; rel-4's floorplan gives 11.71 and 11.46 um beside the ADC, and its check passes |
+| Placed cells, all levels | about 300,000 | 322,329: four slices of 68,649, the adaptation 15,637 and the top 32,096, without macros and the ADC | rel-4, final layouts |
+| Routing | partitions M1-M6, top M1-M7 | held; 0 router violations at every level | rel-4 |
+| Static IR drop | 1.5% top, 0.5% a partition | top 1.01% VDD / 1.14% VSS, slice 0.25%, adaptation 0.46% | rel-4 |
+| Power at TT on the workload | none set | block 527.4 mW: each slice 75.9, adaptation 79.6, top's own cells 38.9, ADC 105 (its stated figure); estimates where the memories' Liberty views give their power | rel-4 |
+| Sign-off | SIGNOFF PASS at every level | slice, adaptation and top `SIGNOFF PASS`; `make signoff` ends with a verdict line per level and check, and exits 0 | rel-4 |
 
 The memories (the slice's capture RAM and the adaptation's eight bank
 register files) are abstract models: their power is what their Liberty views
@@ -67,7 +66,7 @@ SPAN is 4. The first synthesis of the slice gave 44,595, 49,637, 57,792,
 58,000 ([runs/tree-trial.rst](runs/tree-trial.rst)). Synthesis gives 58,534
 cells a slice, 12,984 for the adaptation and 24,824 for the top; after scan,
 the clock trees and repair the slice holds 68,649 placed cells, the
-adaptation 15,637 and the top 32,091 (1,083 of them hold buffers), 322,324
+adaptation 15,637 and the top 32,096 (1,085 of them hold buffers), 322,329
 in all with four slices.
 
 ## Documents
@@ -122,7 +121,7 @@ The RTL was frozen at commit 1df69b4 and reopened for the adaptation at
 commit c1cc218, which builds all eight master banks and takes MU when a pass
 starts. The die outline is derived from the measured partition areas in the
 specification (section Outline) and is unchanged. Closed, in the layouts
-of `rel-3`:
+of `rel-4`:
 
 - the specification, the interface, the reference model and its vectors;
 - the RTL of every level, its unit benches and the top-level testbench, whose
@@ -133,8 +132,10 @@ of `rel-3`:
 - synthesis of every level, proved equal to its RTL;
 - floorplan, power grids, scan, clock trees, routing, fill and GDS at full
   size for every level, with no router violation;
-- whole sign-off of the slice and the adaptation (`SIGNOFF PASS`), and of the
-  top in every check but clocks, where one port skew stays open;
+- whole sign-off of every level (`SIGNOFF PASS`), the top's port registers
+  on a clock branch of their own ([runs/clock-branch.rst](runs/clock-branch.rst)),
+  and the flow's clock arrivals measured as sign-off measures them
+  ([runs/clock-arrivals.rst](runs/clock-arrivals.rst));
 - the integration package with its check;
 - flat timing across the levels in both modes at SS and FF,
   the skew across the partition ports, the ADC window and the three-cycle
@@ -160,30 +161,69 @@ reading the RTL, not by a proof:
 The adaptation's write-stage compare is never reached in a pass either,
 since reads of one word are an even number of cycles apart.
 
-Open, each listed in [signoff/pending](signoff/pending) or
-[checks.pending](checks.pending):
+Open, and known weaknesses:
 
-- the port skew of the top at SS: the gather registers in the east strip
-  lie up to 35.8 ps after the mean clock arrival, against 33.875 ps (31 of
-  149 port registers). The mean counts the ADC's 504 capture flops, which
-  are clocked about 250 ps early, so it lies some 20 ps below the other
-  registers, and the strips at the die's edges come last in the tree. Five
-  attempts missed it ([runs/closure-2.rst](runs/closure-2.rst)); a cure
-  would give the strips' registers an early branch of their own;
 - no metal fill beyond the fill cells is drawn (doc/integration.rst says what
-  the chip must add).
+  the chip must add);
+- the port skew at SS has 5.2 ps left, at a ring-close register at the end of
+  a scan chain in the west strip, which no change has touched;
+- the flow reads the strips' clock arrivals about 5 ps earlier than sign-off,
+  on the long clock wires into the strips, and the constraints' mean arrival
+  inside the layout tool still leaves out the falling-edge capture flops, so
+  the flow's port budgets count from a register about 22 ps later than
+  sign-off's ([runs/clock-arrivals.rst](runs/clock-arrivals.rst)); sign-off
+  passes all the same;
+- the clock-branch step picks its leaves by rule (port registers at least
+  half of a leaf) and was tried on this one layout; the flow counts 150
+  port registers of `rx_clk` where sign-off counts 149, and the difference
+  was not traced.
 
 The integration package is built by `make handoff` into build/handoff and
 checked by `make check-handoff`; see [doc/integration.rst](doc/integration.rst).
 
+## Release 1.1
+
+Release 1.1 is commit 8055bf9, on which `rel-4` ran: `make signoff` on a
+clean checkout with an empty HOME, with nothing else running. It built every
+level from its RTL, signed off the slice and then the adaptation while the
+top was built, then the top, each whole and with `--record` (figures in
+[runs/signoff.csv](runs/signoff.csv)), and ran the project's own checks. It
+ended with `verdict make signoff: PASS` after 118.5 minutes. Later commits
+change only documents and run records.
+
+| Exit criterion | Result | Run |
+|---|---|---|
+| Every level passes sign-off in both modes with the ADC views | slice, adaptation and top `SIGNOFF PASS` | rel-4 |
+| Flat timing meets the ADC window at both bounds and corners, and the feedthrough shows three cycles in simulation and timing | met at SS and FF; 3 cycles in the bench workload and 145 of 145 bits in the flat timing | rel-4 |
+| The package, built by `make handoff` from a clean checkout, and its check | complete; `check-handoff` passes | rel-4 |
+
+Changed since 1.0:
+
+- the top's gather registers, whose outputs are the decision ports, have a
+  clock branch of their own, built by the first ECO step on the routed
+  layout; the top's port skew went from 35.8 ps (open) to 28.7 ps at SS, and
+  the top is signed off;
+- the flow measures clock arrivals as sign-off does, and the ECO steps read
+  the parasitics for each corner;
+- `make signoff` exits non-zero unless every level gives `SIGNOFF PASS` and
+  every project check passes, ends with one verdict line per level and
+  check, and records each level whole;
+- new checks of the run table (`check-table`) and of the ring hand-off
+  between slices (`check-slice-handoff`), each with a planted case;
+- the targets table gives every target of the specification, and the
+  floorplan describes the clock tree and the congestion at the middle
+  channel's east end.
+
+The records are [runs/clock-arrivals.rst](runs/clock-arrivals.rst),
+[runs/clock-branch.rst](runs/clock-branch.rst) and
+[runs/release-3.rst](runs/release-3.rst).
+
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its design files are those of commit 3ecaba9,
-on which `rel-3` ran: `make signoff` on a clean checkout with an empty HOME,
-which built every level from its RTL, signed off the slice and the
-adaptation side by side and then the top, each whole and with `--record`
-(figures in [runs/signoff.csv](runs/signoff.csv)), and ran the project's own
-checks. Later commits up to the tag change only documents and run records.
+Release 1.0 is commit 3ecaba9, on which `rel-3` ran: `make signoff` on a
+clean checkout with an empty HOME, which built every level from its RTL,
+signed off the slice and the adaptation side by side and then the top, each
+whole and with `--record`, and ran the project's own checks.
 
 | Exit criterion | Result | Run |
 |---|---|---|
@@ -191,7 +231,7 @@ checks. Later commits up to the tag change only documents and run records.
 | Flat timing meets the ADC window at both bounds and corners, and the feedthrough shows three cycles in simulation and timing | met at SS and FF; 3 cycles in the bench workload and 145 of 145 bits in the flat timing | rel-3 |
 | The package, built by `make handoff` from a clean checkout, and its check | complete; `check-handoff` passes | rel-3 |
 
-Open at the release: the top's port skew, as listed above. The records of
-the last repairs and of the release run are
+Open at that release: the top's port skew (35.8 ps at SS), closed in
+release 1.1. The records of the last repairs and of the release run are
 [runs/closure-2.rst](runs/closure-2.rst) and
 [runs/release-2.rst](runs/release-2.rst).
