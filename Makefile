@@ -194,3 +194,4 @@ clean:
 include checks.mk
 include ci.mk
 include handoff.mk
+include eco.mk

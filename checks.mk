@@ -7,11 +7,14 @@ MACRO_MODELS = macros/rx_adc/rx_adc_model.sv macros/fakeram7_64x256/fakeram7_64x
 	macros/fakeregfile_32x46/fakeregfile_32x46.sv
 -include tools/checks.mk
 
-# Final results of each level, as the router leaves them
+# Final results of each level, as the router leaves them. TOP_VARIANT=clip
+# checks the top after the release 1.2 ECO in place of the base top.
 FINAL_STAGE ?= 6_final
-final_netlist = $(call results,$(1))/$(FINAL_STAGE).v
-final_spef = $(call results,$(1))/$(FINAL_STAGE).spef
-final_def = $(call results,$(1))/$(FINAL_STAGE).def
+TOP_VARIANT ?= base
+checked_results = $(if $(filter veq_top,$(1)),$(BUILD)/veq_top/flow/results/asap7/veq_top/$(TOP_VARIANT),$(call results,$(1)))
+final_netlist = $(call checked_results,$(1))/$(FINAL_STAGE).v
+final_spef = $(call checked_results,$(1))/$(FINAL_STAGE).spef
+final_def = $(call checked_results,$(1))/$(FINAL_STAGE).def
 synth_netlist = $(BUILD)/$(1)/synth/$(1).v
 
 # Kit cell models for netlist runs
@@ -52,7 +55,7 @@ SLVT_STAGE ?= 3_place
 
 .PHONY: check-slvt check-slvt-selftest
 check-slvt:
-	$(CHECK_SLVT) $(foreach level,$(LEVELS),--level $(level) $(call results,$(level))/$(SLVT_STAGE).def)
+	$(CHECK_SLVT) $(foreach level,$(LEVELS),--level $(level) $(call checked_results,$(level))/$(SLVT_STAGE).def)
 
 check-slvt-selftest:
 	@echo "check-slvt-selftest: a slice with half its cells SLVT must fail"
@@ -108,7 +111,7 @@ $(addprefix placed-netlist-,$(LEVELS)): placed-netlist-%:
 # Scan shift, with the reset bench's package for the ADC model
 
 CHECK_SCAN = $(PYTHON) scripts/check_scan.py
-scan_list = $(call results,$(1))/scan_chains.tsv
+scan_list = $(call checked_results,$(1))/scan_chains.tsv
 SCAN_CHAINS ?= $(foreach offset,0 4 8 12,$(call scan_list,veq_slice)@$(offset)) $(call scan_list,veq_adapt)@16 \
 	$(call scan_list,veq_top)
 SCAN_NETLISTS ?= $(foreach level,$(LEVELS),$(call final_netlist,$(level)))

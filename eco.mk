@@ -1,0 +1,88 @@
+# Functional ECO of the routed top: trim clip flags (release 1.2)
+
+# The base RTL, bench and model stay as they are. The patch is applied to a
+# copy under the build folder, from which the patched top is synthesized
+# with the base's script and settings, and the change is copied into the
+# base top's routed database as a layout variant of its own.
+ECO_PATCH = eco/clip_flags.patch
+ECO_VARIANT = clip
+ECO_DIR = $(BUILD)/veq_top_$(ECO_VARIANT)
+ECO_SRC = $(ECO_DIR)/src
+ECO_NETLIST = $(ECO_DIR)/synth/veq_top.v
+ECO_BASE = $(BUILD)/veq_top/flow/results/asap7/veq_top/base
+ECO_RESULTS = $(BUILD)/veq_top/flow/results/asap7/veq_top/$(ECO_VARIANT)
+ECO_CHAINS = 20 21
+ECO_LEFS = $(platform_lefs) $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(macro_lefs.veq_top)
+ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_nldm_2*.lib*)
+
+# A step is done again only when the content of its inputs changed
+eco_stamp = $(shell cat $(1) 2>/dev/null | md5sum | cut -c1-32)
+ECO_SOURCE_INPUTS = $(ECO_PATCH) $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/cells/*.sv model/*.py designs/*.json))
+
+.PHONY: eco-source eco-synth eco-cones eco-layout eco-function eco-signoff signoff-base-top
+
+# Patched copy of the sources
+eco-source:
+	@if [ "$$(cat $(ECO_SRC)/.stamp 2>/dev/null)" = "$(call eco_stamp,$(ECO_SOURCE_INPUTS))" ]; then \
+		echo "eco-source: $(ECO_SRC) is up to date"; else \
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/build && \
+	cp -r rtl tb model designs $(ECO_SRC)/ && \
+	for link in macros constraints tools tests; do ln -s $(PROJECT_DIR)/$$link $(ECO_SRC)/$$link; done && \
+	for level in $(PARTITIONS); do ln -s $(BUILD)/$$level $(ECO_SRC)/build/$$level; done && \
+	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward < $(ECO_PATCH) && \
+	echo "$(call eco_stamp,$(ECO_SOURCE_INPUTS))" > $(ECO_SRC)/.stamp && \
+	echo "eco-source: $(ECO_PATCH) applied to a copy in $(ECO_SRC)"; fi
+
+# Synthesis of the patched top, with the base's script and settings, run in
+# the patched copy
+ECO_SYNTH_INPUTS = $(wildcard $(ECO_SRC)/rtl/*.sv) $(ECO_SRC)/designs/veq_top.json tools/synth.tcl $(wildcard constraints/veq_top_*.sdc) \
+	$(call synth_views,veq_top)
+eco-synth: eco-source
+	$(call require,SYNTH_RUN,a command taking the level as its argument)
+	@if [ "$$(cat $(ECO_DIR)/synth/.stamp 2>/dev/null)" = "$(call eco_stamp,$(ECO_SYNTH_INPUTS))" ]; then \
+		echo "eco-synth: $(ECO_NETLIST) is up to date"; else \
+	cd $(ECO_SRC) && $(call SYNTH_RUN,veq_top) && cd $(PROJECT_DIR) && \
+	rm -rf $(ECO_DIR)/synth && cp -r $(ECO_SRC)/build/veq_top/synth $(ECO_DIR)/synth && \
+	echo "$(call eco_stamp,$(ECO_SYNTH_INPUTS))" > $(ECO_DIR)/synth/.stamp; fi
+
+# The patch for the layout: the changed registers' cones, by register name
+eco-cones: eco-synth
+	@test -f $(ECO_BASE)/6_final.v || { echo "eco-cones: the base top is not finished; run make flow-veq_top"; exit 1; }
+	$(PYTHON) scripts/eco_cones.py --base $(call synth_netlist,veq_top) --patched $(ECO_NETLIST) \
+		--routed $(ECO_BASE)/6_final.v --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --out $(ECO_DIR)/patch.tsv --peers $(ECO_DIR)/clock_peers.txt
+
+# The ECO stage on the base top's routed database. The patch is copied in
+# and routed, then the base ECO's steps follow in their order: the clock
+# branches, the repair, now held to what the patch changed, and shift-mode
+# hold at the chain heads.
+eco_layout_make = $(call layout_make,veq_top,FLOW_VARIANT=$(ECO_VARIANT) $(1))
+eco_layout_script = $(call layout_script,veq_top,$(1),$(2),FLOW_VARIANT=$(ECO_VARIANT) $(3))
+eco_finish = cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && $(call eco_layout_make,do-6_report do-gds)
+eco-layout: eco-cones
+	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/*.changed $(ECO_RESULTS)/6_*.odb
+	cp $(ECO_BASE)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
+	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
+	$(call eco_layout_script,$(PROJECT_DIR)/flow/hooks/eco_patch.tcl,7_eco_patch,ECO_PATCH=$(ECO_DIR)/patch.tsv \
+		ECO_CLOCK_PEERS=$(ECO_DIR)/clock_peers.txt ECO_CHAINS=$(ECO_BASE)/scan_chains.tsv ECO_CHAIN_LIST="$(ECO_CHAINS)")
+	$(eco_finish)
+	$(call eco_layout_script,$(PROJECT_DIR)/flow/hooks/eco_clock.tcl,7_eco_clock)
+	if [ -f $(ECO_RESULTS)/7_eco_clock.changed ]; then \
+		cp $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && $(eco_finish); fi
+	$(call eco_layout_script,$(PROJECT_DIR)/flow/hooks/eco_repair.tcl,7_eco_repair,ECO_START_CELLS=$(ECO_RESULTS)/6_0_start.odb)
+	if [ -f $(ECO_RESULTS)/7_eco_repair.changed ]; then $(eco_finish); fi
+	echo "# shift constraints follow in the script" > $(ECO_RESULTS)/7_eco_shift.sdc
+	$(call eco_layout_script,$(PROJECT_DIR)/flow/hooks/eco_shift.tcl,7_eco_shift)
+	if [ -f $(ECO_RESULTS)/7_eco_shift.changed ]; then \
+		cp $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && $(eco_finish); fi
+
+# Function checks of the patched design, and its whole sign-off
+eco-function: eco-source
+	signoff run signoff/veq_top_$(ECO_VARIANT).toml --only lock,design,bench --out $(SIGNOFF_OUT)/veq_top_$(ECO_VARIANT).function
+
+eco-signoff: eco-source
+	signoff run signoff/veq_top_$(ECO_VARIANT).toml -j $${SIGNOFF_JOBS:-8}
+
+# The base top alone, as release 1.1 signed it off
+signoff-base-top:
+	signoff run signoff/veq_top.toml -j $${SIGNOFF_JOBS:-8}
