@@ -69,7 +69,7 @@ eco-layout: eco-cones
 	$(call eco_layout_script,$(PROJECT_DIR)/flow/hooks/eco_clock.tcl,7_eco_clock)
 	if [ -f $(ECO_RESULTS)/7_eco_clock.changed ]; then \
 		cp $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && $(eco_finish); fi
-	$(call eco_layout_script,$(PROJECT_DIR)/flow/hooks/eco_repair.tcl,7_eco_repair,ECO_START_CELLS=$(ECO_RESULTS)/6_0_start.odb)
+	$(call eco_layout_script,$(PROJECT_DIR)/flow/hooks/eco_repair.tcl,7_eco_repair)
 	if [ -f $(ECO_RESULTS)/7_eco_repair.changed ]; then $(eco_finish); fi
 	echo "# shift constraints follow in the script" > $(ECO_RESULTS)/7_eco_shift.sdc
 	$(call eco_layout_script,$(PROJECT_DIR)/flow/hooks/eco_shift.tcl,7_eco_shift)

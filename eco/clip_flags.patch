@@ -85,17 +85,19 @@ diff -ruN a/rtl/veq_top_registers.sv b/rtl/veq_top_registers.sv
    localparam logic [13:0] OFFSET_WORD = 14'h0040;
    localparam logic [13:0] GAIN_WORD = 14'h00c0;
    localparam logic [7:0]  GAIN_RESET = 8'd128;
-@@ -35,6 +38,9 @@
+@@ -35,6 +38,11 @@
    logic [BANKS-1:0]        gain_bank_selected;
    logic [OFFSET_WIDTH-1:0] offset_picked [BANKS];
    logic [GAIN_WIDTH-1:0]   gain_picked [BANKS];
 +  logic [CLIP_WORDS-1:0]   clip_hit;
++  logic [CLIP_WORDS-1:0]   clip_word_selected;
 +  logic                    clip_selected;
 +  logic [32*CLIP_WORDS-1:0] clip_flag;
++  logic [31:0]             clip_picked;
  
    // Decode the word address
    assign id_hit = word == 14'd0;
-@@ -44,6 +50,30 @@
+@@ -44,6 +52,32 @@
      assign gain_hit[k] = word == GAIN_WORD + 14'(k);
    end
  
@@ -104,7 +106,9 @@ diff -ruN a/rtl/veq_top_registers.sv b/rtl/veq_top_registers.sv
 +  end
 +
 +  // Clip flags: set by every clamp, cleared by a write of 1 unless the same
-+  // cycle clamps again. The word's unused bits stay 0.
++  // cycle clamps again. The word's unused bits stay 0. The word decode is
++  // registered with the banks', so that the clear reaches the flags beside
++  // the trim from registers.
 +  for (genvar k = 0; k < 32 * CLIP_WORDS; k++) begin : gen_clip
 +    if (k < POSITIONS) begin : gen_flag
 +      logic flag;
@@ -113,7 +117,7 @@ diff -ruN a/rtl/veq_top_registers.sv b/rtl/veq_top_registers.sv
 +        if (!rst_n) begin
 +          flag <= 1'b0;
 +        end else begin
-+          flag <= clip[k] || (flag && !(write && clip_hit[k/32] && write_data[k%32]));
++          flag <= clip[k] || (flag && !(write && clip_word_selected[k/32] && write_data[k%32]));
 +        end
 +      end
 +
@@ -126,7 +130,7 @@ diff -ruN a/rtl/veq_top_registers.sv b/rtl/veq_top_registers.sv
    // Hold each register behind its own clock gate, open for a write or reset
    for (genvar k = 0; k < POSITIONS; k++) begin : gen_trim
      logic                    offset_clock;
-@@ -77,7 +107,7 @@
+@@ -77,7 +111,7 @@
        if (!rst_n) begin
          gain_k <= GAIN_RESET;
        end else begin
@@ -135,28 +139,34 @@ diff -ruN a/rtl/veq_top_registers.sv b/rtl/veq_top_registers.sv
        end
      end
  
-@@ -109,6 +139,7 @@
+@@ -109,6 +143,13 @@
    // comes a cycle after the word, and the rx half waits for it.
    always_ff @(posedge rx_clk) begin
      id_selected <= id_hit;
-+    clip_selected <= |clip_hit;
++    clip_word_selected <= clip_hit;
++    clip_picked <= '0;
++    for (int w = 0; w < CLIP_WORDS; w++) begin
++      if (word[1:0] == 2'(w)) begin
++        clip_picked <= clip_flag[32*w +: 32];
++      end
++    end
      offset_bank_selected <= offset_bank_hit;
      gain_bank_selected <= gain_bank_hit;
      for (int j = 0; j < BANKS; j++) begin
-@@ -118,11 +149,15 @@
+@@ -117,12 +158,14 @@
+     end
    end
  
++  assign clip_selected = |clip_word_selected;
++
    // Select the bank, offsets sign-extended
 -  assign hit = id_selected | (|offset_bank_selected) | (|gain_bank_selected);
 +  assign hit = id_selected | clip_selected | (|offset_bank_selected) | (|gain_bank_selected);
    assign read_only = id_selected;
  
-+  // The clip flags are read as they stand in the cycle that answers
    always_comb begin
-     read_data = id_selected ? ID_VALUE : 32'd0;
-+    for (int w = 0; w < CLIP_WORDS; w++) begin
-+      read_data = read_data | ({32{clip_selected && word[1:0] == 2'(w)}} & clip_flag[32*w +: 32]);
-+    end
+-    read_data = id_selected ? ID_VALUE : 32'd0;
++    read_data = (id_selected ? ID_VALUE : 32'd0) | ({32{clip_selected}} & clip_picked);
      for (int j = 0; j < BANKS; j++) begin
        read_data = read_data
                  | ({32{offset_bank_selected[j]}} & 32'($signed(offset_picked[j])))

@@ -379,6 +379,40 @@ def main():
             if telling(value):
                 by_value.setdefault(value, (name, pin))
 
+        # Gates near registers, such as address decodes, are copied rather
+        # than loaded further, since their start paths are short of slack
+        # too; deep logic, such as stage 3 of the trim, is shared
+        base_levels = {}
+
+        def base_level(net):
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if current in base_levels:
+                    stack.pop()
+                    continue
+                driver = base.driver.get(current)
+                if driver is None or base.kind(driver[0]) != "gate":
+                    base_levels[current] = 0
+                    stack.pop()
+                    continue
+                cell = base.cells[driver[0]]
+                inputs = [n for p, n in cell["pins"].items()
+                          if directions[cell["master"]].get(re.sub(r"\[\d+\]$", "", p)) != "output"]
+                missing = [n for n in inputs if n not in base_levels]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                base_levels[current] = 1 + max((base_levels[n] for n in inputs), default=0)
+                stack.pop()
+            return base_levels[net]
+
+        shared_level = 8
+        by_key = {key: found for key, found in by_key.items()
+                  if base.kind(found[0]) != "gate" or base_level(base.cells[found[0]]["pins"][found[1]]) >= shared_level}
+        by_value = {value: found for value, found in by_value.items()
+                    if base.kind(found[0]) != "gate" or base_level(base.cells[found[0]]["pins"][found[1]]) >= shared_level}
+
         # Compare sinks
         base_sinks = sinks(base, directions)
         patched_sinks = sinks(patched, directions)

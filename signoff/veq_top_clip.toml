@@ -125,9 +125,11 @@ what = "unread_input"
 names = ["ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_htrans[0]", "ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]"]
 reason = "the block decodes a 64 KiB window selected by ahb_hsel, so haddr[31:16] are not read; NONSEQ and SEQ are served alike, single beats as well as bursts, whatever the protection attributes"
 
-# The ECO keeps the base top's pins, outline, placement and clock tree
+# The ECO keeps the base top's pins, outline, placement and clock tree. The
+# start is the base's final DEF, since the check's reader does not take the
+# layout database of a newer schema.
 [frozen]
-start = "build/veq_top/flow/results/asap7/veq_top/base/6_final.odb"
+start = "build/veq_top/flow/results/asap7/veq_top/base/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "u_top_registers.gen_clip*", "u_top_registers.clip_selected*", "_31118_", "_31119_", "_31120_", "_31121_", "_31122_", "_31123_",

@@ -33,6 +33,28 @@ foreach name [read_list $results/eco_nets.txt] {
 }
 puts "eco-repair: [dict size $added] added cells, [dict size $open_nets] touched nets open to the repair"
 
+# Drivers of the touched nets may take the low threshold voltage, whose
+# cells have the same footprint, so that nothing moves
+set swapped 0
+dict for {name net} $open_nets {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $added [$inst getName]] || ![regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} faster]} {
+      continue
+    }
+    set lvt [[ord::get_db] findMaster $faster]
+    if {$lvt ne "NULL" && [$lvt getWidth] == [[$inst getMaster] getWidth]} {
+      $inst swapMaster $lvt
+      incr swapped
+    }
+  }
+}
+puts "eco-repair: $swapped drivers of touched nets take the low threshold voltage"
+
 # Hold every other cell and net, so that the repair works only on the change
 set before {}
 set held_cells {}
@@ -119,8 +141,8 @@ foreach inst [$block getInsts] {
     if {[list {*}[$inst getLocation] [[$inst getMaster] getName]] eq [list $x $y $master]} {
       continue
     }
-    if {![dict exists $added $name]} {
-      error "eco-repair: start cell $name moved or was resized"
+    if {![dict exists $added $name] && [list {*}[$inst getLocation]] ne [list $x $y]} {
+      error "eco-repair: start cell $name moved"
     }
   } else {
     lappend new_cells $name
