@@ -25,7 +25,7 @@ $(CHECKS_DIR)/cells.v: scripts/cell_models.py
 # Reset from unknown state
 
 CHECK_RESET = $(PYTHON) scripts/check_reset.py
-RESET_NETLIST.veq_top ?= $(call synth_netlist,veq_top)
+RESET_NETLIST.veq_top ?= $(if $(filter base,$(TOP_VARIANT)),$(call synth_netlist,veq_top),$(BUILD)/veq_top_$(TOP_VARIANT)/synth/veq_top.v)
 RESET_NETLIST.veq_slice ?= $(call synth_netlist,veq_slice)
 RESET_NETLIST.veq_adapt ?= $(call synth_netlist,veq_adapt)
 

@@ -9,7 +9,10 @@ cases (R2 rows), and a review of the change to eight master banks two more
 (R3 rows). The clock plan for the top's strips was reviewed against the
 requirements and the floorplan before it was built, and its findings are
 the R4 rows; the runs named there are in the run record "The port
-registers' own clock branch". Every row names the test or run that covers it. A row whose
+registers' own clock branch". The plan of the release 1.2 ECO (trim clip
+flags) was reviewed against the requirements and the change request before
+any RTL was written, and its findings are the R5 rows; the runs are in the
+run record "Release 1.2 ECO: trim clip flags". Every row names the test or run that covers it. A row whose
 test or run does not exist yet says so.
 
 .. list-table::
@@ -297,3 +300,106 @@ test or run does not exist yet says so.
        to about 325 ps.
      - Corrected in the floorplan's clock section.
      - This row.
+   * - R5-01
+     - serious
+     - The base ECO's repair and shift steps legalize every cell, so one hold
+       buffer on a new path can move start cells and fail the frozen
+       placement.
+     - The ECO's repair step holds every start cell and net as don't-touch
+       and LOCKED; the clock-branch and shift steps run unchanged and must
+       leave the layout as it stands.
+     - The frozen check's ``placement`` and the ``cells_moved`` goal of the
+       ECO's sign-off.
+   * - R5-02
+     - serious
+     - A repair that reads the base's parasitics times the new nets without
+       wires and finds nothing to fix.
+     - The patch is routed and extracted (final report of the ECO variant)
+       before the repair reads it.
+     - The repair step's log against sign-off's timing of the same layout.
+   * - R5-03
+     - serious
+     - The base bench writes to 0x0040 as an unmapped address and expects
+       ERROR, and checks ID revision 1; the model test checks ID 0x56450401.
+     - The patched bench uses 0x004C as its unmapped address and expects
+       ID revision 2; the patched model test likewise.
+     - The patched bench's ``test=ahb`` run and the patched model tests.
+   * - R5-04
+     - moderate
+     - The bench cannot see the edge at which the rx half takes a request,
+       so a clip aimed at the clearing edge may miss it, and a mutant in
+       which the clear wins over a same-cycle clip survives.
+     - The interface specification gives edge T from ``req``; the bench
+       sweeps one clipping block over the cycles around the write and must
+       see both outcomes.
+     - The patched bench's W1C sweep in the ``test=ahb`` run; the mutant run
+       on the patched top.
+   * - R5-05
+     - moderate
+     - At reset trims raw 127 clips, so random traffic sets flags at random
+       and "the other flags stay 0" cannot be checked on it.
+     - The flag tests use streams that cannot clip, except where a clip is
+       placed.
+     - The patched bench's clip tests.
+   * - R5-06
+     - moderate
+     - If the patched netlist maps stage 3 differently, copying the flags'
+       cones gate by gate duplicates the stage-3 adders.
+     - Nets are matched by structure and by their values under random
+       register values, and the count of new cells is taken from the patch
+       before the layout run as the estimate.
+     - The ``cells_added`` goal of the ECO's sign-off; equivalence of the
+       ECO'd layout with the patched netlist.
+   * - R5-07
+     - moderate
+     - A new flop placed after a capture flop would sit inside the section
+       of a chain that its lockup protects, and one placed last would have
+       to move ``scan_out``.
+     - A new flop follows only a rising-edge flop that is followed by
+       another, never a lockup, capture flop or synchronizer's first stage.
+     - ``make check-scan`` and ``make check-scan-chains`` on the ECO'd top.
+   * - R5-08
+     - moderate
+     - The nearest rx_clk register may be behind a trim register's clock
+       gate or on the capture branch.
+     - A new register joins only the leaf of a start register that the
+       synthesized netlist clocks from the same ungated clock net with the
+       same edge.
+     - The bench's CLIP reads on the netlist (gate-level runs of the ECO's
+       sign-off) and the frozen ``clock_tree`` check.
+   * - R5-09
+     - minor
+     - A new scan hop between two leaves gets no shift-mode hold repair.
+     - Shift-mode hold is left to sign-off's shift mode.
+     - Sign-off's hold in shift mode on the ECO'd top.
+   * - R5-10
+     - minor
+     - Selecting ``flag[32w +: 32]`` for w = 2 reads past bit 71.
+     - The flags are padded to 96 bits with zeros.
+     - The patched bench reads CLIP[2] after clipping every position.
+   * - R5-11
+     - minor
+     - The specification did not say when the flags collect again after an
+       rx reset, nor what an AHB reset does to a CLIP write in flight.
+     - Both are stated in the interface specification.
+     - The patched bench's reset tests.
+   * - R5-12
+     - minor
+     - The swept cells are known only after the copy, and fill placed again
+       may read as moved cells.
+     - The frozen exceptions are taken from the copy's list of swept cells.
+     - The frozen check of the ECO's sign-off.
+   * - R5-13
+     - serious
+     - Found by the ECO runs, not by the review. The flags sit beside the
+       trim, whose clock leaves come about 70 ps before the register
+       crossing's, and the clear and read paths of the reviewed RTL ran
+       from the crossing's registers through the address decode to the
+       flags and back within one cycle: -116 ps at SS in ``eco-clip-6``.
+     - The word decode of CLIP is registered with the banks' decodes, so the
+       clear reaches the flags from registers, and the addressed word is
+       taken into a register at edge T+1 like the other banks, so a read
+       returns the flags as they stand after edge T. The clearing edge T+2
+       is unchanged.
+     - The run record "Release 1.2 ECO: trim clip flags"; the patched
+       bench's W1C sweep and reads.

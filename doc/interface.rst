@@ -271,8 +271,9 @@ read back sign-extended to 32 bits, and write data above a field is ignored.
    * - 0x0000
      - ID
      - RO
-     - 0x5645_0401 at SPAN = 4
-     - 31:16 0x5645, 15:8 SPAN, 7:0 revision 1
+     - 0x5645_0402 at SPAN = 4
+     - 31:16 0x5645, 15:8 SPAN, 7:0 revision 2 (1 before the release 1.2
+       ECO)
    * - 0x0004
      - CTRL
      - WO, reads 0
@@ -304,6 +305,12 @@ read back sign-extended to 32 bits, and write data above a field is ignored.
      - RO
      - 0
      - 12:0 positions read by the running or the last pass, 0 to 4608
+   * - 0x0040 + 4w, w < 3
+     - CLIP[w] (added by the release 1.2 ECO)
+     - RW1C
+     - 0
+     - bit j is the clip flag of position 32w + j; CLIP[2] holds positions 64
+       to 71 in bits 7:0, and bits 31:8 read 0 and ignore writes
    * - 0x0100 + 4k, k < 72
      - OFFSET[k]
      - RW
@@ -332,6 +339,10 @@ read back sign-extended to 32 bits, and write data above a field is ignored.
 
 A TAP or PAIR write changes the master only. The slices see it after the next
 load or pass.
+
+A write of 1 to a CLIP bit clears that flag, and a write of 0 leaves it.
+Read CLIP, then write back the value read: that clears exactly the flags that
+were seen set.
 
 Every register belongs to the rx domain and takes its reset value at an rx
 reset. The tx and AHB resets leave the registers unchanged. The capture RAMs
@@ -462,6 +473,28 @@ Where requests meet
    * - ahb_hresetn and an access in the crossing
      - the access is dropped, but the rx half may still serve it once. The
        next access is launched only after that acknowledge has cleared.
+   * - a clip and a CLIP read (added by the release 1.2 ECO)
+     - the rx half takes the request at an rx_clk edge T, the third rising
+       edge after ``req`` rises (the fourth where ``req`` changes within the
+       synchronizer's resolution window). The read returns the flags as they
+       stand after edge T, so it includes the clips of the cycles that end
+       at or before T.
+   * - a clip and a CLIP write of 1 (added by the release 1.2 ECO)
+     - the write clears at edge T+2. A clip of the same position in the
+       cycle that ends at edge T+2 leaves the flag set, and so does any later
+       clip. A clip between a read's edge T and a later clear's edge T+2 is
+       cleared with it when its bit is written with 1, so firmware that writes
+       back the value that it read loses only clips of positions that it has
+       already seen flagged.
+   * - an rx reset and the clip flags (added by the release 1.2 ECO)
+     - the flags are 0 from the edge at which the reset reaches the rx
+       domain until its release, and collect again from the first cycle
+       after it, whose samples were taken during the reset.
+   * - ahb_hresetn and a CLIP write in the crossing (added by the release
+       1.2 ECO)
+     - the rx half may still complete the write once without a response, so
+       after the AHB reset each flag holds either its old value or the
+       cleared one.
 
 Master banks
 ------------

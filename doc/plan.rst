@@ -143,6 +143,19 @@ outside the front end.
 With unity gain and zero offset, x is r - 64 halved and rounded toward plus
 infinity at the half.
 
+Clip flags (added by the release 1.2 ECO)
+-----------------------------------------
+
+Stage 3 flags position k as clipped in every rx_clk cycle in which its value
+before the clamp, (p + 128) >> 8, lies below -32 or above 31. Each flag is
+sticky: once set it stays set until the host clears it with a write of 1 to
+its bit of CLIP, or until an rx reset. A clip in the same cycle as the clear
+wins, so the flag stays set. The flags count every cycle out of reset, also
+the first cycles after the release, whose samples were taken during the reset
+and are not yet marked valid. The register map and the cycles at which the
+host reads and clears the flags are given in the interface specification
+(*Registers* and *Where requests meet*).
+
 Filter
 ======
 

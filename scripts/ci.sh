@@ -56,6 +56,12 @@ step views-veq_adapt make views-veq_adapt
 step synth-veq_top make synth-veq_top
 step equiv-veq_top make equiv-veq_top
 step flow-veq_top make flow-veq_top
+
+# The release 1.2 ECO: its bench and design checks, and the ECO stage on the
+# routed top
+step eco-function make eco-function
+step eco-layout make eco-layout
+step check-scan-chains-eco make check-scan-chains TOP_VARIANT=clip
 step check-power-sources make check-power-sources
 step check-power-sources-selftest make check-power-sources-selftest
 step check-pin-feeds make check-pin-feeds

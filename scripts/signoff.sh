@@ -62,14 +62,18 @@ partitions=$!
 build make synth-veq_top
 build make flow-veq_top
 build make eco-veq_top
+
+# The release 1.2 ECO on the routed top, which is signed off in place of the
+# base top; make signoff-base-top signs off the base top alone
+build make eco-layout
 wait $partitions
-sign_off veq_top
-for level in veq_slice veq_adapt veq_top; do
+sign_off veq_top_clip
+for level in veq_slice veq_adapt veq_top_clip; do
   echo "== signoff run signoff/$level.toml"
   cat build/signoff-$level.log
 done
 verdicts=()
-for level in veq_slice veq_adapt veq_top; do
+for level in veq_slice veq_adapt veq_top_clip; do
   if [ -f build/verdict-$level.txt ]; then
     verdicts+=("$(cat build/verdict-$level.txt)")
   else
@@ -79,10 +83,10 @@ for level in veq_slice veq_adapt veq_top; do
 done
 
 # Run the project's own checks
-for check in check-flat-timing check-scan check-reset check-reset-netlist check-slvt check-floorplan check-flow \
-  check-slice-handoff "check-flat-timing FLAT_CORNER=fast"; do
-  echo "== make $check"
-  if make $check; then
+for check in check-flat-timing check-scan check-scan-chains check-reset check-reset-netlist "check-slvt SLVT_STAGE=6_final" check-floorplan \
+  check-flow check-slice-handoff "check-flat-timing FLAT_CORNER=fast"; do
+  echo "== make $check TOP_VARIANT=clip"
+  if make $check TOP_VARIANT=clip; then
     verdicts+=("verdict $check: PASS")
   else
     verdicts+=("verdict $check: FAIL")
