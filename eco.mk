@@ -19,7 +19,7 @@ ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RL
 eco_stamp = $(shell cat $(1) 2>/dev/null | md5sum | cut -c1-32)
 ECO_SOURCE_INPUTS = $(ECO_PATCH) $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/cells/*.sv model/*.py designs/*.json))
 
-.PHONY: eco-source eco-synth eco-cones eco-layout eco-function eco-signoff signoff-base-top
+.PHONY: eco-source eco-synth eco-cones eco-layout eco-model eco-function eco-signoff signoff-base-top
 
 # Patched copy of the sources
 eco-source:
@@ -75,6 +75,10 @@ eco-layout: eco-cones
 	$(call eco_layout_script,$(PROJECT_DIR)/flow/hooks/eco_shift.tcl,7_eco_shift)
 	if [ -f $(ECO_RESULTS)/7_eco_shift.changed ]; then \
 		cp $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && $(eco_finish); fi
+
+# Tests of the patched reference model
+eco-model: eco-source
+	cd $(ECO_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model
 
 # Function checks of the patched design, and its whole sign-off
 eco-function: eco-source

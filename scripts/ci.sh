@@ -31,10 +31,13 @@ step unit make unit
 step check-table make check-table
 step check-table-selftest make check-table-selftest
 
-# Testbench, coverage and mutants of each level, beside the builds
+# Testbench, coverage and mutants of each level, beside the builds, and
+# the patched model, bench and design checks of the release 1.2 ECO
+step eco-model make eco-model
 for level in veq_top veq_slice veq_adapt; do
   step function-$level make function-$level &
 done
+step eco-function make eco-function &
 
 # Synthesis and equivalence of the partitions
 step synth-veq_slice make synth-veq_slice
@@ -57,9 +60,7 @@ step synth-veq_top make synth-veq_top
 step equiv-veq_top make equiv-veq_top
 step flow-veq_top make flow-veq_top
 
-# The release 1.2 ECO: its bench and design checks, and the ECO stage on the
-# routed top
-step eco-function make eco-function
+# The release 1.2 ECO stage on the routed top
 step eco-layout make eco-layout
 step check-scan-chains-eco make check-scan-chains TOP_VARIANT=clip
 step check-power-sources make check-power-sources
