@@ -19,7 +19,7 @@ ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RL
 eco_stamp = $(shell cat $(1) 2>/dev/null | md5sum | cut -c1-32)
 ECO_SOURCE_INPUTS = $(ECO_PATCH) $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/cells/*.sv model/*.py designs/*.json))
 
-.PHONY: eco-source eco-synth eco-cones eco-layout eco-model eco-function eco-signoff signoff-base-top
+.PHONY: eco-image eco-source eco-synth eco-cones eco-layout eco-model eco-function eco-signoff signoff-base-top
 
 # Patched copy of the sources
 eco-source:
@@ -90,3 +90,9 @@ eco-signoff: eco-source
 # The base top alone, as release 1.1 signed it off
 signoff-base-top:
 	signoff run signoff/veq_top.toml -j $${SIGNOFF_JOBS:-8}
+
+# Picture of the ECO'd top
+eco-image:
+	@test -f $(ECO_RESULTS)/6_final.def || { echo "eco-image: no ECO'd top; run make eco-layout"; exit 1; }
+	QT_QPA_PLATFORM=offscreen $(call eco_layout_script,$(PROJECT_DIR)/flow/hooks/image.tcl,image,OPENROAD_EXE=$$(command -v $(VIEWER)) \
+		IMAGE_DEF=$(ECO_RESULTS)/6_final.def IMAGE_FILE=$(ECO_RESULTS)/veq_top_$(ECO_VARIANT).png IMAGE_WIDTH=$(IMAGE_WIDTH))

@@ -391,5 +391,22 @@ design at commit 8055bf9 (run ``rel-4``), from which the package was made:
        modes. The clock skew across the partition ports is 25.4 ps at SS and
        17.0 ps at FF against 33.875 ps.
 
-Nothing is open in ``signoff/pending`` or ``checks.pending`` of the
-repository.
+Nothing was open in ``signoff/pending`` or ``checks.pending`` of the
+repository at that release.
+
+The clip flags (release 1.2, in progress)
+=========================================
+
+Release 1.2 adds the registers CLIP[0] to CLIP[2] at 0x0040 to 0x0048 and
+raises the ID's revision to 2, by an ECO of the routed top. The Interface
+page gives the registers, and the cycles at which your firmware reads and
+clears the flags, under *Registers* and *Where requests meet*. Read a CLIP
+word and write back the value that you read: that clears the flags that you
+saw set and keeps any that a later clip set.
+
+The ECO keeps every pin, its order and shape, the outline, the placement of
+every cell of release 1.1 and the clock tree, as the sign-off's frozen check
+shows, so the top's abstract is unchanged and no placement or routing around
+the block needs to change. The top's timing views, netlist, parasitics and
+GDS do change, and the package will be made again from the release run. Until
+then ``make handoff`` packs release 1.1's top.

@@ -14,6 +14,14 @@ held at full size, about 300,000 cells, from its first synthesis.
 
 ## Status
 
+Release 1.2 adds sticky clip flags to the trim (registers CLIP[0..2] at
+0x0040, ID revision 2) as a functional ECO of release 1.1's routed top; the
+slice and the adaptation are unchanged. The ECO is built and signed off on
+the working build, but release 1.2 has not yet been cut by `make signoff` on a
+clean checkout, and its bench has only the base tests adapted, not yet the
+directed clip tests (see [Release 1.2, in progress](#release-12-in-progress)).
+The figures below are release 1.1's.
+
 Release 1.1 carries the figures of `rel-4`, the `make signoff` run on a
 clean checkout of commit 8055bf9 (see [Release 1.1](#release-11)). Every
 level is signed off: the slice, the adaptation and the top, `veq_top`, each
@@ -112,7 +120,11 @@ checks. It ends with a line `N passed, N failed`.
 | `make function-LEVEL` | testbench and function checks of the sign-off command |
 | `make check-reset`, `check-slvt`, `check-flat-timing`, `check-scan`, `check-scan-chains`, `check-routing-layers`, `check-floorplan`, `check-power-sources`, `check-pin-feeds`, `check-slice-handoff`, `check-table`, `check-handoff` | the project's own checks |
 | `make handoff` | the integration package and its check |
-| `make signoff` | every level from a clean checkout to GDS, then the whole sign-off |
+| `make eco-layout` | the release 1.2 ECO: patched copy of the sources, its synthesis, the cone patch and the ECO stage on the routed top (layout variant `clip`) |
+| `make eco-function`, `make eco-model`, `make eco-signoff` | the ECO's bench and design checks, its model's tests, and its whole sign-off |
+| `make signoff-base-top` | sign-off of the base top alone, as release 1.1 signed it off |
+| `make CHECK TOP_VARIANT=clip` | a project check on the ECO'd top in place of the base top |
+| `make signoff` | every level from a clean checkout to GDS, the ECO, then the whole sign-off of the slice, the adaptation and the ECO'd top |
 | `make ci` | the CI steps |
 
 ## What is closed and what is open
@@ -180,6 +192,69 @@ Open, and known weaknesses:
 
 The integration package is built by `make handoff` into build/handoff and
 checked by `make check-handoff`; see [doc/integration.rst](doc/integration.rst).
+
+## Release 1.2, in progress
+
+The change request: 72 sticky clip flags, one for each position, set in
+every rx_clk cycle in which stage 3 of the trim clamps; CLIP[w] at 0x0040 +
+4w (w < 3), write 1 to clear, reset by an rx reset only; ID revision 2. The
+specification (doc/plan.rst, *Clip flags*) and the interface
+(doc/interface.rst, *Registers* and *Where requests meet*) mark what the ECO
+added. The plan was reviewed before any RTL was written; its findings are
+rows R5-01 to R5-13 of doc/design_review.rst.
+
+The base RTL and bench stay as they are and locked. The change is the patch
+[eco/clip_flags.patch](eco/clip_flags.patch), which make applies to a copy
+in `build/veq_top_clip/src`, synthesizes there with the base's synthesis
+script, and copies into the base top's routed database by register name:
+`scripts/eco_cones.py` finds the changed cones, and
+`flow/hooks/eco_patch.tcl` creates the cells, joins the new flops to existing
+clock leaves and scan chains 20 and 21, legalizes them with every start cell
+LOCKED and routes only the touched nets. The base's clock-branch step, a
+repair held to the change (`flow/hooks/eco_repair.tcl`) and the shift step
+follow. The ECO's sign-off configuration is
+[signoff/veq_top_clip.toml](signoff/veq_top_clip.toml): the top's locked
+limits unchanged, the patched netlist as `files.synth`, a frozen table
+against the base's final layout, and the size of the change as goals. The
+record is [runs/eco-clip.rst](runs/eco-clip.rst).
+
+![The ECO'd top](doc/images/veq_top_clip_route.png)
+
+Figures of `eco-clip-11`, the ECO'd layout of the working build at commit
+032dba2's scripts (the base top is rel-4's layout, final DEF f9459548), beside
+release 1.1's:
+
+| Figure | Release 1.1 (rel-4) | ECO'd top (eco-clip-11) |
+|---|---|---|
+| Cells added / removed by the ECO | none | 1,320 added (1,089 by the patch, 231 by the repair) / 122 swept; 2,146 nets routed again by the patch |
+| Start cells moved | none | none (frozen `placement` passes) |
+| Sign-off slack, both modes, all corners | passes | passes (36 of 36) |
+| Flat timing at SS, functional mode | setup +6.2 ps, hold +30.5 ps | setup -13.3 ps on 14 ends of the CLIP read path (open), hold +27.5 ps |
+| Flat timing at FF | hold +7.7 ps | hold +7.7 ps |
+| Flat timing, shift mode | hold +30.5 ps at SS, +7.7 ps at FF | hold +27.5 ps at SS, +7.7 ps at FF |
+| Skew across the partition ports | 25.4 ps SS, 17.0 ps FF | 25.8 ps SS, 17.2 ps FF |
+| ADC window margins (late / early) | SS 104.9 / 160.3 ps, FF 78.1 / 231.4 ps | unchanged |
+| Scan | 24 chains shift | 24 chains shift, 107 new flops on chains 20 and 21; `check-scan-chains` passes |
+| Ring hop | register to register | unchanged; `check-slice-handoff` passes |
+
+The flat timing's miss is listed in [checks.pending](checks.pending); the
+sign-off's timing of the same layout passes. Port skew, static IR, power
+and the whole verdict come from the ECO's sign-off, whose figures are in
+runs/eco-clip.rst.
+
+Open before release 1.2 can be cut:
+
+- the directed bench tests of the flags (high and low clips in each word,
+  W1C, a clear meeting a clip in the same cycle, resets, first-cycle
+  accesses), and mutants and coverage on the patched top;
+- one `make signoff` on a clean checkout with the lock beside it, the
+  hand-off package rebuilt from it (`make handoff` still packs the base
+  top), and this section's figures taken from that run;
+- the flat timing's 13.3 ps on the CLIP read path at SS.
+
+CI runs the patched model's tests, the ECO's `signoff run --only
+lock,design,bench`, the ECO stage on the routed top and the chain check of
+the ECO'd top.
 
 ## Release 1.1
 
