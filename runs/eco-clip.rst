@@ -146,7 +146,37 @@ Runs
      - as eco-clip-10, one round of repair (``make eco-layout``)
      - -1120.6
      - -13.3
-     - yes, the layout under sign-off
+     - no: sign-off's equivalence found ``u_register_rx.ack`` changed
+       but not copied (below)
+   * - eco-clip-12
+     - as eco-clip-11, every sink whose cone reaches a new register copied
+     - see the README
+     - see the README
+     - yes
+
+The sign-off of eco-clip-11
+===========================
+
+The ECO's sign-off configuration ran on eco-clip-11 (stopped after 15 of its
+checks, before drc). Lock, size, structure, design, parasitics, electrical,
+slack (36 of 36), corners, frozen (6 of 6: pins, pin order, outline,
+placement, clock tree), placement, crossings, clocks, exceptions,
+constrained, grid and sdc passed::
+
+    FAIL  equiv        5 of 6 items passed, 741 s
+          fail registers: 1 of 6439 registers' next states differ from the
+          synthesised netlist: u_register_rx.ack
+
+``ack`` rises in DECODE when ``local_hit`` is set, and ``local_hit`` is an OR
+of fourteen registers, three of them new. Its value under random register
+values differed from the base's in none of the 12,288 patterns, since the
+new registers change it only when the other eleven are 0 and the state is
+DECODE, so the patch left its old cone in place. From eco-clip-12 on, every
+sink whose cone reaches a new register is copied, whatever the values show;
+the patch then holds 985 gates and reconnects ``ack`` too. The power, drop
+and coverage checks of that run failed on the base bench's ID check, since
+the patched bench was written into the copy while the run read it; they are
+judged again on eco-clip-12.
 
 Where the misses are
 ====================

@@ -421,14 +421,46 @@ def main():
         removed = sorted(name for name in base.cells if base.kind(name) != "gate" and name not in patched.cells)
         if removed:
             raise Problem(f"registers or macros removed by the patch: {removed[:5]}")
+        # A sink whose cone reaches a new register has changed, however
+        # rarely random values show it: the read-back of a register behind a
+        # wide OR is one such
+        reaches_new = {}
+
+        def reaches(net):
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if current in reaches_new:
+                    stack.pop()
+                    continue
+                driver = patched.driver.get(current)
+                if driver is None:
+                    reaches_new[current] = False
+                    stack.pop()
+                    continue
+                if patched.kind(driver[0]) != "gate":
+                    reaches_new[current] = driver[0] in new_registers
+                    stack.pop()
+                    continue
+                cell = patched.cells[driver[0]]
+                inputs = [n for p, n in cell["pins"].items()
+                          if directions[cell["master"]].get(re.sub(r"\[\d+\]$", "", p)) != "output"]
+                missing = [n for n in inputs if n not in reaches_new]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                reaches_new[current] = any(reaches_new[n] for n in inputs)
+                stack.pop()
+            return reaches_new[net]
+
         changed = []
         for sink, net in sorted(patched_sinks.items()):
             if sink[0] in new_registers:
                 changed.append(sink)
             elif sink not in base_sinks:
                 raise Problem(f"pin {sink} is new on a cell of the base")
-            elif patched_key(net) != base_key(base_sinks[sink]) and \
-                    patched_value(net) != base_value(base_sinks[sink]):
+            elif reaches(net) or (patched_key(net) != base_key(base_sinks[sink]) and
+                                  patched_value(net) != base_value(base_sinks[sink])):
                 changed.append(sink)
         log(f"{len(new_registers)} new registers, {len(changed)} sink pins to connect")
 

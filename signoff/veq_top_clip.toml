@@ -132,29 +132,39 @@ reason = "the block decodes a 64 KiB window selected by ahb_hsel, so haddr[31:16
 start = "build/veq_top/flow/results/asap7/veq_top/base/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "u_top_registers.gen_clip*", "u_top_registers.clip_selected*", "_31118_", "_31119_", "_31120_", "_31121_", "_31122_", "_31123_",
-  "_31124_", "_31125_", "_31126_", "_31127_", "_31128_", "_31129_", "_31130_", "_31131_",
-  "_31132_", "_31133_", "_31135_", "_31136_", "_31137_", "_31138_", "_31139_", "_31141_",
-  "_31142_", "_31143_", "_31144_", "_31145_", "_31147_", "_31148_", "_31149_", "_31153_",
-  "_31154_", "_31155_", "_31157_", "_31158_", "_31159_", "_31160_", "_31161_", "_31162_",
-  "_31163_", "_31164_", "_31166_", "_31167_", "_31168_", "_31170_", "_31171_", "_31172_",
-  "_31173_", "_31174_", "_31175_", "_31176_", "_31177_", "_31178_", "_31179_", "_31180_",
-  "_31181_", "_31182_", "_31183_", "_31184_", "_31185_", "_31186_", "_31187_", "_31188_",
-  "_31189_", "_31190_", "_31191_", "_31192_", "_32635_", "_47581_", "_47582_", "_47583_",
-  "_47601_", "_47613_", "_47618_", "_47619_", "hold10128", "hold10142", "hold10143", "hold10216",
-  "hold10371", "hold10395", "hold10403", "hold10404", "hold9945", "rebuffer1066", "rebuffer1067", "rebuffer1068",
-  "rebuffer1069", "rebuffer4144", "rebuffer4145", "rebuffer4146", "rebuffer4147", "rebuffer4269", "rebuffer4270", "rebuffer4271",
-  "rebuffer4272", "rebuffer4316", "rebuffer4317", "rebuffer4318", "rebuffer4319", "rebuffer4486", "rebuffer4487", "rebuffer4488",
-  "rebuffer4489", "rebuffer4490", "rebuffer4491", "rebuffer4492", "rebuffer4493", "rebuffer4494",
+  "u_top_registers.gen_clip*", "u_top_registers.clip_word_selected*", "u_top_registers.clip_picked*", "_31102_", "_31103_", "_31105_",
+  "_31114_", "_31115_", "_31116_", "_31117_", "_31118_", "_31119_",
+  "_31120_", "_31121_", "_31122_", "_31123_", "_31124_", "_31125_",
+  "_31126_", "_31127_", "_31128_", "_31129_", "_31130_", "_31131_",
+  "_31132_", "_31133_", "_31134_", "_31135_", "_31136_", "_31137_",
+  "_31138_", "_31139_", "_31140_", "_31141_", "_31142_", "_31143_",
+  "_31144_", "_31145_", "_31146_", "_31147_", "_31148_", "_31149_",
+  "_31150_", "_31151_", "_31152_", "_31153_", "_31154_", "_31155_",
+  "_31156_", "_31157_", "_31158_", "_31159_", "_31160_", "_31161_",
+  "_31162_", "_31163_", "_31164_", "_31165_", "_31166_", "_31167_",
+  "_31168_", "_31169_", "_31170_", "_31171_", "_31172_", "_31173_",
+  "_31174_", "_31175_", "_31176_", "_31177_", "_31178_", "_31179_",
+  "_31180_", "_31181_", "_31182_", "_31183_", "_31184_", "_31185_",
+  "_31186_", "_31187_", "_31188_", "_31189_", "_31190_", "_31191_",
+  "_31192_", "_32634_", "_32635_", "_47580_", "_47581_", "_47582_",
+  "_47583_", "_47601_", "_47606_", "_47607_", "_47612_", "_47613_",
+  "_47617_", "_47618_", "_47619_", "hold10128", "hold10142", "hold10143",
+  "hold10216", "hold10371", "hold10395", "hold10403", "hold10404", "hold9945",
+  "rebuffer1066", "rebuffer1067", "rebuffer1068", "rebuffer1069", "rebuffer1070", "rebuffer1172",
+  "rebuffer3682", "rebuffer4143", "rebuffer4144", "rebuffer4145", "rebuffer4146", "rebuffer4147",
+  "rebuffer4269", "rebuffer4270", "rebuffer4271", "rebuffer4272", "rebuffer4316", "rebuffer4317",
+  "rebuffer4318", "rebuffer4319", "rebuffer4486", "rebuffer4487", "rebuffer4488", "rebuffer4489",
+  "rebuffer4490", "rebuffer4491", "rebuffer4492", "rebuffer4493", "rebuffer4494", "remap5733",
+  "remap5734",
 ]
-reason = "u_top_registers.gen_clip* and u_top_registers.clip_selected* are the new clip flags and their read select, which are new sinks of the clock tree; the other names are the 108 gates of the old cones of the changed registers, which the ECO swept once they drove nothing (the list that the ECO stage writes as eco_removed.txt)"
+reason = "u_top_registers.gen_clip*, clip_word_selected* and clip_picked* are the new clip flags, the registered CLIP decode and the registered CLIP word, which are new sinks of the clock tree; the other names are the 136 gates of the old cones of the changed registers, which the ECO swept once they drove nothing (the list that the ECO stage writes as eco_removed.txt)"
 
-# Size of the change. The estimate, made from the patch before the first
-# layout run: 651 cells copied in (73 flops, 578 gates) and about 60 buffers
-# for slew and hold.
+# Size of the change. The estimate, made before the layout run from its
+# patch (1,092 cells copied in: 107 flops, 985 gates) and the repair's 231
+# cells on the previous run's layout, with 5% to spare.
 [[goal]]
 figure = "cells_added"
-max = 710
+max = 1390
 
 [[goal]]
 figure = "cells_moved"
