@@ -69,8 +69,8 @@ eco-layout: eco-cones
 	$(call eco_layout_script,$(PROJECT_DIR)/flow/hooks/eco_clock.tcl,7_eco_clock)
 	if [ -f $(ECO_RESULTS)/7_eco_clock.changed ]; then \
 		cp $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && $(eco_finish); fi
-	$(call eco_layout_script,$(PROJECT_DIR)/flow/hooks/eco_repair.tcl,7_eco_repair)
-	if [ -f $(ECO_RESULTS)/7_eco_repair.changed ]; then $(eco_finish); fi
+	$(foreach round,1 2,$(call eco_layout_script,$(PROJECT_DIR)/flow/hooks/eco_repair.tcl,7_eco_repair_$(round)) && \
+		if [ -f $(ECO_RESULTS)/7_eco_repair.changed ]; then rm $(ECO_RESULTS)/7_eco_repair.changed && $(eco_finish); fi &&) true
 	echo "# shift constraints follow in the script" > $(ECO_RESULTS)/7_eco_shift.sdc
 	$(call eco_layout_script,$(PROJECT_DIR)/flow/hooks/eco_shift.tcl,7_eco_shift)
 	if [ -f $(ECO_RESULTS)/7_eco_shift.changed ]; then \
