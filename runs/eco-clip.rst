@@ -46,31 +46,32 @@ register's output or lies at least eight gates deep, as the stage-3 clamp
 logic does, into which each flag's set term reads. Shallow logic is copied,
 so that start paths keep their loads. With the RTL of ``eco-clip-8`` on, the
 patch is 107 new registers (72 flags, 3 for the registered CLIP decode, 32
-for the registered CLIP word) and 982 gates, with 251 pins to connect and
-761 nets of the routed database reused. The sinks whose cones changed are
-the new registers, ``response_data[31:0]``, ``response_error``,
-``state[1:0]``, ``dropped`` and ``cfg_req``. The equivalence check of the
+for the registered CLIP word) and 985 gates, with 252 pins to connect and
+761 nets of the routed database reused (eco-clip-12 on). The sinks whose
+cones changed are the new registers, ``response_data[31:0]``,
+``response_error``, ``state[1:0]``, ``dropped``, ``cfg_req`` and ``ack``. The equivalence check of the
 ECO's sign-off judges the result.
 
 The layout stage
 ================
 
 The stage writes ``eco_patch.tsv``, ``eco_removed.txt``, ``eco_added.txt``
-and the new chain list beside the variant's results. In ``eco-clip-11``:
+and the new chain list beside the variant's results. In ``eco-clip-13``:
 
-* 1,089 cells added by the patch (107 scan flops, 982 gates) and 231 by the
-  repair, 122 removed (the old cones of the changed registers, among them 9
-  hold buffers and 27 repair buffers that fed only them), 2,146 nets routed
-  again by the patch and 701 by the repair;
+* 1,092 cells added by the patch (107 scan flops, 985 gates) and 260 by the
+  repair, 136 removed (the old cones of the changed registers, among them 9
+  hold buffers and 29 repair buffers that fed only them), 2,144 nets routed
+  again by the patch and 814 by the repair;
 * each new flop joins the leaf of a start register of the same clock net
   and edge in the synthesized netlist: a flag takes the leaf of a sample
   register that its stage-3 logic feeds, the others the nearest;
 * 71 new flops joined chain 20 and 36 chain 21, each after the nearest
   rising-edge flop that is followed by another rising-edge flop;
 * the clock-branch step found every port register within 28 ps of the mean
-  (``response_error`` at +26.8 ps at SS) and left the layout as it stood;
-* the repair moved 685 drivers of touched nets to the low threshold voltage
-  (same footprint), then buffered and sized only new cells and nets;
+  (``response_error`` at +27.0 ps at SS) and left the layout as it stood;
+* the repair's first round moved 682 drivers of touched nets to the low threshold voltage
+  (same footprint), then buffered and sized only new cells and nets; its
+  second round found nothing to repair;
 * the shift step found every scan input meeting hold by 5 ps and left the
   layout as it stood.
 
@@ -150,8 +151,15 @@ Runs
        but not copied (below)
    * - eco-clip-12
      - as eco-clip-11, every sink whose cone reaches a new register copied
-     - see the README
-     - see the README
+     - -1119.9
+     - -33.9
+     - no: sign-off read setup -19.1 ps (``offset_bank_selected[3]`` to
+       ``response_data[31]``) and two slews of 332 and 328 ps over 320 ps
+   * - eco-clip-13
+     - as eco-clip-12; hold repaired only where it misses, slew and load
+       with a 10% margin, two rounds of repair
+     - -1119.9
+     - +1.5
      - yes
 
 The sign-off of eco-clip-11
@@ -178,10 +186,16 @@ and coverage checks of that run failed on the base bench's ID check, since
 the patched bench was written into the copy while the run read it; they are
 judged again on eco-clip-12.
 
-Where the misses are
-====================
+eco-clip-12's sign-off, stopped after 13 checks, passed equivalence (6 of
+6) and frozen (6 of 6), and failed slack and electrical as above. The hold
+margin of the base's ECO (4 ps) had padded ends of the start in the repair,
+2,013 of them in eco-clip-10's second round, whose buffers made the
+legalizer move a start cell; eco-clip-13 repairs hold only where it misses.
 
-The worst ends after the repair of eco-clip-6 are the flags (clear path)
+Where eco-clip-6 missed
+=======================
+
+The worst ends after the repair of eco-clip-6 were the flags (clear path)
 and ``response_data`` (read path), about -116 ps at SS::
 
     u_register_rx.word[1] (launch 444.6 ps)

@@ -16,8 +16,9 @@ held at full size, about 300,000 cells, from its first synthesis.
 
 Release 1.2 adds sticky clip flags to the trim (registers CLIP[0..2] at
 0x0040, ID revision 2) as a functional ECO of release 1.1's routed top; the
-slice and the adaptation are unchanged. The ECO is built and signed off on
-the working build, but release 1.2 has not yet been cut by `make signoff` on a
+slice and the adaptation are unchanged. The ECO is built on the working build
+and judged there by its own sign-off configuration, but release 1.2 has not
+yet been cut by `make signoff` on a
 clean checkout, and its bench has only the base tests adapted, not yet the
 directed clip tests (see [Release 1.2, in progress](#release-12-in-progress)).
 The figures below are release 1.1's.
@@ -220,27 +221,23 @@ record is [runs/eco-clip.rst](runs/eco-clip.rst).
 
 ![The ECO'd top](doc/images/veq_top_clip_route.png)
 
-Figures of `eco-clip-11`, the ECO'd layout of the working build at commit
-032dba2's scripts (the base top is rel-4's layout, final DEF f9459548), beside
-release 1.1's:
+Figures of `eco-clip-13`, the ECO'd layout of the working build at commit
+0b6a929 (the base top is rel-4's layout, final DEF f9459548), beside release
+1.1's. Sign-off figures are those of its run of the ECO's configuration,
+`signoff-eco-13`, described in [runs/eco-clip.rst](runs/eco-clip.rst):
 
-| Figure | Release 1.1 (rel-4) | ECO'd top (eco-clip-11) |
+| Figure | Release 1.1 (rel-4) | ECO'd top (eco-clip-13) |
 |---|---|---|
-| Cells added / removed by the ECO | none | 1,320 added (1,089 by the patch, 231 by the repair) / 122 swept; 2,146 nets routed again by the patch |
-| Start cells moved | none | none (frozen `placement` passes) |
-| Sign-off slack, both modes, all corners | passes | passes (36 of 36) |
-| Flat timing at SS, functional mode | setup +6.2 ps, hold +30.5 ps | setup -13.3 ps on 14 ends of the CLIP read path (open), hold +27.5 ps |
+| Cells added / removed by the ECO | none | 1,352 added (1,092 by the patch, 260 by the repair) / 136 swept; 2,144 nets routed again by the patch and 814 by the repair |
+| Start cells moved | none | none |
+| Flat timing at SS, functional mode | setup +6.2 ps, hold +30.5 ps | setup +1.5 ps, hold +26.4 ps |
 | Flat timing at FF | hold +7.7 ps | hold +7.7 ps |
-| Flat timing, shift mode | hold +30.5 ps at SS, +7.7 ps at FF | hold +27.5 ps at SS, +7.7 ps at FF |
-| Skew across the partition ports | 25.4 ps SS, 17.0 ps FF | 25.8 ps SS, 17.2 ps FF |
+| Flat timing, shift mode | hold +30.5 ps at SS, +7.7 ps at FF | hold +26.4 ps at SS, +7.7 ps at FF |
+| Skew across the partition ports | 25.4 ps SS, 17.0 ps FF | 25.7 ps SS, 17.2 ps FF |
 | ADC window margins (late / early) | SS 104.9 / 160.3 ps, FF 78.1 / 231.4 ps | unchanged |
 | Scan | 24 chains shift | 24 chains shift, 107 new flops on chains 20 and 21; `check-scan-chains` passes |
 | Ring hop | register to register | unchanged; `check-slice-handoff` passes |
-
-The flat timing's miss is listed in [checks.pending](checks.pending); the
-sign-off's timing of the same layout passes. Port skew, static IR, power
-and the whole verdict come from the ECO's sign-off, whose figures are in
-runs/eco-clip.rst.
+| Reset from unknown state, netlist | passes | passes on the patched netlist |
 
 Open before release 1.2 can be cut:
 
@@ -250,7 +247,6 @@ Open before release 1.2 can be cut:
 - one `make signoff` on a clean checkout with the lock beside it, the
   hand-off package rebuilt from it (`make handoff` still packs the base
   top), and this section's figures taken from that run;
-- the flat timing's 13.3 ps on the CLIP read path at SS.
 
 CI runs the patched model's tests, the ECO's `signoff run --only
 lock,design,bench`, the ECO stage on the routed top and the chain check of
