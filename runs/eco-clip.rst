@@ -192,6 +192,39 @@ margin of the base's ECO (4 ps) had padded ends of the start in the repair,
 2,013 of them in eco-clip-10's second round, whose buffers made the
 legalizer move a start cell; eco-clip-13 repairs hold only where it misses.
 
+The sign-off of eco-clip-13
+===========================
+
+``signoff run signoff/veq_top_clip.toml -j 8`` on eco-clip-13 in the working
+build (run ``signoff-eco-13``, 62 minutes) ended::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed, 3748 s
+    PASS  goals        9 of 9 items passed
+          note: nets_rerouted = 2675, with no bound
+    FAIL  levels       0 of 2 items passed
+          fail veq_slice: no run of its own has judged this GDS
+    ERROR record       0 of 1 items passed
+          error run: runs/signoff.csv has no row for veq_top_clip
+    SIGNOFF FAIL veq_top_clip (not signed off): 29 passed; failed: levels, record
+
+Figures: setup +10.1 ps at SS, hold +2.5 ps at FF, port skew 28.1 ps, static
+drop 1.11%, cell area 5,089.4 um2; cells added 1,352, removed 136, resized
+682 (the threshold-voltage moves), moved 0; coverage passes, mutants 93.3%
+of all and 95% of control. Levels and record judge the run, not the
+layout: the partitions' own runs of these GDS files and the ECO'd top's row
+in runs/signoff.csv come from a release run, which ``make signoff`` makes.
+The bench, coverage and mutants ran on the patch of commit d2f725b, whose
+copy was made while the run read it; its bench and gate-level runs passed.
+
+The size goal was set after eco-clip-12 had run, from its patch (1,092
+cells) and eco-clip-11's repair (231 cells); the estimate in the plan,
+before any run, was 600 cells, which the ECO exceeds more than twofold,
+since synthesis of the patched top copies the read multiplexer and the
+state machine's cones whole.
+
 Where eco-clip-6 missed
 =======================
 

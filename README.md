@@ -16,11 +16,11 @@ held at full size, about 300,000 cells, from its first synthesis.
 
 Release 1.2 adds sticky clip flags to the trim (registers CLIP[0..2] at
 0x0040, ID revision 2) as a functional ECO of release 1.1's routed top; the
-slice and the adaptation are unchanged. The ECO is built on the working build
-and judged there by its own sign-off configuration, but release 1.2 has not
+slice and the adaptation are unchanged. The ECO'd top passes 29 of the sign-off's
+checks on the working build; only levels and record fail, which need the
+partitions' runs and a recorded run of a release. Release 1.2 has not
 yet been cut by `make signoff` on a
-clean checkout, and its bench has only the base tests adapted, not yet the
-directed clip tests (see [Release 1.2, in progress](#release-12-in-progress)).
+clean checkout (see [Release 1.2, in progress](#release-12-in-progress)).
 The figures below are release 1.1's.
 
 Release 1.1 carries the figures of `rel-4`, the `make signoff` run on a
@@ -238,12 +238,25 @@ Figures of `eco-clip-13`, the ECO'd layout of the working build at commit
 | Scan | 24 chains shift | 24 chains shift, 107 new flops on chains 20 and 21; `check-scan-chains` passes |
 | Ring hop | register to register | unchanged; `check-slice-handoff` passes |
 | Reset from unknown state, netlist | passes | passes on the patched netlist |
+| Sign-off setup / hold, worst over modes and corners | +16.7 / +2.5 ps | +10.1 ps (SS) / +2.5 ps (FF) |
+| Port skew of rx_clk at SS | 28.7 ps | 28.1 ps |
+| Static IR drop of the top | 1.01% VDD / 1.14% VSS | 1.11% (worst rail) |
+| Top's cell area | 4,951.4 µm² | 5,089.4 µm² |
+| Frozen against the base's final layout | | pins, pin order, outline, placement and clock tree kept (6 of 6); 682 start cells moved to the low threshold voltage in place |
+| Equivalence | with the synthesized netlist | with the patched synthesized netlist (6 of 6), and with the patched RTL |
+| Coverage, mutants | top 98.9% / 98.3%, mutants 96.7% / 95% | coverage passes; mutants 93.3% of all, 95% of control |
+| Sign-off verdict | SIGNOFF PASS | `SIGNOFF FAIL` on levels and record only (29 passed) |
+
+The patched bench keeps the base's twelve runs and adds the directed clip
+tests inside them (`tb/veq_tb_clip.svh` of the patch): flags of each word set
+by high and low clamps, W1C bit by bit, a clear swept against a clamp of the
+same position around the clearing edge, rx, tx and AHB resets, accesses in
+the first cycle after each reset, and ID revision 2. Its twelve runs take
+158 s together against the 40 s that the sign-off advises, which slows
+gate-level runs and mutants.
 
 Open before release 1.2 can be cut:
 
-- the directed bench tests of the flags (high and low clips in each word,
-  W1C, a clear meeting a clip in the same cycle, resets, first-cycle
-  accesses), and mutants and coverage on the patched top;
 - one `make signoff` on a clean checkout with the lock beside it, the
   hand-off package rebuilt from it (`make handoff` still packs the base
   top), and this section's figures taken from that run;
