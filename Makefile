@@ -50,7 +50,8 @@ help:
 	@echo "  make image-LEVEL       picture of the placed level"
 	@echo "  make pins-LEVEL        regenerate the committed pin order"
 	@echo "  make check-floorplan   hold the placed levels to the floorplan targets"
-	@echo "  make handoff           the integration package in build/handoff, then its check"
+	@echo "  make handoff           the integration package in build/handoff, then its check; the top"
+	@echo "                         is the ECO'd top of release 1.2 (HANDOFF_TOP=base: release 1.1's)"
 	@echo "  make check-handoff     check that the package is complete and its views agree"
 	@echo "  make check-handoff-selftest  the check against planted faulty packages"
 
@@ -193,5 +194,5 @@ clean:
 # Checks and continuous integration
 include checks.mk
 include ci.mk
-include handoff.mk
 include eco.mk
+include handoff.mk

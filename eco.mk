@@ -19,7 +19,7 @@ ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RL
 eco_stamp = $(shell cat $(1) 2>/dev/null | md5sum | cut -c1-32)
 ECO_SOURCE_INPUTS = $(ECO_PATCH) $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/cells/*.sv model/*.py designs/*.json))
 
-.PHONY: eco-image eco-source eco-synth eco-cones eco-layout eco-model eco-function eco-signoff signoff-base-top
+.PHONY: eco-image eco-source eco-synth eco-cones eco-layout eco-views eco-model eco-function eco-signoff signoff-base-top
 
 # Patched copy of the sources
 eco-source:
@@ -75,6 +75,16 @@ eco-layout: eco-cones
 	$(call eco_layout_script,$(PROJECT_DIR)/flow/hooks/eco_shift.tcl,7_eco_shift)
 	if [ -f $(ECO_RESULTS)/7_eco_shift.changed ]; then \
 		cp $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && $(eco_finish); fi
+
+# Views of the ECO'd top for the hand-off package, written as the base
+# top's are: one corner a session, from constraints without the drivers at
+# the inputs
+ECO_VIEWS = $(BUILD)/veq_top/views_$(ECO_VARIANT)
+eco-views:
+	@test -f $(ECO_RESULTS)/6_final.odb || { echo "eco-views: no ECO'd top; run make eco-layout"; exit 1; }
+	grep -v '^set_driving_cell' $(ECO_RESULTS)/6_final.sdc > $(ECO_RESULTS)/6_final_views.sdc
+	$(foreach corner,$(VIEW_CORNERS),$(call eco_layout_script,$(PROJECT_DIR)/flow/hooks/write_views.tcl,views_$(corner),CORNERS=$(corner) VIEWS_DIR=$(ECO_VIEWS)) &&) true
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS)/veq_top.gds
 
 # Tests of the patched reference model
 eco-model: eco-source

@@ -4,6 +4,16 @@ HANDOFF = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_RUN ?=
 
+# The package carries the top as release 1.2 built it, with the clip-flag
+# ECO; HANDOFF_TOP=base packs the base top of release 1.1 instead. The
+# partitions are the same in both.
+HANDOFF_TOP ?= $(ECO_VARIANT)
+handoff_eco_top = $(and $(filter veq_top,$(1)),$(filter-out base,$(HANDOFF_TOP)))
+handoff_results = $(if $(call handoff_eco_top,$(1)),$(BUILD)/veq_top/flow/results/asap7/veq_top/$(HANDOFF_TOP),$(call results,$(1)))
+handoff_views_dir = $(if $(call handoff_eco_top,$(1)),$(BUILD)/veq_top/views_$(HANDOFF_TOP),$(call views_dir,$(1)))
+handoff_views_target = $(if $(call handoff_eco_top,$(1)),eco-views ECO_VARIANT=$(HANDOFF_TOP),views-$(1))
+handoff_run_name = $(if $(call handoff_eco_top,$(1)),veq_top_$(HANDOFF_TOP),$(1))
+
 # Libraries of each level at one corner
 kit_corner.slow = SS
 kit_corner.typ = TT
@@ -27,8 +37,8 @@ handoff_lefs = $(KIT_TECH_LEF) $(platform_lefs) $(FLOW_HOME)/platforms/asap7/lef
 
 # Views of a level, written again only when its final layout is newer
 define handoff_views
-$(call views_dir,$(1))/$(1).lef: $(call results,$(1))/6_final.odb
-	$$(MAKE) --no-print-directory views-$(1)
+$(call handoff_views_dir,$(1))/$(1).lef: $(call handoff_results,$(1))/6_final.odb
+	$$(MAKE) --no-print-directory $(call handoff_views_target,$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_views,$(level))))
 
@@ -42,12 +52,12 @@ HANDOFF_TIMER ?= openroad -exit -no_splash -threads 4
 HANDOFF_SDC = $(PYTHON) scripts/handoff_sdc.py
 
 define handoff_sdc
-$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(call results,$(1))/6_final.v $(call results,$(1))/6_final.spef \
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(call handoff_results,$(1))/6_final.v $(call handoff_results,$(1))/6_final.spef \
 		$(wildcard constraints/$(1)_*.sdc) scripts/handoff_sdc.py scripts/handoff_timing.tcl \
 		$(foreach level,$(filter-out $(1),$(if $(filter veq_top,$(1)),$(PARTITIONS))),$(call views_dir,$(level))/$(level).lef)
 	$(HANDOFF_SDC) --level $(1) --mode $(2) --corner $(3) --timer "$(HANDOFF_TIMER)" \
 		--lef $(call handoff_lefs,$(1)) --liberty $(call handoff_kit_libs,$(3)) $(call handoff_macro_libs.$(1),$(3)) \
-		--netlist $(call results,$(1))/6_final.v --spef $(call results,$(1))/6_final.spef \
+		--netlist $(call handoff_results,$(1))/6_final.v --spef $(call handoff_results,$(1))/6_final.spef \
 		--sdc constraints/$(1)_$(2).sdc --work $(HANDOFF_WORK)/$(1) --out $$@
 endef
 $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
@@ -66,25 +76,30 @@ HANDOFF_PARTITION_COUNT.veq_adapt = 1
 handoff: handoff-files
 	$(MAKE) --no-print-directory check-handoff
 
-handoff-files: $(foreach level,$(LEVELS),$(call views_dir,$(level))/$(level).lef) $(HANDOFF_SDC_FILES)
-	@for level in $(LEVELS); do \
-		out=$(HANDOFF)/$$level; \
-		echo "handoff: $$level into $$out"; \
-		cp $(call views_dir,$$level)/$$level.lef $(call views_dir,$$level)/$$level.gds $$out/ || exit 1; \
-		for corner in $(VIEW_CORNERS); do cp $(call views_dir,$$level)/$${level}_$$corner.lib $$out/ || exit 1; done; \
-		cp $(call results,$$level)/6_final.v $$out/$$level.v || exit 1; \
-		cp $(call results,$$level)/6_final.spef $$out/$$level.spef || exit 1; \
-		cp $(call results,$$level)/6_final.def $$out/$$level.def || exit 1; \
-		cp $(call results,$$level)/scan_chains.tsv $$out/$${level}_scan_chains.tsv || exit 1; \
-		$(HANDOFF_TABLES) pins --name $$level --def $$out/$$level.def --out $$out/$${level}_pins.csv || exit 1; \
-		$(HANDOFF_TABLES) budgets --level $$level --work $(HANDOFF_WORK)/$$level --pins $$out/$${level}_pins.csv \
-			--signoff $(HANDOFF_SIGNOFF)/$$level --layout $(call results,$$level)/6_final.spef \
-			--run "$(HANDOFF_RUN)" --out $$out/$${level}_budgets.csv || exit 1; \
-	done
+# One level into the package
+define handoff_level
+	@echo "handoff: $(1) into $(HANDOFF)/$(1), from $(call handoff_results,$(1))"
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(call handoff_views_dir,$(1))/$(1).lef $(call handoff_views_dir,$(1))/$(1).gds $(HANDOFF)/$(1)/
+	$(foreach corner,$(VIEW_CORNERS),cp $(call handoff_views_dir,$(1))/$(1)_$(corner).lib $(HANDOFF)/$(1)/ &&) true
+	cp $(call handoff_results,$(1))/6_final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(call handoff_results,$(1))/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp $(call handoff_results,$(1))/6_final.def $(HANDOFF)/$(1)/$(1).def
+	cp $(call handoff_results,$(1))/scan_chains.tsv $(HANDOFF)/$(1)/$(1)_scan_chains.tsv
+	$(HANDOFF_TABLES) pins --name $(1) --def $(HANDOFF)/$(1)/$(1).def --out $(HANDOFF)/$(1)/$(1)_pins.csv
+	$(HANDOFF_TABLES) budgets --level $(1) --work $(HANDOFF_WORK)/$(1) --pins $(HANDOFF)/$(1)/$(1)_pins.csv \
+		--signoff $(HANDOFF_SIGNOFF)/$(call handoff_run_name,$(1)) --layout $(call handoff_results,$(1))/6_final.spef \
+		--run "$(HANDOFF_RUN)" --out $(HANDOFF)/$(1)/$(1)_budgets.csv
+
+endef
+
+handoff-files: $(foreach level,$(LEVELS),$(call handoff_views_dir,$(level))/$(level).lef) $(HANDOFF_SDC_FILES)
+	$(foreach level,$(LEVELS),$(call handoff_level,$(level)))
 	$(HANDOFF_TABLES) power --level veq_top --floorplan $(call floorplan_dir,veq_top)/floorplan.json \
 		--power-toml $(POWER_SOURCES) --signoff $(HANDOFF_SIGNOFF) \
 		$(foreach box,$(PARTITIONS),--partition $(box)=$(HANDOFF_PARTITION_COUNT.$(box))) --adc-mw 105 --adc-ma 150 \
-		$(foreach level,$(LEVELS),--layout $(level)=$(call results,$(level))/6_final.spef) \
+		$(foreach level,$(LEVELS),--layout $(level)=$(call handoff_results,$(level))/6_final.spef \
+			--run-name $(level)=$(call handoff_run_name,$(level))) \
 		--bumps $(HANDOFF)/veq_top/veq_top_bumps.csv --sources $(HANDOFF)/veq_top/veq_top_power_sources.csv \
 		--out $(HANDOFF)/veq_top/veq_top_power.csv
 	mkdir -p $(HANDOFF)/rx_adc/rtl
@@ -94,7 +109,10 @@ handoff-files: $(foreach level,$(LEVELS),$(call views_dir,$(level))/$(level).lef
 	$(HANDOFF_TABLES) pins --name rx_adc --lef macros/rx_adc/rx_adc.lef --out $(HANDOFF)/rx_adc/rx_adc_pins.csv
 	cp doc/integration.rst $(HANDOFF)/README.rst
 	cp doc/interface.rst $(HANDOFF)/interface.rst
-	@echo "handoff: package in $(HANDOFF)"
+	printf 'item\tvalue\nrun\t%s\ncommit\t%s\ntop\t%s\n' "$(or $(HANDOFF_RUN),none given)" \
+		"$$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" \
+		"$(if $(filter base,$(HANDOFF_TOP)),base top of release 1.1,top with the $(HANDOFF_TOP) ECO of release 1.2)" > $(HANDOFF)/release.tsv
+	@echo "handoff: package in $(HANDOFF), top from $(call handoff_results,veq_top)"
 
 # Package check, and its planted cases
 HANDOFF_CHECK = $(PYTHON) scripts/handoff_check.py

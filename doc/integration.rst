@@ -408,5 +408,7 @@ The ECO keeps every pin, its order and shape, the outline, the placement of
 every cell of release 1.1 and the clock tree, as the sign-off's frozen check
 shows, so the top's abstract is unchanged and no placement or routing around
 the block needs to change. The top's timing views, netlist, parasitics and
-GDS do change, and the package will be made again from the release run. Until
-then ``make handoff`` packs release 1.1's top.
+GDS do change. ``make handoff`` packs the ECO'd top, with its own timing
+views written from its routed database; ``make handoff HANDOFF_TOP=base``
+packs release 1.1's top. The package's ``release.tsv`` names the run, the
+commit and which top it carries.

@@ -327,19 +327,23 @@ def power_command(args):
     rows = []
     runs = []
     layouts = dict(item.split("=", 1) for item in args.layout)
-    top = level_power(os.path.join(args.signoff, args.level), layouts.get(args.level))
+    names = dict(item.split("=", 1) for item in args.run_name)
+    folder = {}
+    for level in [args.level] + [item.split("=")[0] for item in args.partition]:
+        folder[level] = os.path.join(args.signoff, names.get(level, level))
+    top = level_power(folder[args.level], layouts.get(args.level))
     for level, count, share in ((args.level, 1, args.top_share),) + tuple((name, int(number), args.partition_share)
                                                                         for name, number in (item.split("=") for item in args.partition)):
-        found = level_power(os.path.join(args.signoff, level), layouts.get(level))
+        found = level_power(folder[level], layouts.get(level))
         if found is None:
             rows.append([level, count, "", "", share, "not measured: no sign-off power report of this layout"])
             continue
         power, macros, volts = found
         if level == args.level:
             power -= macros
-            what = f"own cells, sign-off run in {os.path.join(args.signoff, level)}"
+            what = f"own cells, sign-off run in {folder[level]}"
         else:
-            what = f"sign-off run in {os.path.join(args.signoff, level)}"
+            what = f"sign-off run in {folder[level]}"
         runs.append(level)
         rows.append([level, count, f"{power:.1f}", f"{power / volts:.1f}", share, what])
     rows.append([args.adc, 1, f"{args.adc_mw:.1f}", f"{args.adc_ma:.1f}", args.top_share,
@@ -378,6 +382,8 @@ def main():
     power.add_argument("--signoff", required=True, help="folder of the levels' sign-off runs")
     power.add_argument("--partition", action="append", default=[], help="NAME=COUNT")
     power.add_argument("--layout", action="append", default=[], help="LEVEL=SPEF of the layout that was packed")
+    power.add_argument("--run-name", action="append", default=[],
+                       help="LEVEL=NAME where the level's sign-off folder under --signoff is not named after the level")
     power.add_argument("--adc", default="rx_adc")
     power.add_argument("--adc-mw", type=float, required=True)
     power.add_argument("--adc-ma", type=float, required=True)

@@ -258,8 +258,9 @@ gate-level runs and mutants.
 Open before release 1.2 can be cut:
 
 - one `make signoff` on a clean checkout with the lock beside it, the
-  hand-off package rebuilt from it (`make handoff` still packs the base
-  top), and this section's figures taken from that run;
+  hand-off package rebuilt from it (`make handoff` now packs the ECO'd
+  top, `HANDOFF_TOP=base` the base top), and this section's figures taken
+  from that run;
 
 CI runs the patched model's tests, the ECO's `signoff run --only
 lock,design,bench`, the ECO stage on the routed top and the chain check of
