@@ -328,23 +328,23 @@ straps above it inside the block.
    * - each of four slices
      - 75.9 (10.1 of it the capture RAM, an estimate)
      - 108.5
-     - ``rel-4``
+     - ``rel-5``
    * - adaptation
      - 79.6 (72.6 of it the bank register files, an estimate)
      - 113.7
-     - ``rel-4``
+     - ``rel-5``
    * - top's own cells
-     - 38.9
-     - 55.6
-     - ``rel-4``
+     - 39.6 (38.9 in release 1.1)
+     - 56.5
+     - ``rel-5``
    * - ADC
      - 105
      - 150
      - the ADC's own figures
    * - block
-     - 527.4
-     - 753.4
-     - ``rel-4``, the top's power analysis, which adds the parts
+     - 528.0
+     - 754.3
+     - ``rel-5``, the top's power analysis, which adds the parts
 
 The static drop limit of 2% a rail is shared out as 1.5% (10.5 mV) for the
 top's grid and 0.5% (3.5 mV) inside each partition. Your chip's grid must
@@ -364,8 +364,9 @@ memories.
 Sign-off status
 ===============
 
-Release 1.1 was signed off by ``make signoff`` on a clean checkout of the
-design at commit 8055bf9 (run ``rel-4``), from which the package was made:
+Release 1.2 was signed off by ``make signoff`` on a clean checkout of the
+design at commit 025de21 (run ``rel-5``), with the specification's lock
+beside it, and the package was made from that run:
 
 .. list-table::
    :header-rows: 1
@@ -374,28 +375,34 @@ design at commit 8055bf9 (run ``rel-4``), from which the package was made:
      - Run
      - Result
    * - ``veq_slice``
-     - ``rel-4``
-     - SIGNOFF PASS
+     - ``rel-5``
+     - SIGNOFF PASS, unchanged since release 1.1
    * - ``veq_adapt``
-     - ``rel-4``
-     - SIGNOFF PASS
-   * - ``veq_top``
-     - ``rel-4``
-     - SIGNOFF PASS. Sign-off slack is +16.7 ps of setup and +2.5 ps of
-       hold, the port registers lie within 28.7 ps of the mean clock arrival
-       at SS against 33.875 ps, and the static drop is 1.01% on VDD and
-       1.14% on VSS.
+     - ``rel-5``
+     - SIGNOFF PASS, unchanged since release 1.1
+   * - ``veq_top`` with the clip-flag ECO (configuration ``veq_top_clip``)
+     - ``rel-5``
+     - SIGNOFF PASS, with the frozen check against release 1.1's top.
+       Sign-off slack is +10.1 ps of setup and +2.5 ps of hold, the port
+       registers lie within 28.0 ps of the mean clock arrival at SS against
+       33.875 ps, the clock slew at TT is 53.3 ps against 60 ps, and the
+       static drop is 1.01% on VDD and 1.14% on VSS.
    * - flat timing
-     - ``rel-4``
-     - setup +6.2 ps and hold +30.5 ps at SS, hold +7.7 ps at FF in both
-       modes. The clock skew across the partition ports is 25.4 ps at SS and
-       17.0 ps at FF against 33.875 ps.
+     - ``rel-5``
+     - setup +1.5 ps and hold +26.4 ps at SS, hold +7.7 ps at FF in both
+       modes. The clock skew across the partition ports is 25.7 ps at SS and
+       17.2 ps at FF against 33.875 ps. The ADC window's margins are those
+       of release 1.1.
 
 Nothing was open in ``signoff/pending`` or ``checks.pending`` of the
 repository at that release.
 
-The clip flags (release 1.2, in progress)
-=========================================
+Release 1.1 (commit 8055bf9, run ``rel-4``) signed off the base top with
++16.7 ps of setup and +2.5 ps of hold, and flat timing of +6.2 ps of setup
+and +30.5 ps of hold at SS. ``make handoff HANDOFF_TOP=base`` packs that top.
+
+The clip flags (release 1.2)
+============================
 
 Release 1.2 adds the registers CLIP[0] to CLIP[2] at 0x0040 to 0x0048 and
 raises the ID's revision to 2, by an ECO of the routed top. The Interface
@@ -406,9 +413,14 @@ saw set and keeps any that a later clip set.
 
 The ECO keeps every pin, its order and shape, the outline, the placement of
 every cell of release 1.1 and the clock tree, as the sign-off's frozen check
-shows, so the top's abstract is unchanged and no placement or routing around
-the block needs to change. The top's timing views, netlist, parasitics and
-GDS do change. ``make handoff`` packs the ECO'd top, with its own timing
-views written from its routed database; ``make handoff HANDOFF_TOP=base``
-packs release 1.1's top. The package's ``release.tsv`` names the run, the
+shows, so the top's abstract is unchanged (the abstract LEF written from
+``rel-5``'s ECO'd top equals that of the base top, byte for byte) and no
+placement or routing around the block needs to change. The top's timing
+views, netlist, parasitics, scan chain table and GDS do change: chains 20
+and 21 take the new flops, each after the rising-edge flop nearest it, and
+grow from 2,896 to 2,967 and from 2,897 to 2,933 entries of
+``veq_top_scan_chains.tsv``; a test program must take their new lengths.
+``make handoff`` packs the ECO'd top, with its own timing views written
+from its routed database one corner a session; ``make handoff
+HANDOFF_TOP=base`` packs release 1.1's top. The package's ``release.tsv`` names the run, the
 commit and which top it carries.

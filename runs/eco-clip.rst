@@ -218,12 +218,25 @@ layout: the partitions' own runs of these GDS files and the ECO'd top's row
 in runs/signoff.csv come from a release run, which ``make signoff`` makes.
 The bench, coverage and mutants ran on the patch of commit d2f725b, whose
 copy was made while the run read it; its bench and gate-level runs passed.
+Its mutant run left mutant 5 (the flag of position 4 stuck at 0) as a
+survivor, which the release run ``rel-5`` caught with the same patch and
+draw ([release-4.rst](release-4.rst)); a copy written again while this run
+read it is the likely cause, not traced further.
 
 The size goal was set after eco-clip-12 had run, from its patch (1,092
 cells) and eco-clip-11's repair (231 cells); the estimate in the plan,
 before any run, was 600 cells, which the ECO exceeds more than twofold,
 since synthesis of the patched top copies the read multiplexer and the
 state machine's cones whole.
+
+The release run
+===============
+
+``rel-5``, ``make signoff`` on a clean checkout of 025de21 beside the lock,
+rebuilt the base top to rel-4's final DEF, repeated this ECO to
+eco-clip-13's final DEF, and signed off the ECO'd top: ``SIGNOFF PASS``
+with 30 checks passed, lock, frozen, levels and goals among them, and every
+project check passing ([release-4.rst](release-4.rst)).
 
 Where eco-clip-6 missed
 =======================

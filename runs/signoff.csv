@@ -58,3 +58,25 @@ veq_top,setup_slack_ns,0.016661
 veq_top,synth_cells,24824
 veq_top,timed_endpoints,29466
 veq_top,wire_length_um,547958
+veq_top_clip,bench_adc_to_decision_cycles,15
+veq_top_clip,bench_decisions_per_cycle,72
+veq_top_clip,bench_lms_cycles_per_position,2
+veq_top_clip,bench_lms_meet_cycles_per_position,2
+veq_top_clip,bench_lms_mu_cycles_per_position,2
+veq_top_clip,bench_lms_r3_02_cycles_per_position,2
+veq_top_clip,bench_lms_repeat_cycles_per_position,2
+veq_top_clip,bench_lms_zero_cycles_per_position,2
+veq_top_clip,bench_tx_feedthrough_cycles,3
+veq_top_clip,cell_area_um2,5089.44
+veq_top_clip,core_area_um2,146511
+veq_top_clip,die_area_um2,146520
+veq_top_clip,excepted_endpoints,344
+veq_top_clip,exceptions,12
+veq_top_clip,hold_slack_ns,0.002529
+veq_top_clip,max_delays_ns,0.6775
+veq_top_clip,period_ns,0.6775
+veq_top_clip,power_mw,528.036
+veq_top_clip,setup_slack_ns,0.010141
+veq_top_clip,synth_cells,25352
+veq_top_clip,timed_endpoints,29894
+veq_top_clip,wire_length_um,583668

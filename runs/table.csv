@@ -97,3 +97,6 @@ rel-4,2026-12-24,veq_adapt,signoff,7.2,0.0,11.0,,0,2207,15637,make signoff on a 
 rel-4,2026-12-24,veq_top,signoff,16.7,0.0,2.5,126,0,4951.44,32096,make signoff on a clean clone of 8055bf9: SIGNOFF PASS (28 passed); port skew 28.7/23.6/21.0 ps at SS/TT/FF; final DEF equals eco-branch-5; flat SS setup +6.2 hold +30.5 skew 25.4, FF hold +7.7 skew 17.0; every project check passes; make signoff exits 0 in 118.5 min
 eco-clip-13,2026-12-24,veq_top,eco,1.5,0.0,9.3,14,0,5089.44,33312,clip-flag ECO on rel-4's routed top (make eco-layout): 1092 cells copied in and 260 by the repair and 136 swept; overflow is the incremental global route's before its reroute; flat SS setup +1.5 hold +26.4; kept
 signoff-eco-13,2026-12-24,veq_top,signoff,10.1,0.0,2.5,14,0,5089.44,33312,the ECO's sign-off configuration on eco-clip-13 in the working build: 29 checks pass (frozen, equiv, rtl, slack, clocks, drc, lvs, ir, gatesim, coverage, mutants, goals among them); levels and record fail since the partitions' runs and the --record row belong to a release run; port skew 28.1 ps; IR 1.11%
+rel-5,2026-12-24,veq_slice,signoff,7.4,0.0,5.7,,0,10993.6,68649,make signoff on a clean clone of 025de21 beside the lock with an empty HOME: SIGNOFF PASS (27 passed); final DEF as in rel-4
+rel-5,2026-12-24,veq_adapt,signoff,7.2,0.0,11.0,,0,2207,15637,make signoff on a clean clone of 025de21: SIGNOFF PASS (27 passed); final DEF as in rel-4
+rel-5,2026-12-24,veq_top,signoff,10.1,0.0,2.5,14,0,5089.44,33312,release 1.2: make signoff on a clean clone of 025de21 signs off the ECO'd top (signoff/veq_top_clip.toml): SIGNOFF PASS (30 passed; lock and frozen run); base top's final DEF equals rel-4 and the ECO'd equals eco-clip-13; port skew 28.0/23.0/20.5 ps; clock slew 53.3 ps at TT; flat SS setup +1.5 hold +26.4 skew 25.7, FF hold +7.7 skew 17.2; every project check passes; make signoff exits 0 in 135.6 min; handoff and check-handoff pass

@@ -14,56 +14,54 @@ held at full size, about 300,000 cells, from its first synthesis.
 
 ## Status
 
-Release 1.2 adds sticky clip flags to the trim (registers CLIP[0..2] at
-0x0040, ID revision 2) as a functional ECO of release 1.1's routed top; the
-slice and the adaptation are unchanged. The ECO'd top passes 29 of the sign-off's
-checks on the working build; only levels and record fail, which need the
-partitions' runs and a recorded run of a release. Release 1.2 has not
-yet been cut by `make signoff` on a
-clean checkout (see [Release 1.2, in progress](#release-12-in-progress)).
-The figures below are release 1.1's.
-
-Release 1.1 carries the figures of `rel-4`, the `make signoff` run on a
-clean checkout of commit 8055bf9 (see [Release 1.1](#release-11)). Every
-level is signed off: the slice, the adaptation and the top, `veq_top`, each
-gave `SIGNOFF PASS`, and every project check, flat timing included, passed.
-Nothing is listed as pending in [signoff/pending](signoff/pending) or
+Release 1.2 carries the figures of `rel-5`, the `make signoff` run on a
+clean checkout of commit 025de21 placed beside the specification's lock,
+with an empty HOME (see [Release 1.2](#release-12)). It adds sticky clip
+flags to the trim (registers CLIP[0..2] at 0x0040, ID revision 2) as a
+functional ECO of release 1.1's routed top; the slice and the adaptation
+are unchanged. Every level is signed off: the slice, the adaptation and
+the ECO'd top, `veq_top_clip`, each gave `SIGNOFF PASS`, the ECO'd top with
+its lock, frozen, levels and goals checks passing, and every project check,
+flat timing included, passed. The base top still rebuilds to release 1.1's
+layout and is signed off alone by `make signoff-base-top`. Nothing is listed
+as pending in [signoff/pending](signoff/pending) or
 [checks.pending](checks.pending).
 
 ## Targets and results
 
-Every figure comes from `rel-4` (commit 8055bf9) unless the row names
-another run. Levels were timed in both modes (functional and scan shift) at
+Every figure comes from `rel-5` (commit 025de21), with the ECO'd top as the
+top, unless the row names another run. Levels were timed in both modes (functional and scan shift) at
 SS, TT and FF by the sign-off command; the flat timing is the project's
 `make check-flat-timing`, which `make signoff` runs after the sign-off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| rx_clk, tx_clk | 677.5 ps (1.476 GHz) | sign-off setup / hold: slice +7.4 / +5.7 ps, adaptation +7.2 / +11.0 ps, top +16.7 / +2.5 ps | rel-4 |
-| Flat timing across both levels | no negative slack | SS setup +6.2 ps, hold +30.5 ps; FF hold +7.7 ps; shift mode hold +30.5 ps at SS and +7.7 ps at FF | rel-4, `make check-flat-timing` |
-| Clock skew across the partition ports | at most 33.875 ps | 25.4 ps at SS, 17.0 ps at FF in the flat timing | rel-4 |
-| Port skew of the top's port registers | at most 33.875 ps | 28.7 ps at SS (a ring-close register at a scan chain's end), 23.6 ps at TT, 21.0 ps at FF; the gather registers have their own clock branch | rel-4 |
-| Decision outputs (`dec_data`, `dec_valid`) | 270 ps of output delay against `fec_clk` at its pin | met: setup +18.8 ps at SS (`dec_data[26]`), hold +28.7 ps at FF | rel-4, the top's sign-off |
-| Transmit ports (`tx_in_*` in, `tx_out_*` out) | 300 ps of input and of output delay on `tx_clk` | met: inputs +58.6 ps setup at SS, +2.5 ps hold at FF (`tx_in_data[96]`); outputs +51.9 ps setup at SS (`tx_out_data[4]`), +63.1 ps hold at FF | rel-4, the top's sign-off |
-| AHB-Lite ports, both ways | 1.0 ns of input and of output delay on `hclk` | met: inputs +463.4 ps setup at SS (`ahb_hsel`), +14.6 ps hold at FF; outputs +490.1 ps setup at SS (`ahb_hreadyout`), +103.2 ps hold at FF | rel-4, the top's sign-off |
-| ADC window, both bounds at both corners | 60 to 237 ps after clk_div | met; margins 104.9 ps (late) and 160.3 ps (early) at SS, 78.1 ps and 231.4 ps at FF | rel-4 |
-| Decisions per cycle | 72 | 72 | rel-4, bench workload |
-| LMS cycles per position | at most 2.0 | 2.0, also in the five directed streams | rel-4, bench workload and lms_directed |
-| ADC pins to decisions | at most 16 cycles | 15 | rel-4, bench workload |
-| Transmit feedthrough | exactly 3 cycles | 3 in simulation; 145 of 145 bits pass three one-cycle stages in timing | rel-4, bench workload and flat timing |
-| Ring hop from slice to slice | register to register in one cycle, no logic between | all 240 bits of each of the four hops run register to register with only buffers between (up to 3 on the top's wire, up to 4 in the two slices) and the one inverter behind each register's QN; timed in one cycle, setup +113.5 ps at SS, hold +9.5 ps at FF | rel-4, `make check-slice-handoff`; slacks from the flat timing of rel-3's layout, whose ring wires and clocks rel-4 keeps |
-| Coverage | 90% of lines and branches | slice 100% / 100%, adaptation 99.0% / 98.8%, top 98.9% / 98.3% | rel-4 |
-| Mutants caught | at least 85% of all, 70% of control mutants | all / control: slice 100% / 100%, adaptation 100% / 95% (97 survives), top 96.7% / 95% (17 and 91 survive) | rel-4 |
-| SLVT share | at most 25% of cells | 0% | rel-4, `make check-slvt` |
+| rx_clk, tx_clk | 677.5 ps (1.476 GHz) | sign-off setup / hold: slice +7.4 / +5.7 ps, adaptation +7.2 / +11.0 ps, ECO'd top +10.1 / +2.5 ps (release 1.1's top +16.7 / +2.5 ps in rel-4) | rel-5 |
+| Flat timing across both levels | no negative slack | SS setup +1.5 ps, hold +26.4 ps; FF hold +7.7 ps; shift mode hold +26.4 ps at SS and +7.7 ps at FF | rel-5, `make check-flat-timing` |
+| Clock skew across the partition ports | at most 33.875 ps | 25.7 ps at SS, 17.2 ps at FF in the flat timing | rel-5 |
+| Port skew of the top's port registers | at most 33.875 ps | 28.0 ps at SS (a ring-close register at a scan chain's end), 23.0 ps at TT, 20.5 ps at FF; the gather registers have their own clock branch | rel-5 |
+| Clock slew | at most 60 ps at TT | 53.3 ps at the top, at the read-sample flops of the clip words, which the ECO hung on one existing clock leaf (30.0 ps in rel-4) | rel-5, the top's sign-off |
+| Decision outputs (`dec_data`, `dec_valid`) | 270 ps of output delay against `fec_clk` at its pin | met: setup +18.8 ps at SS (`dec_data[26]`), hold +28.7 ps at FF | rel-5, the top's sign-off |
+| Transmit ports (`tx_in_*` in, `tx_out_*` out) | 300 ps of input and of output delay on `tx_clk` | met: inputs +58.6 ps setup at SS, +2.5 ps hold at FF (`tx_in_data[96]`); outputs +51.9 ps setup at SS (`tx_out_data[4]`), +63.1 ps hold at FF | rel-5, the top's sign-off |
+| AHB-Lite ports, both ways | 1.0 ns of input and of output delay on `hclk` | met: inputs +467.3 ps setup at SS (`ahb_hsel`), +14.6 ps hold at FF; outputs +491.0 ps setup at SS (`ahb_hreadyout`), +102.7 ps hold at FF | rel-5, the top's sign-off |
+| ADC window, both bounds at both corners | 60 to 237 ps after clk_div | met; margins 104.9 ps (late) and 160.3 ps (early) at SS, 78.1 ps and 231.4 ps at FF | rel-5 |
+| Decisions per cycle | 72 | 72 | rel-5, bench workload |
+| LMS cycles per position | at most 2.0 | 2.0, also in the five directed streams | rel-5, bench workload and lms_directed |
+| ADC pins to decisions | at most 16 cycles | 15 | rel-5, bench workload |
+| Transmit feedthrough | exactly 3 cycles | 3 in simulation; 145 of 145 bits pass three one-cycle stages in timing | rel-5, bench workload and flat timing |
+| Ring hop from slice to slice | register to register in one cycle, no logic between | all 240 bits of each of the four hops run register to register with only buffers between (up to 3 on the top's wire, up to 4 in the two slices) and the one inverter behind each register's QN; timed in one cycle, setup +113.5 ps at SS, hold +9.5 ps at FF | rel-5, `make check-slice-handoff`; slacks from the flat timing of rel-3's layout, whose ring wires and clocks rel-4 and the ECO keep |
+| Coverage | 90% of lines and branches | slice 100% / 100%, adaptation 99.0% / 98.8%, ECO'd top 98.9% / 98.3% | rel-5 |
+| Mutants caught | at least 85% of all, 70% of control mutants | all / control: slice 100% / 100%, adaptation 100% / 95% (97 survives), ECO'd top 96.7% / 95% (17 and 91 survive) | rel-5 |
+| SLVT share | at most 25% of cells | 0% | rel-5, `make check-slvt` |
 | Master banks | eight at every SPAN, 12 SRAMs in the block | eight banks, 12 SRAMs | synthesis at c1cc218 |
 | Outline | 146,520 to 146,521 µm² | 498.776 x 293.760 um (146,520 µm², 1.70:1) | `flow/floorplan.py` |
 | Start utilization of the partitions | 62% of the core | slice 61.8%, adaptation 61.3% | rel-4, floorplan and `make check-floorplan` |
 | Channel widths | 12 um, none wider | middle 11.88, beside the adaptation 11.66 and 11.66, beside the ADC halo 11.72 (west) and 11.45 (east) um | rel-3, `make check-floorplan` on the placed top; rel-4's floorplan gives 11.71 and 11.46 um beside the ADC, and its check passes |
-| Placed cells, all levels | about 300,000 | 322,329: four slices of 68,649, the adaptation 15,637 and the top 32,096, without macros and the ADC | rel-4, final layouts |
-| Routing | partitions M1-M6, top M1-M7 | held; 0 router violations at every level | rel-4 |
-| Static IR drop | 1.5% top, 0.5% a partition | top 1.01% VDD / 1.14% VSS, slice 0.25%, adaptation 0.46% | rel-4 |
-| Power at TT on the workload | none set | block 527.4 mW: each slice 75.9, adaptation 79.6, top's own cells 38.9, ADC 105 (its stated figure); estimates where the memories' Liberty views give their power | rel-4 |
-| Sign-off | SIGNOFF PASS at every level | slice, adaptation and top `SIGNOFF PASS`; `make signoff` ends with a verdict line per level and check, and exits 0 | rel-4 |
+| Placed cells, all levels | about 300,000 | 323,545: four slices of 68,649, the adaptation 15,637 and the ECO'd top 33,312, without macros and the ADC | rel-5, final layouts |
+| Routing | partitions M1-M6, top M1-M7 | held; 0 router violations at every level, the ECO's reroute included | rel-5 |
+| Static IR drop | 1.5% top, 0.5% a partition | top 1.01% VDD / 1.14% VSS, slice 0.25%, adaptation 0.46% | rel-5 |
+| Power at TT on the workload | none set | block 528.0 mW: each slice 75.9, adaptation 79.6, top's own cells 39.6, ADC 105 (its stated figure); estimates where the memories' Liberty views give their power | rel-5 |
+| Sign-off | SIGNOFF PASS at every level | slice, adaptation and ECO'd top `SIGNOFF PASS`; `make signoff` ends with a verdict line per level and check, and exits 0 | rel-5 |
 
 The memories (the slice's capture RAM and the adaptation's eight bank
 register files) are abstract models: their power is what their Liberty views
@@ -75,8 +73,9 @@ SPAN is 4. The first synthesis of the slice gave 44,595, 49,637, 57,792,
 58,000 ([runs/tree-trial.rst](runs/tree-trial.rst)). Synthesis gives 58,534
 cells a slice, 12,984 for the adaptation and 24,824 for the top; after scan,
 the clock trees and repair the slice holds 68,649 placed cells, the
-adaptation 15,637 and the top 32,096 (1,085 of them hold buffers), 322,329
-in all with four slices.
+adaptation 15,637 and the base top 32,096 (1,085 of them hold buffers),
+322,329 in all with four slices. Synthesis of the patched top gives 25,352
+cells; the ECO'd top holds 33,312 placed cells, 323,545 in all.
 
 ## Documents
 
@@ -120,7 +119,8 @@ checks. It ends with a line `N passed, N failed`.
 | `make equiv-LEVEL` | prove the level's netlist equal to its RTL |
 | `make function-LEVEL` | testbench and function checks of the sign-off command |
 | `make check-reset`, `check-slvt`, `check-flat-timing`, `check-scan`, `check-scan-chains`, `check-routing-layers`, `check-floorplan`, `check-power-sources`, `check-pin-feeds`, `check-slice-handoff`, `check-table`, `check-handoff` | the project's own checks |
-| `make handoff` | the integration package and its check |
+| `make handoff` | the integration package and its check, with the ECO'd top (`HANDOFF_TOP=base`: release 1.1's top) |
+| `make eco-views` | the ECO'd top's abstract, timing views and GDS for the package |
 | `make eco-layout` | the release 1.2 ECO: patched copy of the sources, its synthesis, the cone patch and the ECO stage on the routed top (layout variant `clip`) |
 | `make eco-function`, `make eco-model`, `make eco-signoff` | the ECO's bench and design checks, its model's tests, and its whole sign-off |
 | `make signoff-base-top` | sign-off of the base top alone, as release 1.1 signed it off |
@@ -133,8 +133,9 @@ checks. It ends with a line `N passed, N failed`.
 The RTL was frozen at commit 1df69b4 and reopened for the adaptation at
 commit c1cc218, which builds all eight master banks and takes MU when a pass
 starts. The die outline is derived from the measured partition areas in the
-specification (section Outline) and is unchanged. Closed, in the layouts
-of `rel-4`:
+specification (section Outline) and is unchanged. Since release 1.1 the
+base RTL and bench are locked; release 1.2 changes the top by a patch and a
+functional ECO of its routed layout. Closed, in the layouts of `rel-5`:
 
 - the specification, the interface, the reference model and its vectors;
 - the RTL of every level, its unit benches and the top-level testbench, whose
@@ -145,6 +146,8 @@ of `rel-4`:
 - synthesis of every level, proved equal to its RTL;
 - floorplan, power grids, scan, clock trees, routing, fill and GDS at full
   size for every level, with no router violation;
+- the clip-flag ECO of the top, signed off with its frozen table against
+  the base top's layout and its size goals;
 - whole sign-off of every level (`SIGNOFF PASS`), the top's port registers
   on a clock branch of their own ([runs/clock-branch.rst](runs/clock-branch.rst)),
   and the flow's clock arrivals measured as sign-off measures them
@@ -178,8 +181,16 @@ Open, and known weaknesses:
 
 - no metal fill beyond the fill cells is drawn (doc/integration.rst says what
   the chip must add);
-- the port skew at SS has 5.2 ps left, at a ring-close register at the end of
+- the port skew at SS has 5.9 ps left, at a ring-close register at the end of
   a scan chain in the west strip, which no change has touched;
+- the ECO'd top's flat timing at SS has 1.5 ps of setup left (a clip flag's
+  clear path from the register crossing), and its clock slew at TT 6.7 ps
+  (the 32 read-sample flops of the clip words on one existing leaf);
+- the ECO's size goal (at most 1,390 cells added) was set after an earlier
+  ECO run, not before any run as the plan's estimate of 600 cells was;
+- the patched bench's twelve runs take about 158 s together, against the
+  40 s that the sign-off advises;
+- `check-handoff` does not read the package's `release.tsv`;
 - the flow reads the strips' clock arrivals about 5 ps earlier than sign-off,
   on the long clock wires into the strips, and the constraints' mean arrival
   inside the layout tool still leaves out the falling-edge capture flops, so
@@ -194,15 +205,28 @@ Open, and known weaknesses:
 The integration package is built by `make handoff` into build/handoff and
 checked by `make check-handoff`; see [doc/integration.rst](doc/integration.rst).
 
-## Release 1.2, in progress
+## Release 1.2
 
-The change request: 72 sticky clip flags, one for each position, set in
-every rx_clk cycle in which stage 3 of the trim clamps; CLIP[w] at 0x0040 +
-4w (w < 3), write 1 to clear, reset by an rx reset only; ID revision 2. The
-specification (doc/plan.rst, *Clip flags*) and the interface
-(doc/interface.rst, *Registers* and *Where requests meet*) mark what the ECO
-added. The plan was reviewed before any RTL was written; its findings are
-rows R5-01 to R5-13 of doc/design_review.rst.
+Release 1.2 is commit 025de21, signed off by the release run `rel-5`:
+`make signoff` on a clean checkout with the specification's lock beside
+it and an empty HOME, which exited 0 in 135.6 minutes with `SIGNOFF PASS`
+for the slice, the adaptation and the ECO'd top and every project check
+passing ([runs/release-4.rst](runs/release-4.rst)). The hand-off package was
+made from that run by `make -j4 handoff HANDOFF_RUN=rel-5`, and its check
+passed. The base top rebuilt to release 1.1's final DEF, and the ECO to
+that of `eco-clip-13`. Later commits change only documents and run
+records.
+
+What changed since 1.1: the top gained 72 sticky clip flags, one for each
+position, set in every rx_clk cycle in which stage 3 of the trim clamps;
+CLIP[w] at 0x0040 + 4w (w < 3), write 1 to clear, reset by an rx reset only;
+ID revision 2. The specification (doc/plan.rst, *Clip flags*) and the
+interface (doc/interface.rst, *Registers* and *Where requests meet*) mark
+what the ECO added. The plan was reviewed before any RTL was written; its
+findings are rows R5-01 to R5-13 of doc/design_review.rst. The slice, the
+adaptation, and the top's pins, outline, the placement of every release 1.1
+cell and its clock tree, but for the new flops on existing leaves, are
+unchanged.
 
 The base RTL and bench stay as they are and locked. The change is the patch
 [eco/clip_flags.patch](eco/clip_flags.patch), which make applies to a copy
@@ -217,18 +241,16 @@ follow. The ECO's sign-off configuration is
 [signoff/veq_top_clip.toml](signoff/veq_top_clip.toml): the top's locked
 limits unchanged, the patched netlist as `files.synth`, a frozen table
 against the base's final layout, and the size of the change as goals. The
-record is [runs/eco-clip.rst](runs/eco-clip.rst).
+record of the ECO's runs is [runs/eco-clip.rst](runs/eco-clip.rst).
 
 ![The ECO'd top](doc/images/veq_top_clip_route.png)
 
-Figures of `eco-clip-13`, the ECO'd layout of the working build at commit
-0b6a929 (the base top is rel-4's layout, final DEF f9459548), beside release
-1.1's. Sign-off figures are those of its run of the ECO's configuration,
-`signoff-eco-13`, described in [runs/eco-clip.rst](runs/eco-clip.rst):
+The picture is of `eco-clip-13`, whose final DEF `rel-5` repeats. Figures of
+`rel-5` beside release 1.1's (`rel-4`):
 
-| Figure | Release 1.1 (rel-4) | ECO'd top (eco-clip-13) |
+| Figure | Release 1.1 (rel-4) | Release 1.2 (rel-5), ECO'd top |
 |---|---|---|
-| Cells added / removed by the ECO | none | 1,352 added (1,092 by the patch, 260 by the repair) / 136 swept; 2,144 nets routed again by the patch and 814 by the repair |
+| Cells added / removed by the ECO | none | 1,352 added (1,092 by the patch: 107 flops and 985 gates; 260 by the repair) / 136 swept; 2,675 nets routed again |
 | Start cells moved | none | none |
 | Flat timing at SS, functional mode | setup +6.2 ps, hold +30.5 ps | setup +1.5 ps, hold +26.4 ps |
 | Flat timing at FF | hold +7.7 ps | hold +7.7 ps |
@@ -239,32 +261,30 @@ Figures of `eco-clip-13`, the ECO'd layout of the working build at commit
 | Ring hop | register to register | unchanged; `check-slice-handoff` passes |
 | Reset from unknown state, netlist | passes | passes on the patched netlist |
 | Sign-off setup / hold, worst over modes and corners | +16.7 / +2.5 ps | +10.1 ps (SS) / +2.5 ps (FF) |
-| Port skew of rx_clk at SS | 28.7 ps | 28.1 ps |
-| Static IR drop of the top | 1.01% VDD / 1.14% VSS | 1.11% (worst rail) |
-| Top's cell area | 4,951.4 µm² | 5,089.4 µm² |
+| Port skew of rx_clk at SS / TT / FF | 28.7 / 23.6 / 21.0 ps | 28.0 / 23.0 / 20.5 ps |
+| Clock slew at TT | 30.0 ps | 53.3 ps (limit 60) |
+| Static IR drop of the top | 1.01% VDD / 1.14% VSS | 1.01% VDD / 1.14% VSS |
+| Top's cell area, placed cells | 4,951.4 µm², 32,096 | 5,089.4 µm², 33,312 |
+| Power at TT on the workload | 527.4 mW (top's own cells 38.9) | 528.0 mW (top's own cells 39.6) |
 | Frozen against the base's final layout | | pins, pin order, outline, placement and clock tree kept (6 of 6); 682 start cells moved to the low threshold voltage in place |
 | Equivalence | with the synthesized netlist | with the patched synthesized netlist (6 of 6), and with the patched RTL |
-| Coverage, mutants | top 98.9% / 98.3%, mutants 96.7% / 95% | coverage passes; mutants 93.3% of all, 95% of control |
-| Sign-off verdict | SIGNOFF PASS | `SIGNOFF FAIL` on levels and record only (29 passed) |
+| Coverage, mutants | top 98.9% / 98.3%, mutants 96.7% / 95% | 98.9% / 98.3%, mutants 96.7% / 95% (17 and 91 survive, as in rel-4) |
+| Lock check | not applicable (no lock beside the checkout) | passes, 0 of 49 locked files changed |
+| Sign-off verdict | SIGNOFF PASS (28 passed) | SIGNOFF PASS (30 passed) |
 
 The patched bench keeps the base's twelve runs and adds the directed clip
 tests inside them (`tb/veq_tb_clip.svh` of the patch): flags of each word set
 by high and low clamps, W1C bit by bit, a clear swept against a clamp of the
 same position around the clearing edge, rx, tx and AHB resets, accesses in
 the first cycle after each reset, and ID revision 2. Its twelve runs take
-158 s together against the 40 s that the sign-off advises, which slows
-gate-level runs and mutants.
+about 158 s together against the 40 s that the sign-off advises, which
+slows gate-level runs and mutants.
 
-Open before release 1.2 can be cut:
-
-- one `make signoff` on a clean checkout with the lock beside it, the
-  hand-off package rebuilt from it (`make handoff` now packs the ECO'd
-  top, `HANDOFF_TOP=base` the base top), and this section's figures taken
-  from that run;
-
+`make signoff` signs off the ECO'd top in place of the base top;
+`make signoff-base-top` signs off the base top alone, as release 1.1 did.
 CI runs the patched model's tests, the ECO's `signoff run --only
-lock,design,bench`, the ECO stage on the routed top and the chain check of
-the ECO'd top.
+lock,design,bench`, the ECO stage on the routed top, the chain check of the
+ECO'd top, and the hand-off package with the ECO'd top.
 
 ## Release 1.1
 
@@ -274,7 +294,8 @@ level from its RTL, signed off the slice and then the adaptation while the
 top was built, then the top, each whole and with `--record` (figures in
 [runs/signoff.csv](runs/signoff.csv)), and ran the project's own checks. It
 ended with `verdict make signoff: PASS` after 118.5 minutes. Later commits
-change only documents and run records.
+leave its levels' build as it was: `rel-5` rebuilt the same final layouts
+of the slice, the adaptation and the base top.
 
 | Exit criterion | Result | Run |
 |---|---|---|
