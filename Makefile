@@ -189,10 +189,12 @@ check-floorplan-selftest:
 
 .PHONY: clean
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/flow $(BUILD)/$(level)/views)
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/flow $(BUILD)/$(level)/views $(BUILD)/$(level)/views_vt $(BUILD)/$(level)/vt) \
+		$(BUILD)/power
 
 # Checks and continuous integration
 include checks.mk
 include ci.mk
 include eco.mk
+include recovery.mk
 include handoff.mk

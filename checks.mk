@@ -8,10 +8,14 @@ MACRO_MODELS = macros/rx_adc/rx_adc_model.sv macros/fakeram7_64x256/fakeram7_64x
 -include tools/checks.mk
 
 # Final results of each level, as the router leaves them. TOP_VARIANT=clip
-# checks the top after the release 1.2 ECO in place of the base top.
+# checks the top after the release 1.2 ECO in place of the base top, and
+# TOP_VARIANT=vt PARTITION_VARIANT=vt the levels after the release 1.3
+# recovery.
 FINAL_STAGE ?= 6_final
 TOP_VARIANT ?= base
-checked_results = $(if $(filter veq_top,$(1)),$(BUILD)/veq_top/flow/results/asap7/veq_top/$(TOP_VARIANT),$(call results,$(1)))
+PARTITION_VARIANT ?= base
+checked_variant = $(if $(filter veq_top,$(1)),$(TOP_VARIANT),$(PARTITION_VARIANT))
+checked_results = $(BUILD)/$(1)/flow/results/asap7/$(1)/$(call checked_variant,$(1))
 final_netlist = $(call checked_results,$(1))/$(FINAL_STAGE).v
 final_spef = $(call checked_results,$(1))/$(FINAL_STAGE).spef
 final_def = $(call checked_results,$(1))/$(FINAL_STAGE).def
@@ -25,7 +29,9 @@ $(CHECKS_DIR)/cells.v: scripts/cell_models.py
 # Reset from unknown state
 
 CHECK_RESET = $(PYTHON) scripts/check_reset.py
-RESET_NETLIST.veq_top ?= $(if $(filter base,$(TOP_VARIANT)),$(call synth_netlist,veq_top),$(BUILD)/veq_top_$(TOP_VARIANT)/synth/veq_top.v)
+# The recovered top keeps the ECO'd top's netlist
+TOP_SYNTH_VARIANT = $(if $(filter $(VT_VARIANT),$(TOP_VARIANT)),$(ECO_VARIANT),$(TOP_VARIANT))
+RESET_NETLIST.veq_top ?= $(if $(filter base,$(TOP_SYNTH_VARIANT)),$(call synth_netlist,veq_top),$(BUILD)/veq_top_$(TOP_SYNTH_VARIANT)/synth/veq_top.v)
 RESET_NETLIST.veq_slice ?= $(call synth_netlist,veq_slice)
 RESET_NETLIST.veq_adapt ?= $(call synth_netlist,veq_adapt)
 
@@ -77,11 +83,19 @@ FLAT_SPEF.veq_slice ?= $(call final_spef,veq_slice)
 FLAT_SPEF.veq_adapt ?= $(call final_spef,veq_adapt)
 PLACED_DIR = $(CHECKS_DIR)/placed
 
+# Release 1.2's flat figures (release run rel-5) less 2 ps, and its skew
+# across the partition ports plus 2 ps, which no later layout may pass
+FLAT_FLOORS.slow = func:setup=-0.47 func:hold=24.38 func:adc_late=102.94 func:adc_early=158.31 shift:setup=260.95 shift:hold=24.38
+FLAT_CEILINGS.slow = func:boundary_skew=27.70
+FLAT_FLOORS.fast = func:setup=76.10 func:hold=5.72 func:adc_late=76.10 func:adc_early=229.36 shift:setup=477.05 shift:hold=5.72
+FLAT_CEILINGS.fast = func:boundary_skew=19.19
+
 .PHONY: check-flat-timing check-flat-timing-placed check-flat-timing-selftest
 check-flat-timing:
 	$(call require,TIME_FLAT,a command that runs a timing script)
 	$(CHECK_FLAT_TIMING) --timer "$(TIME_FLAT)" --corner $(FLAT_CORNER) --lib-dir $(KIT_LIBERTY) \
 		--out $(CHECKS_DIR)/flat_timing/final --pending checks.pending \
+		$(addprefix --floor ,$(FLAT_FLOORS.$(FLAT_CORNER))) $(addprefix --ceiling ,$(FLAT_CEILINGS.$(FLAT_CORNER))) \
 		$(foreach level,$(LEVELS),--netlist $(level)=$(FLAT_NETLIST.$(level)) --spef $(level)=$(FLAT_SPEF.$(level)))
 
 # Placed netlists with wires estimated from the placement and ideal clocks

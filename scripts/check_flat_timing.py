@@ -43,8 +43,28 @@ def pairs(items, what):
     return table
 
 
-def judge(mode, results):
+def judge(mode, results, floors, ceilings):
     failures = []
+
+    # Figures held to an earlier release's: a slack no lower, a skew no higher
+    for key, bound in floors.items():
+        floor_mode, name = key.split(":")
+        values = results.get(name)
+        if floor_mode != mode:
+            continue
+        if not values or values[0] == "none":
+            failures.append(f"{mode} {name}: no result to hold to the floor of {bound} ps")
+        elif float(values[0]) < bound:
+            failures.append(f"{mode} {name}: {values[0]} ps, below the floor of {bound} ps")
+    for key, bound in ceilings.items():
+        ceiling_mode, name = key.split(":")
+        values = results.get(name)
+        if ceiling_mode != mode:
+            continue
+        if not values or values[0] == "none":
+            failures.append(f"{mode} {name}: no result to hold to the ceiling of {bound} ps")
+        elif float(values[0]) > bound:
+            failures.append(f"{mode} {name}: {values[0]} ps, above the ceiling of {bound} ps")
     for check in ("setup", "hold"):
         values = results.get(check)
         if not values or values[0] == "none":
@@ -98,7 +118,13 @@ def main():
     parser.add_argument("--ideal-clocks", action="store_true", help="for netlists without a clock tree")
     parser.add_argument("--out", required=True)
     parser.add_argument("--pending", help="open items: lines of CORNER:MODE:CHECK and a reason")
+    parser.add_argument("--floor", action="append", default=[], metavar="MODE:RESULT=PS",
+                        help="a result's least value, such as func:hold=24.38")
+    parser.add_argument("--ceiling", action="append", default=[], metavar="MODE:RESULT=PS",
+                        help="a result's greatest value, such as func:boundary_skew=27.70")
     args = parser.parse_args()
+    floors = {key: float(value) for key, value in (item.split("=", 1) for item in args.floor)}
+    ceilings = {key: float(value) for key, value in (item.split("=", 1) for item in args.ceiling)}
 
     netlists = pairs(args.netlist, "netlist")
     missing = [level for level in LEVELS if level not in netlists]
@@ -150,7 +176,7 @@ def main():
             status = process.wait()
         if status != 0 or "flat-timing: done" not in open(stem + ".log").read():
             failures.append(f"{mode}: the timer stopped (exit {status}), see {stem}.log")
-        failures += judge(mode, results)
+        failures += judge(mode, results, floors, ceilings)
 
         # Clock arrival table, for the timing document
         if mode == "func" and os.path.isfile(stem + "_skew.rpt"):

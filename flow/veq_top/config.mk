@@ -3,8 +3,10 @@
 export DESIGN_NAME = veq_top
 include $(PROJECT_DIR)/flow/common.mk
 
-# Partitions and the ADC
-VIEWS = $(BUILD_DIR)/veq_slice/views/veq_slice $(BUILD_DIR)/veq_adapt/views/veq_adapt
+# Partitions and the ADC. The recovered top reads the recovered
+# partitions' views (PARTITION_VIEWS=views_vt).
+PARTITION_VIEWS ?= views
+VIEWS = $(BUILD_DIR)/veq_slice/$(PARTITION_VIEWS)/veq_slice $(BUILD_DIR)/veq_adapt/$(PARTITION_VIEWS)/veq_adapt
 ADC = $(PROJECT_DIR)/macros/rx_adc/rx_adc
 export ADDITIONAL_LEFS = $(addsuffix .lef,$(VIEWS)) $(ADC).lef
 export SLOW_MACRO_LIBS = $(addsuffix _slow.lib,$(VIEWS)) $(ADC)_ss.lib

@@ -1,0 +1,179 @@
+# Leakage recovery by threshold-voltage swap (release 1.3)
+
+# Each level's routed database of release 1.2 is the start: the slice and
+# the adaptation from their final layouts, the top from the ECO'd top. The
+# recovered level is a layout variant of its own, whose partitions' views
+# the recovered top reads.
+VT_VARIANT = vt
+VT_LEVELS = veq_slice veq_adapt veq_top
+vt_start.veq_slice = base
+vt_start.veq_adapt = base
+vt_start.veq_top = $(ECO_VARIANT)
+vt_start_results = $(BUILD)/$(1)/flow/results/asap7/$(1)/$(vt_start.$(1))
+vt_results = $(BUILD)/$(1)/flow/results/asap7/$(1)/$(VT_VARIANT)
+vt_work = $(BUILD)/$(1)/$(VT_VARIANT)
+vt_views = $(BUILD)/$(1)/views_$(VT_VARIANT)
+
+# Release 1.2's final DEFs as the release run rel-5 signed them off. The
+# recovery starts from these layouts only.
+VT_START_SHA256.veq_slice = c14709bc73ff476d23200271c267480ab29fb8e22f395a39112dbf2291122407
+VT_START_SHA256.veq_adapt = 69a505ac576bffe54402ac6f9fb479c6dc36584751dd52ce4f9fb98634290273
+VT_START_SHA256.veq_top = 4b1be446e9c05c126ac8c1ce0b8c85e4da25802767f71f9cdf6a3a8ac3212946
+vt_start_check = digest=$$(sha256sum $(call vt_start_results,$(1))/6_final.def 2>/dev/null | cut -c1-64); \
+	if [ "$$digest" != "$(VT_START_SHA256.$(1))" ]; then \
+		echo "vt-start-check: $(1)'s start $(call vt_start_results,$(1))/6_final.def is not release 1.2's (sha256 $${digest:-missing})"; exit 1; fi; \
+	echo "vt-start-check: $(1)'s start is release 1.2's final DEF"
+
+# The top holds the cones at its partitions' pins and the ADC's outputs
+VT_MACRO_CONES.veq_top = veq_slice veq_adapt rx_adc
+
+# Guard band at SS: every path through a swapped cell keeps this much setup
+# slack in the layout tool's timing. On release 1.2's layouts that timing
+# read less slack than sign-off's at every level (top 1.53 against 10.14 ps,
+# slice 5.23 against 7.43, adaptation 5.97 against 7.20), so the guard holds
+# at sign-off too.
+VT_GUARD_PS ?= 10
+
+# Hold guard at FF for a register that swaps, whose own hold requirement
+# differs between the flavours by up to 7 ps
+VT_HOLD_GUARD_PS ?= 15
+VT_PLAN_GUARDS = 10 20 40 60 80
+KIT_LIBERTY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Sign-off names of the levels before and after the recovery
+vt_signoff_start.veq_slice = veq_slice
+vt_signoff_start.veq_adapt = veq_adapt
+vt_signoff_start.veq_top = veq_top_$(ECO_VARIANT)
+vt_signoff.veq_slice = veq_slice_$(VT_VARIANT)
+vt_signoff.veq_adapt = veq_adapt_$(VT_VARIANT)
+vt_signoff.veq_top = veq_top_$(VT_VARIANT)
+
+# Run a script in the setting of a level's variant
+vt_script = $(call layout_script,$(1),$(2),$(3),FLOW_VARIANT=$(4) $(5))
+
+.PHONY: $(addprefix vt-measure-,$(VT_LEVELS)) vt-start-check vt-start-check-selftest
+vt-start-check:
+	@$(foreach level,$(VT_LEVELS),$(call vt_start_check,$(level)) &&) true
+
+# A start whose digest differs must fail
+vt-start-check-selftest:
+	@if $(MAKE) --no-print-directory vt-start-check VT_START_SHA256.veq_adapt=0 > $(TMPDIR)/vt_start_selftest.log 2>&1; then \
+		cat $(TMPDIR)/vt_start_selftest.log; echo "vt-start-check-selftest: FAIL, a wrong digest passed"; exit 1; fi
+	@grep "is not release 1.2's" $(TMPDIR)/vt_start_selftest.log
+	@echo "vt-start-check-selftest: PASS, the wrong digest failed"
+
+# Slack and flavour of every cell of the start, and the recovery estimate
+$(addprefix vt-measure-,$(VT_LEVELS)): vt-measure-%:
+	@$(call vt_start_check,$*)
+	mkdir -p $(call vt_work,$*)
+	@# The fast corner's session reads the constraints without the input
+	@# drivers, whose library is the slow corner's
+	grep -v '^set_driving_cell' $(call vt_start_results,$*)/6_final.sdc > $(call vt_work,$*)/start_hold.sdc
+	$(call vt_script,$*,$(PROJECT_DIR)/flow/hooks/vt_slack.tcl,vt_measure_setup,$(vt_start.$*),CORNERS=slow \
+		VT_ODB=$(call vt_start_results,$*)/6_final.odb VT_SDC=$(call vt_start_results,$*)/6_final.sdc \
+		VT_SPEF=$(call vt_start_results,$*)/6_final.spef VT_TABLE=$(call vt_work,$*)/start_setup.tsv VT_PROPERTY=slack_max \
+		VT_MACRO_CONES="$(VT_MACRO_CONES.$*)")
+	$(call vt_script,$*,$(PROJECT_DIR)/flow/hooks/vt_slack.tcl,vt_measure_hold,$(vt_start.$*),CORNERS=fast \
+		VT_ODB=$(call vt_start_results,$*)/6_final.odb VT_SDC=$(call vt_work,$*)/start_hold.sdc \
+		VT_SPEF=$(call vt_start_results,$*)/6_final.spef VT_TABLE=$(call vt_work,$*)/start_hold.tsv VT_PROPERTY=slack_min \
+		VT_MACRO_CONES="$(VT_MACRO_CONES.$*)")
+	$(PYTHON) scripts/vt_plan.py --table $(call vt_work,$*)/start_setup.tsv --hold-table $(call vt_work,$*)/start_hold.tsv \
+		--hold-guard $(VT_HOLD_GUARD_PS) --level $* --liberty-dir $(KIT_LIBERTY_DIR) \
+		--guard $(VT_PLAN_GUARDS) --json $(call vt_work,$*)/start_plan.json | tee $(call vt_work,$*)/start_plan.txt
+
+# Power of a level at one corner, on the sign-off's workload and parasitics.
+# Sign-off's own figure is at TT; the same run at SS and FF gives leakage
+# there. The configuration is written into the build, beside its results.
+VT_POWER_CORNERS = TT SS FF
+vt_power_dir = $(BUILD)/power/$(1)_$(2)
+vt_power_config = $(BUILD)/power/$(1)_$(2).toml
+vt_power_targets = $(foreach name,$(1),$(foreach corner,$(VT_POWER_CORNERS),vt-power-$(name)-$(corner)))
+
+.PHONY: vt-power-start vt-power-recovered
+vt-power-start: $(call vt_power_targets,$(foreach level,$(VT_LEVELS),$(vt_signoff_start.$(level))))
+vt-power-recovered: $(call vt_power_targets,$(foreach level,$(VT_LEVELS),$(vt_signoff.$(level))))
+
+vt-power-%:
+	$(eval vt_name := $(firstword $(subst -, ,$*)))
+	$(eval vt_corner := $(lastword $(subst -, ,$*)))
+	mkdir -p $(BUILD)/power
+	printf 'include = ["signoff/%s.toml"]\nname = "%s_power_%s"\n\n[power]\ncorner = "%s"\n' \
+		$(vt_name) $(vt_name) $(vt_corner) $(vt_corner) > $(call vt_power_config,$(vt_name),$(vt_corner))
+	signoff run $(call vt_power_config,$(vt_name),$(vt_corner)) --only power -j 2 \
+		--out $(call vt_power_dir,$(vt_name),$(vt_corner)) > $(call vt_power_dir,$(vt_name),$(vt_corner)).log 2>&1; \
+		status=$$?; tail -n 3 $(call vt_power_dir,$(vt_name),$(vt_corner)).log; exit $$status
+
+# The swap on a level's routed database, then the final database, DEF,
+# netlist, parasitics and GDS again. Wires and placement are untouched, so
+# the start's parasitics time the swap.
+vt_flow_vars.veq_top = PARTITION_VIEWS=views_$(VT_VARIANT)
+vt_layout_make = $(call layout_make,$(1),FLOW_VARIANT=$(VT_VARIANT) $(vt_flow_vars.$(1)) $(2))
+vt_needs.veq_top = $(foreach box,$(PARTITIONS),$(call vt_views,$(box))/$(box).lef)
+
+.PHONY: $(addprefix vt-swap-,$(VT_LEVELS)) $(addprefix vt-views-,$(VT_LEVELS)) vt-layout
+$(addprefix vt-swap-,$(VT_LEVELS)): vt-swap-%:
+	@$(call vt_start_check,$*)
+	@test -f $(call vt_work,$*)/start_hold.tsv || { echo "vt-swap-$*: no hold table; run make vt-measure-$*"; exit 1; }
+	@for view in $(vt_needs.$*); do test -f $$view || { echo "vt-swap-$*: missing $$view; run the partitions' recovery first"; exit 1; }; done
+	mkdir -p $(call vt_results,$*)
+	rm -f $(call vt_results,$*)/6_* $(call vt_results,$*)/vt_swapped.tsv
+	cp $(call vt_start_results,$*)/6_final.odb $(call vt_results,$*)/6_0_start.odb
+	cp $(call vt_start_results,$*)/6_final.sdc $(call vt_results,$*)/6_0_start.sdc
+	cp $(call vt_start_results,$*)/scan_chains.tsv $(call vt_results,$*)/scan_chains.tsv
+	$(call vt_layout_make,$*,run RUN_SCRIPT=$(PROJECT_DIR)/flow/hooks/vt_swap.tcl RUN_LOG_NAME_STEM=7_vt_swap CORNERS=slow \
+		VT_SPEF=$(call vt_start_results,$*)/6_final.spef VT_GUARD_PS=$(VT_GUARD_PS) VT_MACRO_CONES="$(VT_MACRO_CONES.$*)" \
+		VT_HOLD_TABLE=$(call vt_work,$*)/start_hold.tsv VT_HOLD_GUARD_PS=$(VT_HOLD_GUARD_PS))
+	cp $(call vt_results,$*)/6_0_start.sdc $(call vt_results,$*)/6_1_fill.sdc
+	cp $(call vt_results,$*)/6_1_fill.sdc $(call vt_results,$*)/6_final.sdc
+	$(call vt_layout_make,$*,do-6_report do-gds)
+	$(if $(filter $*,$(PARTITIONS)),$(PYTHON) scripts/gds_level_vias.py $(call vt_results,$*)/6_final.gds --level $*)
+
+# Views of a recovered level, one corner a session, written beside the
+# last ones and renamed into place, since the top's runs read them
+$(addprefix vt-views-,$(VT_LEVELS)): vt-views-%:
+	@test -f $(call vt_results,$*)/6_final.odb || { echo "vt-views-$*: no recovered layout; run make vt-swap-$*"; exit 1; }
+	grep -v '^set_driving_cell' $(call vt_results,$*)/6_final.sdc > $(call vt_results,$*)/6_final_views.sdc
+	rm -rf $(call vt_views,$*).new
+	$(foreach corner,$(VIEW_CORNERS),$(call vt_layout_make,$*,run RUN_SCRIPT=$(PROJECT_DIR)/flow/hooks/write_views.tcl \
+		RUN_LOG_NAME_STEM=vt_views_$(corner) CORNERS=$(corner) VIEWS_DIR=$(call vt_views,$*).new) &&) true
+	cp $(call vt_results,$*)/6_final.gds $(call vt_views,$*).new/$*.gds
+	rm -rf $(call vt_views,$*).old
+	if [ -d $(call vt_views,$*) ]; then mv $(call vt_views,$*) $(call vt_views,$*).old; fi
+	mv $(call vt_views,$*).new $(call vt_views,$*)
+	rm -rf $(call vt_views,$*).old
+
+# Every level's recovery, the partitions first
+vt-layout:
+	$(MAKE) --no-print-directory vt-swap-veq_slice vt-swap-veq_adapt
+	$(MAKE) --no-print-directory vt-views-veq_slice vt-views-veq_adapt
+	$(MAKE) --no-print-directory vt-swap-veq_top
+
+# Power and leakage of the levels before and after, at each corner. The
+# bounds at SS are the estimate's (run record "Release 1.3 leakage
+# recovery", section Estimate), set before the first swap run; sign-off's
+# own goals judge TT.
+VT_LEAKAGE_MAX_SS.veq_slice_$(VT_VARIANT) = 0.30812
+VT_LEAKAGE_MAX_SS.veq_adapt_$(VT_VARIANT) = 1.06528
+VT_LEAKAGE_MAX_SS.veq_top_$(VT_VARIANT) = 0.09188
+# The table reads the recovered levels by default, TT from their sign-off
+# runs; VT_POWER_TABLE_FROM=power reads the power runs at TT too, which
+# release 1.2's levels need (vt-power-start).
+VT_POWER_TABLE_NAMES ?= $(foreach level,$(VT_LEVELS),$(vt_signoff.$(level)))
+VT_POWER_TABLE_FROM ?= signoff
+vt_table_dir = $(if $(and $(filter TT,$(2)),$(filter signoff,$(VT_POWER_TABLE_FROM))),$(BUILD)/signoff/$(1),$(call vt_power_dir,$(1),$(2)))
+
+.PHONY: vt-power-table vt-power-table-selftest
+vt-power-table:
+	$(PYTHON) scripts/vt_power_table.py --json $(BUILD)/power/table.json \
+		$(foreach name,$(VT_POWER_TABLE_NAMES),$(foreach corner,$(VT_POWER_CORNERS),--run $(name) $(corner) $(call vt_table_dir,$(name),$(corner)))) \
+		$(foreach level,$(VT_LEVELS),--max $(vt_signoff.$(level)) SS $(VT_LEAKAGE_MAX_SS.$(vt_signoff.$(level))))
+
+# A run at one corner named as another, and a bound under the figure, must fail
+vt-power-table-selftest:
+	@test -f $(call vt_power_dir,veq_adapt,SS)/report.json || { echo "vt-power-table-selftest: no power run of veq_adapt at SS"; exit 1; }
+	@if $(PYTHON) scripts/vt_power_table.py --run veq_adapt FF $(call vt_power_dir,veq_adapt,SS) > $(TMPDIR)/vt_power_selftest.log 2>&1; then \
+		echo "vt-power-table-selftest: FAIL, a run at SS passed as FF"; exit 1; fi
+	@if $(PYTHON) scripts/vt_power_table.py --run veq_adapt SS $(call vt_power_dir,veq_adapt,SS) --max veq_adapt SS 0.001 >> $(TMPDIR)/vt_power_selftest.log 2>&1; then \
+		echo "vt-power-table-selftest: FAIL, a bound under the figure passed"; exit 1; fi
+	@grep -E "not a run at FF|FAIL veq_adapt" $(TMPDIR)/vt_power_selftest.log
+	@echo "vt-power-table-selftest: PASS, both planted faults failed"

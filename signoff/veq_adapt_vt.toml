@@ -1,0 +1,144 @@
+include = "signoff/veq_adapt.limits.toml"
+design = "designs/veq_adapt.json"
+
+# Release 1.2's synthesis, and its layout after the threshold-voltage swap
+[files]
+synth = "build/veq_adapt/synth/veq_adapt.v"
+def = "build/veq_adapt/flow/results/asap7/veq_adapt/vt/6_final.def"
+gds = "build/veq_adapt/flow/results/asap7/veq_adapt/vt/6_final.gds"
+
+# Port budgets, derived from the top's in the timing guide
+[[timing.port]]
+name = ["rst_n", "cfg_*", "cap_*", "upd_*"]
+input_ns = [0.025, 0.5]
+output_ns = [0.0, 0.46]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 2.2]
+output_ns = [0.0, 2.2]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[mode]]
+name = "func"
+sdc = ["constraints/veq_adapt_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/veq_adapt_shift.sdc"]
+
+# Master banks
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["macros/fakeregfile_32x46/fakeregfile_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement, and until then scan_out is tied low in the RTL"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata"]
+reason = "masters, thresholds and levels are at most 24 bits wide, so bits 31:24 of a register write carry nothing here; the top sends the whole AHB word"
+
+# The swap keeps release 1.2's layout: every cell where it was, every wire,
+# the pins and the clock tree. Only masters change, to their twins of the
+# same footprint.
+[frozen]
+start = "build/veq_adapt/flow/results/asap7/veq_adapt/base/6_final.def"
+keep = ["logic", "placement", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the recovery swaps cells to a higher threshold voltage by master, in place, so that nothing moves and no net is rerouted"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+
+# Leakage and power, bounded before the first swap run by the estimate of
+# the run record "Release 1.3 leakage recovery" (section Estimate): the
+# 3,613 cells with at least 40 ps of setup slack at SS save 3.151 uW at TT
+# of the level's 1.03718 mW. The eight register files' own 1.031 mW is
+# untouched by any swap, so the level cannot reach half its leakage. Total
+# power at TT on the workload must not rise above release 1.2's.
+[[goal]]
+figure = "leakage_power_mw"
+max = 1.03403
+
+[[goal]]
+figure = "power_mw"
+max = 79.5768
+
+# No worst slack, in any mode at any corner, falls more than 2 ps below
+# release 1.2's (its layout timed by sign-off, run record "Release 1.3
+# leakage recovery", section Start), and the port registers' clock skew
+# rises by no more than 2 ps
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.005197
+
+[[goal]]
+figure = "setup_slack_func_TT_ns"
+min = 0.055247
+
+[[goal]]
+figure = "setup_slack_func_FF_ns"
+min = 0.077075
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 2.531717
+
+[[goal]]
+figure = "setup_slack_shift_TT_ns"
+min = 2.615683
+
+[[goal]]
+figure = "setup_slack_shift_FF_ns"
+min = 2.659988
+
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min = 0.009012
+
+[[goal]]
+figure = "hold_slack_func_TT_ns"
+min = 0.015559
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.009030
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min = 0.009012
+
+[[goal]]
+figure = "hold_slack_shift_TT_ns"
+min = 0.015559
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.009030
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.009585
