@@ -3,7 +3,8 @@
 set level [lindex $argv 0]
 set extra_libs [lrange $argv 1 end]
 set out build/$level/synth
-file mkdir $out
+set work $out.new.[pid]
+file mkdir $work
 puts "synth: $level into $out"
 
 # Find the RTL files in the level's design description, or fall back to the
@@ -72,15 +73,22 @@ set_thread_count 4
 read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
 
 # Build, with the inner stages for the equivalence check
-file delete -force $out/stages
-synthesize -stages $out/stages
+synthesize -stages $work/stages
 
 # Reports
 report_results
-report_results > $out/results.rpt
-report_estimate -path_count 10 > $out/estimate.rpt
-report_cell_usage > $out/cells.rpt
-write_register_record $out/registers.tsv
+report_results > $work/results.rpt
+report_estimate -path_count 10 > $work/estimate.rpt
+report_cell_usage > $work/cells.rpt
+write_register_record $work/registers.tsv
 
-write_netlist $out/$level.v
+write_netlist $work/$level.v
+
+# Rename the new folder into place, and delete the old one only after that,
+# so that no reader meets a half-written netlist
+if {[file exists $out]} {
+  file rename $out $out.old.[pid]
+}
+file rename $work $out
+file delete -force $out.old.[pid]
 puts "synth: wrote $out/$level.v"
