@@ -23,6 +23,15 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 include tools/layout.mk
 
 require = $(if $(strip $($(1))),,$(error $(1) is not set: tools/tools.mk must define it ($(2))))
+
+# Put the folder $(1), written beside its place, in place of $(2), so that a
+# step reading it meets the old folder or the new one, never a half-written
+# one. Where mv can exchange the two in one rename the folder is never
+# missing; elsewhere the old one is moved aside first, which leaves a gap of
+# a few milliseconds.
+replace_folder = { if [ -e $(2) ] && mv -T --exchange $(1) $(2) 2>/dev/null; then rm -rf $(1); \
+	else { if [ -e $(2) ]; then mv -T $(2) $(2).old.$$$$; fi && mv -T $(1) $(2) && rm -rf $(2).old.$$$$; }; fi; }
+
 results = $(BUILD)/$(1)/flow/results/asap7/$(1)/base
 reports = $(BUILD)/$(1)/flow/reports/asap7/$(1)/base
 floorplan_dir = $(BUILD)/$(1)/flow/floorplan
@@ -50,9 +59,15 @@ help:
 	@echo "  make image-LEVEL       picture of the placed level"
 	@echo "  make pins-LEVEL        regenerate the committed pin order"
 	@echo "  make check-floorplan   hold the placed levels to the floorplan targets"
-	@echo "  make handoff           the integration package in build/handoff, then its check; the top"
-	@echo "                         is the ECO'd top of release 1.2 (HANDOFF_TOP=base: release 1.1's)"
-	@echo "  make check-handoff     check that the package is complete and its views agree"
+	@echo "  make handoff           the integration package in build/handoff, then its check: release 1.3's"
+	@echo "                         recovered levels, with leakage at TT, SS and FF from the power runs of"
+	@echo "                         make vt-power-recovered. HANDOFF_RELEASE=1.2 packs release 1.2 (power"
+	@echo "                         runs of vt-power-start), and with HANDOFF_TOP=base release 1.1's top;"
+	@echo "                         HANDOFF_NO_LEAKAGE=REASON leaves the leakage columns out"
+	@echo "  make check-handoff     check that the package is complete and its views agree, and that"
+	@echo "                         release.tsv names the release, the checkout's commit, the run"
+	@echo "                         (HANDOFF_RUN) whose sign-off passed on the packed layouts, and the top;"
+	@echo "                         HANDOFF_NO_RELEASE_CHECKS=REASON leaves those release checks out"
 	@echo "  make check-handoff-selftest  the check against planted faulty packages"
 
 # Synthesis
@@ -107,8 +122,9 @@ $(addprefix views-,$(LEVELS)): views-%:
 	@# Views come from constraints without the drivers at the inputs, which
 	@# would be counted into every arc
 	grep -v '^set_driving_cell' $(call results,$*)/6_final.sdc > $(call results,$*)/6_final_views.sdc
-	$(foreach corner,$(VIEW_CORNERS),$(call layout_script,$*,$(PROJECT_DIR)/flow/hooks/write_views.tcl,views_$(corner),CORNERS=$(corner) VIEWS_DIR=$(call views_dir,$*)) &&) true
-	cp $(call results,$*)/6_final.gds $(call views_dir,$*)/$*.gds
+	new=$(call views_dir,$*).new.$$$$ && \
+	$(foreach corner,$(VIEW_CORNERS),$(call layout_script,$*,$(PROJECT_DIR)/flow/hooks/write_views.tcl,views_$(corner),CORNERS=$(corner) VIEWS_DIR=$$new) &&) \
+	cp $(call results,$*)/6_final.gds $$new/$*.gds && $(call replace_folder,$$new,$(call views_dir,$*)) || { rm -rf $$new; exit 1; }
 
 # Pictures
 

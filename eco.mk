@@ -25,13 +25,14 @@ ECO_SOURCE_INPUTS = $(ECO_PATCH) $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/
 eco-source:
 	@if [ "$$(cat $(ECO_SRC)/.stamp 2>/dev/null)" = "$(call eco_stamp,$(ECO_SOURCE_INPUTS))" ]; then \
 		echo "eco-source: $(ECO_SRC) is up to date"; else \
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/build && \
-	cp -r rtl tb model designs $(ECO_SRC)/ && \
-	for link in macros constraints tools tests; do ln -s $(PROJECT_DIR)/$$link $(ECO_SRC)/$$link; done && \
-	for level in $(PARTITIONS); do ln -s $(BUILD)/$$level $(ECO_SRC)/build/$$level; done && \
-	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward < $(ECO_PATCH) && \
-	echo "$(call eco_stamp,$(ECO_SOURCE_INPUTS))" > $(ECO_SRC)/.stamp && \
-	echo "eco-source: $(ECO_PATCH) applied to a copy in $(ECO_SRC)"; fi
+	new=$(ECO_SRC).new.$$$$ && mkdir -p $$new/build && \
+	cp -r rtl tb model designs $$new/ && \
+	for link in macros constraints tools tests; do ln -s $(PROJECT_DIR)/$$link $$new/$$link; done && \
+	for level in $(PARTITIONS); do ln -s $(BUILD)/$$level $$new/build/$$level; done && \
+	patch -d $$new -p1 --no-backup-if-mismatch --forward < $(ECO_PATCH) && \
+	echo "$(call eco_stamp,$(ECO_SOURCE_INPUTS))" > $$new/.stamp && \
+	$(call replace_folder,$$new,$(ECO_SRC)) && \
+	echo "eco-source: $(ECO_PATCH) applied to a copy in $(ECO_SRC)" || { rm -rf $$new; exit 1; }; fi
 
 # Synthesis of the patched top, with the base's script and settings, run in
 # the patched copy
@@ -42,8 +43,9 @@ eco-synth: eco-source
 	@if [ "$$(cat $(ECO_DIR)/synth/.stamp 2>/dev/null)" = "$(call eco_stamp,$(ECO_SYNTH_INPUTS))" ]; then \
 		echo "eco-synth: $(ECO_NETLIST) is up to date"; else \
 	cd $(ECO_SRC) && $(call SYNTH_RUN,veq_top) && cd $(PROJECT_DIR) && \
-	rm -rf $(ECO_DIR)/synth && cp -r $(ECO_SRC)/build/veq_top/synth $(ECO_DIR)/synth && \
-	echo "$(call eco_stamp,$(ECO_SYNTH_INPUTS))" > $(ECO_DIR)/synth/.stamp; fi
+	new=$(ECO_DIR)/synth.new.$$$$ && cp -r $(ECO_SRC)/build/veq_top/synth $$new && \
+	echo "$(call eco_stamp,$(ECO_SYNTH_INPUTS))" > $$new/.stamp && \
+	$(call replace_folder,$$new,$(ECO_DIR)/synth) || { rm -rf $$new; exit 1; }; fi
 
 # The patch for the layout: the changed registers' cones, by register name
 eco-cones: eco-synth
@@ -83,8 +85,9 @@ ECO_VIEWS = $(BUILD)/veq_top/views_$(ECO_VARIANT)
 eco-views:
 	@test -f $(ECO_RESULTS)/6_final.odb || { echo "eco-views: no ECO'd top; run make eco-layout"; exit 1; }
 	grep -v '^set_driving_cell' $(ECO_RESULTS)/6_final.sdc > $(ECO_RESULTS)/6_final_views.sdc
-	$(foreach corner,$(VIEW_CORNERS),$(call eco_layout_script,$(PROJECT_DIR)/flow/hooks/write_views.tcl,views_$(corner),CORNERS=$(corner) VIEWS_DIR=$(ECO_VIEWS)) &&) true
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS)/veq_top.gds
+	new=$(ECO_VIEWS).new.$$$$ && \
+	$(foreach corner,$(VIEW_CORNERS),$(call eco_layout_script,$(PROJECT_DIR)/flow/hooks/write_views.tcl,views_$(corner),CORNERS=$(corner) VIEWS_DIR=$$new) &&) \
+	cp $(ECO_RESULTS)/6_final.gds $$new/veq_top.gds && $(call replace_folder,$$new,$(ECO_VIEWS)) || { rm -rf $$new; exit 1; }
 
 # Tests of the patched reference model
 eco-model: eco-source

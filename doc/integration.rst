@@ -351,7 +351,12 @@ top's grid and 0.5% (3.5 mV) inside each partition. Your chip's grid must
 hold the supply at the bumps, because its own drop adds to these.
 ``veq_top_power.csv`` takes these figures from the sign-off reports that
 ``build/signoff/`` holds at packaging time, and marks a level without one as
-not measured.
+not measured. Its columns ``leakage_tt_mw``, ``leakage_ss_mw`` and
+``leakage_ff_mw`` give each level's leakage from power runs of the packed
+layout at TT, SS and FF, on the sign-off's workload and parasitics
+(``build/power/RUN_CORNER/``, written by ``make vt-power-RUN-CORNER``), and
+``make handoff`` stops if one of them is missing or read another layout. The
+ADC's own figures give no leakage, so its row reads n/a.
 
 Metal fill
 ==========
@@ -399,7 +404,8 @@ repository at that release.
 
 Release 1.1 (commit 8055bf9, run ``rel-4``) signed off the base top with
 +16.7 ps of setup and +2.5 ps of hold, and flat timing of +6.2 ps of setup
-and +30.5 ps of hold at SS. ``make handoff HANDOFF_TOP=base`` packs that top.
+and +30.5 ps of hold at SS. ``make handoff HANDOFF_RELEASE=1.2
+HANDOFF_TOP=base`` packs that top.
 
 The clip flags (release 1.2)
 ============================
@@ -420,7 +426,7 @@ views, netlist, parasitics, scan chain table and GDS do change: chains 20
 and 21 take the new flops, each after the rising-edge flop nearest it, and
 grow from 2,896 to 2,967 and from 2,897 to 2,933 entries of
 ``veq_top_scan_chains.tsv``; a test program must take their new lengths.
-``make handoff`` packs the ECO'd top, with its own timing views written
-from its routed database one corner a session; ``make handoff
-HANDOFF_TOP=base`` packs release 1.1's top. The package's ``release.tsv`` names the run, the
-commit and which top it carries.
+``make handoff HANDOFF_RELEASE=1.2`` packs the ECO'd top, with its own timing
+views written from its routed database one corner a session, and adding
+``HANDOFF_TOP=base`` packs release 1.1's top. The package's ``release.tsv``
+names the release, the run, the commit and which top it carries.

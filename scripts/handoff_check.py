@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""Completeness and agreement of the hand-off package."""
+"""Completeness, agreement and release identity of the hand-off package."""
 
 import argparse
 import csv
+import hashlib
+import json
 import mmap
 import os
 import re
@@ -14,6 +16,8 @@ BUDGET_HEADER = ["port", "direction", "edge", "mode", "clock", "clock_edge", "mi
                  "setup_slack_ps", "hold_slack_ps", "slack_from", "note"]
 CORNERS = ("slow", "typ", "fast")
 ADC_CORNERS = ("ss", "tt", "ff")
+POWER_HEADER = ["part", "count", "power_mw", "current_ma", "ir_share_pct", "source"]
+LEAKAGE_HEADER = ["leakage_tt_mw", "leakage_ss_mw", "leakage_ff_mw"]
 
 
 class Findings:
@@ -224,6 +228,35 @@ def gds_structures(path):
     return defined, referenced
 
 
+def release_rows(path):
+    lines = read_text(path).splitlines()
+    if lines[0].split("\t") != ["item", "value"]:
+        raise Unreadable(f"{path}: header {lines[0]!r}, expected item and value")
+    rows = {}
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != 2:
+            raise Unreadable(f"{path} line {number}: {len(fields)} fields, expected 2")
+        if fields[0] in rows:
+            raise Unreadable(f"{path}: {fields[0]} twice")
+        rows[fields[0]] = fields[1].strip()
+    return rows
+
+
+DIGESTS = {}
+
+
+def sha256(path):
+    path = os.path.realpath(path)
+    if path not in DIGESTS:
+        digest = hashlib.sha256()
+        with open(path, "rb") as file:
+            for block in iter(lambda: file.read(1 << 22), b""):
+                digest.update(block)
+        DIGESTS[path] = digest.hexdigest()
+    return DIGESTS[path]
+
+
 # Checks
 
 def compare(findings, level, views):
@@ -381,6 +414,140 @@ def check_tables(findings, package, level, files):
             findings.fail(f"{level}: cannot read {name}: {problem}")
 
 
+def check_leakage(findings, package, top, levels):
+    """Every level's row of the power table must give its leakage at each corner."""
+    name = f"{top}_power.csv"
+    try:
+        rows = {row[0]: row for row in table_rows(os.path.join(package, top, name), POWER_HEADER + LEAKAGE_HEADER)}
+    except Unreadable:
+        return
+    for level in levels:
+        if level not in rows:
+            findings.fail(f"{top}: {name} has no row for {level}")
+            continue
+        for column, value in zip(LEAKAGE_HEADER, rows[level][len(POWER_HEADER):]):
+            try:
+                figure = float(value)
+            except ValueError:
+                figure = 0.0
+            if not figure > 0:
+                findings.fail(f"{top}: {name} gives {level} {column} '{value}', not a positive figure")
+    findings.note(f"{top}: {name} gives the leakage of {' '.join(levels)} at TT, SS and FF")
+
+
+def check_commit(findings, named, checkout):
+    if not re.fullmatch(r"[0-9a-f]{7,40}", checkout or ""):
+        findings.fail(f"release: the checkout's commit is not known ({checkout or 'none given'})")
+        return
+    shorter, longer = sorted((named.lower(), checkout), key=len)
+    if len(shorter) < 7 or not longer.startswith(shorter):
+        findings.fail(f"release: release.tsv names commit {named}, not the checkout's {checkout}")
+    else:
+        findings.note(f"release: commit {named} in release.tsv is the checkout's {checkout}")
+
+
+def check_signoff(findings, package, level, folder, signed):
+    """The level's sign-off run must pass, and must have signed the package's own files."""
+    path = os.path.join(folder, "report.json")
+    if not os.path.isfile(path):
+        findings.fail(f"{level}: no sign-off report {path}")
+        return
+    try:
+        with open(path) as file:
+            report = json.load(file)
+        verdict, top, inputs = report.get("verdict"), report.get("top"), report.get("inputs")
+    except (OSError, ValueError, AttributeError) as problem:
+        findings.fail(f"{level}: cannot read {path}: {problem}")
+        return
+    if verdict != "PASS":
+        findings.fail(f"{level}: the sign-off report {path} has verdict {verdict or 'none'}, not PASS")
+    if top != level:
+        findings.fail(f"{level}: the sign-off report {path} is for {top or 'no named top'}, not {level}")
+    if not isinstance(inputs, dict) or not inputs:
+        findings.fail(f"{level}: the sign-off report {path} has no inputs table")
+        return
+    findings.note(f"{level}: sign-off report {path}, verdict {verdict}, {len(inputs)} inputs")
+    for name, key in signed:
+        if key not in inputs:
+            findings.fail(f"{level}: the sign-off report {path} lists no input {key} to compare {name} with")
+            continue
+        if not os.path.isfile(os.path.join(package, name)):
+            findings.fail(f"{level}: {name} is not in the package, so it cannot be compared with {key}")
+            continue
+        digest = sha256(os.path.join(package, name))
+        if digest != inputs[key]:
+            findings.fail(f"{level}: {name} is not the file that the sign-off read as {key}: "
+                          f"sha256 {digest[:16]} against {str(inputs[key])[:16]}")
+        else:
+            findings.note(f"{level}: {name} is the signed {key}, sha256 {digest[:16]}")
+
+
+def check_top(findings, package, named, layouts):
+    """The package must carry the layout of the top variant that release.tsv names."""
+    variant = named.split()[0]
+    if not layouts:
+        findings.fail(f"release: no layout of the top variants is given to compare the {variant} top with")
+    for name, pattern in layouts:
+        source = pattern.replace("{variant}", variant)
+        if not os.path.isfile(source):
+            findings.fail(f"release: release.tsv names the {variant} top, which has no {source}")
+        elif not os.path.isfile(os.path.join(package, name)):
+            findings.fail(f"release: {name} is not in the package, so it cannot be compared with {source}")
+        elif sha256(os.path.join(package, name)) != sha256(source):
+            findings.fail(f"release: {name} is not the {variant} top's {source}, which release.tsv names")
+        else:
+            findings.note(f"release: {name} is the {variant} top's {source}")
+
+
+def check_release(findings, package, levels, args):
+    path = os.path.join(package, "release.tsv")
+    try:
+        release = release_rows(path)
+    except Unreadable as problem:
+        findings.fail(f"release: cannot read release.tsv: {problem}")
+        release = {}
+    named = {item: release.get(item) for item in ("release", "run", "commit", "top")}
+    for item, value in named.items():
+        if release and not value:
+            findings.fail(f"release: release.tsv names no {item}")
+    if named["release"] and args.release:
+        if named["release"] != args.release:
+            findings.fail(f"release: release.tsv names release {named['release']}, not {args.release}")
+        else:
+            findings.note(f"release: release {named['release']}")
+    if named["run"]:
+        if not args.run:
+            findings.note(f"release: release.tsv names run {named['run']}, and no run was given to compare it with")
+        elif named["run"] != args.run:
+            findings.fail(f"release: release.tsv names run {named['run']}, not {args.run}")
+        else:
+            findings.note(f"release: run {named['run']}")
+    if named["commit"]:
+        check_commit(findings, named["commit"], args.commit)
+    if named["top"]:
+        check_top(findings, package, named["top"], args.top_layout)
+
+    # Sign-off run of every level
+    folders = dict(args.signoff)
+    for level in levels:
+        signed = [(name, key) for name, key in args.signed if name.split("/")[0] == level]
+        given = {name for name, _ in signed}
+        missing = [name for name in (f"{level}/{level}.gds", f"{level}/{level}.def") if name not in given]
+        if missing:
+            findings.fail(f"{level}: no signed file is given for {' '.join(missing)}")
+        if level not in folders:
+            findings.fail(f"{level}: no sign-off run is given")
+        else:
+            check_signoff(findings, package, level, folders[level], signed)
+
+
+def pair(text):
+    name, separator, value = text.partition("=")
+    if not separator or not name or not value:
+        raise argparse.ArgumentTypeError(f"expected NAME=VALUE, got {text!r}")
+    return name, value
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("package")
@@ -391,7 +558,27 @@ def main():
     parser.add_argument("--black-box", action="append", default=[], help="a structure the GDS may leave empty (regex)")
     parser.add_argument("--top", help="the level that carries the power tables; default the first")
     parser.add_argument("--docs", nargs="*", default=["README.rst"])
+    parser.add_argument("--no-leakage", metavar="REASON",
+                        help="expect the power table without its leakage columns, for this reason")
+    parser.add_argument("--no-release-checks", metavar="REASON",
+                        help="leave out the checks of release, run, commit and top, for this reason")
+    parser.add_argument("--release", help="the release that release.tsv must name")
+    parser.add_argument("--commit", help="the checkout's commit, which release.tsv must name")
+    parser.add_argument("--run", help="the run that release.tsv must name; not compared if empty")
+    parser.add_argument("--signoff", type=pair, action="append", default=[], metavar="LEVEL=FOLDER",
+                        help="the folder of the level's sign-off run, which holds its report.json")
+    parser.add_argument("--signed", type=pair, action="append", default=[], metavar="FILE=INPUT",
+                        help="a file of the package and the name of its input in the level's sign-off report")
+    parser.add_argument("--top-layout", type=pair, action="append", default=[], metavar="FILE=PATH",
+                        help="a file of the package and the path of the top's own, with {variant} for the variant "
+                             "that release.tsv names")
     args = parser.parse_args()
+    for switch in ("no_leakage", "no_release_checks"):
+        if getattr(args, switch) is not None and not getattr(args, switch).strip():
+            parser.error(f"--{switch.replace('_', '-')} takes the reason")
+    unknown = sorted({level for level, _ in args.signoff} - set(args.level))
+    if unknown:
+        parser.error(f"--signoff for levels that are not checked: {' '.join(unknown)}")
 
     findings = Findings()
     if not os.path.isdir(args.package):
@@ -406,13 +593,26 @@ def main():
             check_macro(findings, args.package, macro)
         top = args.top or args.level[0]
         check_tables(findings, args.package, top, [
-            (f"{top}_power.csv", ["part", "count", "power_mw", "current_ma", "ir_share_pct", "source"]),
+            (f"{top}_power.csv", POWER_HEADER + ([] if args.no_leakage else LEAKAGE_HEADER)),
             (f"{top}_bumps.csv", ["net", "layer", "x_um", "y_um", "pad_um"]),
             (f"{top}_power_sources.csv", ["net", "layer", "x_um", "y_um"])])
+        if args.no_leakage:
+            findings.note(f"{top}: {top}_power.csv has no leakage columns, as asked: {args.no_leakage}")
+        else:
+            check_leakage(findings, args.package, top, args.level)
+        if args.no_release_checks:
+            findings.note(f"release: the release checks (release, run, commit and top of release.tsv against "
+                          f"the checkout and the sign-off reports) were not run: {args.no_release_checks}")
+        else:
+            check_release(findings, args.package, args.level, args)
     if findings.failures:
         print(f"handoff-check: FAIL, {len(findings.failures)} problems in {args.package}")
         sys.exit(1)
-    print(f"handoff-check: PASS, {args.package} is complete and its views agree")
+    if args.no_release_checks:
+        print(f"handoff-check: PASS, {args.package} is complete and its views agree; its release was not checked")
+    else:
+        print(f"handoff-check: PASS, {args.package} is complete, its views agree, "
+              "and its layouts are the signed-off ones")
 
 
 if __name__ == "__main__":

@@ -4,6 +4,7 @@
 import argparse
 import csv
 import glob
+import hashlib
 import json
 import os
 import re
@@ -11,6 +12,7 @@ import sys
 import time
 
 SIGNOFF_CORNER = {"slow": "SS", "fast": "FF"}
+LEAKAGE_CORNERS = ("TT", "SS", "FF")
 EDGE_ORDER = ("north", "east", "south", "west")
 SUPPLY_VOLTS = 0.7
 
@@ -310,6 +312,39 @@ def level_power(folder, layout):
     return figures["power_mw"], figures.get("macro_power_mw", 0.0), volts
 
 
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as file:
+        for block in iter(lambda: file.read(1 << 22), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def run_leakage(folder, level, corner, layout):
+    """Leakage in mW from a level's power run at one corner, which must have read the packed layout"""
+    report = os.path.join(folder, "report.json")
+    if not os.path.isfile(report):
+        fail(f"no power run of {level} at {corner}: {report} is missing")
+    with open(report) as file:
+        try:
+            data = json.load(file)
+        except json.JSONDecodeError:
+            fail(f"cannot parse {report}")
+    if data.get("top") != level:
+        fail(f"{report} is a run of {data.get('top') or 'no named top'}, not of {level}")
+    power = data.get("checks", {}).get("power") or {}
+    totals = [item.get("text", "") for item in power.get("items", []) if item.get("name") == "total"]
+    if power.get("status") != "pass" or not totals or not re.search(rf"\bcorner {corner}\b", totals[0]):
+        fail(f"{report} holds no passed power check at {corner}")
+    name, path = layout
+    if data.get("inputs", {}).get(name) != sha256(path):
+        fail(f"the power run in {folder} did not read the packed layout {path} as {name}")
+    value = data.get("figures", {}).get("leakage_power_mw")
+    if isinstance(value, bool) or not isinstance(value, (int, float)) or value <= 0:
+        fail(f"{report} gives leakage_power_mw {value!r}, not a positive figure")
+    return value
+
+
 def power_command(args):
     plan = json.loads(read_text(args.floorplan))
     mesh = plan.get("mesh", {})
@@ -331,12 +366,32 @@ def power_command(args):
     folder = {}
     for level in [args.level] + [item.split("=")[0] for item in args.partition]:
         folder[level] = os.path.join(args.signoff, names.get(level, level))
+
+    # Leakage of each level at each corner
+    leakage = {}
+    adc_leakage = []
+    if args.no_leakage:
+        log(f"the leakage columns are left out of {args.out}: {args.no_leakage}")
+    else:
+        runs_given = {(level, corner): path for level, corner, path in args.leakage}
+        defs = {level: (name, path) for level, name, path in args.leakage_layout}
+        for level in folder:
+            if level not in defs:
+                fail(f"no packed layout of {level} is given to compare its power runs with")
+            for corner in LEAKAGE_CORNERS:
+                if (level, corner) not in runs_given:
+                    fail(f"no power run of {level} at {corner} is given")
+                value = run_leakage(runs_given[(level, corner)], level, corner, defs[level])
+                leakage.setdefault(level, []).append(f"{value:.4f}")
+                log(f"{level} leaks {value:.4f} mW at {corner}, from {runs_given[(level, corner)]}")
+        adc_leakage = ["n/a"] * len(LEAKAGE_CORNERS)
     top = level_power(folder[args.level], layouts.get(args.level))
     for level, count, share in ((args.level, 1, args.top_share),) + tuple((name, int(number), args.partition_share)
                                                                         for name, number in (item.split("=") for item in args.partition)):
         found = level_power(folder[level], layouts.get(level))
         if found is None:
-            rows.append([level, count, "", "", share, "not measured: no sign-off power report of this layout"])
+            rows.append([level, count, "", "", share, "not measured: no sign-off power report of this layout"]
+                        + leakage.get(level, []))
             continue
         power, macros, volts = found
         if level == args.level:
@@ -345,14 +400,21 @@ def power_command(args):
         else:
             what = f"sign-off run in {folder[level]}"
         runs.append(level)
-        rows.append([level, count, f"{power:.1f}", f"{power / volts:.1f}", share, what])
+        rows.append([level, count, f"{power:.1f}", f"{power / volts:.1f}", share, what] + leakage.get(level, []))
     rows.append([args.adc, 1, f"{args.adc_mw:.1f}", f"{args.adc_ma:.1f}", args.top_share,
-                 "the macro's own figures, fed through its M7 strips"])
+                 "the macro's own figures, fed through its M7 strips"] + adc_leakage)
     title = (f"Power of each part of {args.level} at {SUPPLY_VOLTS} V; the static drop limit is 2% a rail, "
              "shared as ir_share_pct between the top and each partition")
     if top is None:
         title += "; no sign-off power report of the top"
-    write_table(args.out, title, ["part", "count", "power_mw", "current_ma", "ir_share_pct", "source"], rows)
+    header = ["part", "count", "power_mw", "current_ma", "ir_share_pct", "source"]
+    if not args.no_leakage:
+        title += ("; leakage of each level from its power run at TT, SS and FF on the sign-off workload, "
+                  "n/a for the ADC, whose figures give none")
+        header += [f"leakage_{corner.lower()}_mw" for corner in LEAKAGE_CORNERS]
+    else:
+        title += f"; no leakage columns, since {args.no_leakage}"
+    write_table(args.out, title, header, rows)
 
 
 def main():
@@ -384,6 +446,11 @@ def main():
     power.add_argument("--layout", action="append", default=[], help="LEVEL=SPEF of the layout that was packed")
     power.add_argument("--run-name", action="append", default=[],
                        help="LEVEL=NAME where the level's sign-off folder under --signoff is not named after the level")
+    power.add_argument("--leakage", nargs=3, action="append", default=[], metavar=("LEVEL", "CORNER", "FOLDER"),
+                       help="a level's power run at one corner, whose leakage goes into the table")
+    power.add_argument("--leakage-layout", nargs=3, action="append", default=[], metavar=("LEVEL", "INPUT", "FILE"),
+                       help="the level's packed DEF, and its name among the power runs' inputs")
+    power.add_argument("--no-leakage", metavar="REASON", help="leave the leakage columns out, for this reason")
     power.add_argument("--adc", default="rx_adc")
     power.add_argument("--adc-mw", type=float, required=True)
     power.add_argument("--adc-ma", type=float, required=True)
@@ -396,6 +463,8 @@ def main():
     args = parser.parse_args()
     if args.command == "pins" and bool(args.def_file) == bool(args.lef):
         fail("give either --def or --lef")
+    if args.command == "power" and args.no_leakage is not None and (args.leakage or not args.no_leakage.strip()):
+        fail("--no-leakage takes a reason, and no --leakage runs")
     {"pins": pins_command, "budgets": budgets_command, "power": power_command}[args.command](args)
 
 
