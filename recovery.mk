@@ -48,6 +48,13 @@ vt_signoff.veq_slice = veq_slice_$(VT_VARIANT)
 vt_signoff.veq_adapt = veq_adapt_$(VT_VARIANT)
 vt_signoff.veq_top = veq_top_$(VT_VARIANT)
 
+# Function checks of a recovered level's configuration: the same RTL and
+# bench as release 1.2's, the top's from the patched copy
+.PHONY: $(addprefix vt-function-,$(VT_LEVELS))
+vt-function-veq_top: eco-source
+$(addprefix vt-function-,$(VT_LEVELS)): vt-function-%:
+	signoff run signoff/$(vt_signoff.$*).toml --only lock,design,bench --out $(SIGNOFF_OUT)/$(vt_signoff.$*).function
+
 # Run a script in the setting of a level's variant
 vt_script = $(call layout_script,$(1),$(2),$(3),FLOW_VARIANT=$(4) $(5))
 
@@ -79,7 +86,8 @@ $(addprefix vt-measure-,$(VT_LEVELS)): vt-measure-%:
 		VT_MACRO_CONES="$(VT_MACRO_CONES.$*)")
 	$(PYTHON) scripts/vt_plan.py --table $(call vt_work,$*)/start_setup.tsv --hold-table $(call vt_work,$*)/start_hold.tsv \
 		--hold-guard $(VT_HOLD_GUARD_PS) --level $* --liberty-dir $(KIT_LIBERTY_DIR) \
-		--guard $(VT_PLAN_GUARDS) --json $(call vt_work,$*)/start_plan.json | tee $(call vt_work,$*)/start_plan.txt
+		--guard $(VT_PLAN_GUARDS) --json $(call vt_work,$*)/start_plan.json --savings $(call vt_work,$*)/savings.tsv \
+		| tee $(call vt_work,$*)/start_plan.txt
 
 # Power of a level at one corner, on the sign-off's workload and parasitics.
 # Sign-off's own figure is at TT; the same run at SS and FF gives leakage
@@ -113,7 +121,7 @@ vt_needs.veq_top = $(foreach box,$(PARTITIONS),$(call vt_views,$(box))/$(box).le
 .PHONY: $(addprefix vt-swap-,$(VT_LEVELS)) $(addprefix vt-views-,$(VT_LEVELS)) vt-layout
 $(addprefix vt-swap-,$(VT_LEVELS)): vt-swap-%:
 	@$(call vt_start_check,$*)
-	@test -f $(call vt_work,$*)/start_hold.tsv || { echo "vt-swap-$*: no hold table; run make vt-measure-$*"; exit 1; }
+	@test -f $(call vt_work,$*)/start_hold.tsv -a -f $(call vt_work,$*)/savings.tsv || { echo "vt-swap-$*: no hold or savings table; run make vt-measure-$*"; exit 1; }
 	@for view in $(vt_needs.$*); do test -f $$view || { echo "vt-swap-$*: missing $$view; run the partitions' recovery first"; exit 1; }; done
 	mkdir -p $(call vt_results,$*)
 	rm -f $(call vt_results,$*)/6_* $(call vt_results,$*)/vt_swapped.tsv
@@ -122,7 +130,7 @@ $(addprefix vt-swap-,$(VT_LEVELS)): vt-swap-%:
 	cp $(call vt_start_results,$*)/scan_chains.tsv $(call vt_results,$*)/scan_chains.tsv
 	$(call vt_layout_make,$*,run RUN_SCRIPT=$(PROJECT_DIR)/flow/hooks/vt_swap.tcl RUN_LOG_NAME_STEM=7_vt_swap CORNERS=slow \
 		VT_SPEF=$(call vt_start_results,$*)/6_final.spef VT_GUARD_PS=$(VT_GUARD_PS) VT_MACRO_CONES="$(VT_MACRO_CONES.$*)" \
-		VT_HOLD_TABLE=$(call vt_work,$*)/start_hold.tsv VT_HOLD_GUARD_PS=$(VT_HOLD_GUARD_PS))
+		VT_HOLD_TABLE=$(call vt_work,$*)/start_hold.tsv VT_HOLD_GUARD_PS=$(VT_HOLD_GUARD_PS) VT_SAVINGS=$(call vt_work,$*)/savings.tsv)
 	cp $(call vt_results,$*)/6_0_start.sdc $(call vt_results,$*)/6_1_fill.sdc
 	cp $(call vt_results,$*)/6_1_fill.sdc $(call vt_results,$*)/6_final.sdc
 	$(call vt_layout_make,$*,do-6_report do-gds)
@@ -133,14 +141,10 @@ $(addprefix vt-swap-,$(VT_LEVELS)): vt-swap-%:
 $(addprefix vt-views-,$(VT_LEVELS)): vt-views-%:
 	@test -f $(call vt_results,$*)/6_final.odb || { echo "vt-views-$*: no recovered layout; run make vt-swap-$*"; exit 1; }
 	grep -v '^set_driving_cell' $(call vt_results,$*)/6_final.sdc > $(call vt_results,$*)/6_final_views.sdc
-	rm -rf $(call vt_views,$*).new
+	new=$(call vt_views,$*).new.$$$$ && \
 	$(foreach corner,$(VIEW_CORNERS),$(call vt_layout_make,$*,run RUN_SCRIPT=$(PROJECT_DIR)/flow/hooks/write_views.tcl \
-		RUN_LOG_NAME_STEM=vt_views_$(corner) CORNERS=$(corner) VIEWS_DIR=$(call vt_views,$*).new) &&) true
-	cp $(call vt_results,$*)/6_final.gds $(call vt_views,$*).new/$*.gds
-	rm -rf $(call vt_views,$*).old
-	if [ -d $(call vt_views,$*) ]; then mv $(call vt_views,$*) $(call vt_views,$*).old; fi
-	mv $(call vt_views,$*).new $(call vt_views,$*)
-	rm -rf $(call vt_views,$*).old
+		RUN_LOG_NAME_STEM=vt_views_$(corner) CORNERS=$(corner) VIEWS_DIR=$$new) &&) \
+	cp $(call vt_results,$*)/6_final.gds $$new/$*.gds && $(call replace_folder,$$new,$(call vt_views,$*)) || { rm -rf $$new; exit 1; }
 
 # Every level's recovery, the partitions first
 vt-layout:
@@ -168,12 +172,16 @@ vt-power-table:
 		$(foreach name,$(VT_POWER_TABLE_NAMES),$(foreach corner,$(VT_POWER_CORNERS),--run $(name) $(corner) $(call vt_table_dir,$(name),$(corner)))) \
 		$(foreach level,$(VT_LEVELS),--max $(vt_signoff.$(level)) SS $(VT_LEAKAGE_MAX_SS.$(vt_signoff.$(level))))
 
-# A run at one corner named as another, and a bound under the figure, must fail
+# A run at one corner named as another, and a bound under the figure, must
+# fail; the planted run is a cut-down copy of a real one
+VT_POWER_CASE = tests/cases/power_table/run_ss
 vt-power-table-selftest:
-	@test -f $(call vt_power_dir,veq_adapt,SS)/report.json || { echo "vt-power-table-selftest: no power run of veq_adapt at SS"; exit 1; }
-	@if $(PYTHON) scripts/vt_power_table.py --run veq_adapt FF $(call vt_power_dir,veq_adapt,SS) > $(TMPDIR)/vt_power_selftest.log 2>&1; then \
+	@if $(PYTHON) scripts/vt_power_table.py --run veq_adapt SS $(VT_POWER_CASE) > $(TMPDIR)/vt_power_selftest.log 2>&1; then \
+		echo "vt-power-table-selftest: the planted run passes as it must"; else \
+		cat $(TMPDIR)/vt_power_selftest.log; echo "vt-power-table-selftest: FAIL, the planted run failed"; exit 1; fi
+	@if $(PYTHON) scripts/vt_power_table.py --run veq_adapt FF $(VT_POWER_CASE) > $(TMPDIR)/vt_power_selftest.log 2>&1; then \
 		echo "vt-power-table-selftest: FAIL, a run at SS passed as FF"; exit 1; fi
-	@if $(PYTHON) scripts/vt_power_table.py --run veq_adapt SS $(call vt_power_dir,veq_adapt,SS) --max veq_adapt SS 0.001 >> $(TMPDIR)/vt_power_selftest.log 2>&1; then \
+	@if $(PYTHON) scripts/vt_power_table.py --run veq_adapt SS $(VT_POWER_CASE) --max veq_adapt SS 0.001 >> $(TMPDIR)/vt_power_selftest.log 2>&1; then \
 		echo "vt-power-table-selftest: FAIL, a bound under the figure passed"; exit 1; fi
 	@grep -E "not a run at FF|FAIL veq_adapt" $(TMPDIR)/vt_power_selftest.log
 	@echo "vt-power-table-selftest: PASS, both planted faults failed"

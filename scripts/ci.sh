@@ -34,10 +34,17 @@ step check-table-selftest make check-table-selftest
 # Testbench, coverage and mutants of each level, beside the builds, and
 # the patched model, bench and design checks of the release 1.2 ECO
 step eco-model make eco-model
+step eco-source make eco-source
 for level in veq_top veq_slice veq_adapt; do
   step function-$level make function-$level &
 done
 step eco-function make eco-function &
+
+# Design and bench checks of the release 1.3 configurations, after the
+# release 1.2 ones have started
+for level in veq_slice veq_adapt veq_top; do
+  step vt-function-$level make vt-function-$level &
+done
 
 # Synthesis and equivalence of the partitions
 step synth-veq_slice make synth-veq_slice
@@ -70,8 +77,26 @@ step check-pin-feeds-selftest make check-pin-feeds-selftest
 step check-slice-handoff make check-slice-handoff
 step check-slice-handoff-selftest make check-slice-handoff-selftest
 
-# Integration package and its check
-step handoff make -j4 handoff HANDOFF_RUN=ci
+# The release 1.3 recovery of every level, the partitions first, from
+# release 1.2's final layouts
+step vt-start-check make vt-start-check
+step vt-start-check-selftest make vt-start-check-selftest
+step vt-power-table-selftest make vt-power-table-selftest
+for level in veq_slice veq_adapt veq_top; do
+  step vt-measure-$level make vt-measure-$level
+done
+step vt-layout make vt-layout
+step vt-views-veq_top make vt-views-veq_top
+step check-scan-chains-vt make check-scan-chains TOP_VARIANT=vt PARTITION_VARIANT=vt
+step check-flat-timing-vt-slow make check-flat-timing FLAT_CORNER=slow TOP_VARIANT=vt PARTITION_VARIANT=vt
+step check-flat-timing-vt-fast make check-flat-timing FLAT_CORNER=fast TOP_VARIANT=vt PARTITION_VARIANT=vt
+
+# Integration package and its check. CI makes no sign-off run and no power
+# runs, so the release checks and the leakage columns are left out, each
+# with a line in the log; the selftest still runs the release checks.
+step handoff make -j4 handoff HANDOFF_RUN=ci \
+  HANDOFF_NO_RELEASE_CHECKS="CI makes no sign-off run to compare the package with" \
+  HANDOFF_NO_LEAKAGE="CI makes no power runs"
 step check-handoff-selftest make check-handoff-selftest
 
 # Constraints and taps on every placed level

@@ -57,23 +57,47 @@ sign_off() {
   echo "== signoff run signoff/$level.toml: $verdict"
 }
 
-( sign_off veq_slice; sign_off veq_adapt ) &
-partitions=$!
+# Release 1.2's top and its ECO. Release 1.2's levels keep their own make
+# targets (signoff-base-top, eco-signoff); this run signs off release 1.3's.
 build make synth-veq_top
 build make flow-veq_top
 build make eco-veq_top
-
-# The release 1.2 ECO on the routed top, which is signed off in place of the
-# base top; make signoff-base-top signs off the base top alone
 build make eco-layout
+
+# The release 1.3 recovery: the starts are checked against release 1.2's
+# final DEFs, the partitions are swapped and their views written, then the
+# top is swapped with those views. The partitions are signed off while the
+# top recovers, and the top after them, since its levels check reads their
+# runs.
+build make vt-start-check
+build make vt-measure-veq_slice vt-measure-veq_adapt vt-measure-veq_top
+build make vt-swap-veq_slice vt-swap-veq_adapt
+build make vt-views-veq_slice vt-views-veq_adapt
+( sign_off veq_slice_vt; sign_off veq_adapt_vt ) &
+partitions=$!
+build make vt-swap-veq_top
+build make vt-views-veq_top
 wait $partitions
-sign_off veq_top_clip
-for level in veq_slice veq_adapt veq_top_clip; do
+
+# Leakage at SS and FF of the recovered partitions, on the workload of their
+# sign-off, while the top is signed off; then the top's
+echo "== make -j2 vt-power-veq_slice_vt-SS vt-power-veq_slice_vt-FF vt-power-veq_adapt_vt-SS vt-power-veq_adapt_vt-FF"
+make -j2 vt-power-veq_slice_vt-SS vt-power-veq_slice_vt-FF vt-power-veq_adapt_vt-SS vt-power-veq_adapt_vt-FF \
+  > build/power-partitions.log 2>&1 &
+power=$!
+sign_off veq_top_vt
+echo "== make -j2 vt-power-veq_top_vt-SS vt-power-veq_top_vt-FF"
+make -j2 vt-power-veq_top_vt-SS vt-power-veq_top_vt-FF > build/power-top.log 2>&1
+power_top=$?
+wait $power
+power_partitions=$?
+cat build/power-partitions.log build/power-top.log
+for level in veq_slice_vt veq_adapt_vt veq_top_vt; do
   echo "== signoff run signoff/$level.toml"
   cat build/signoff-$level.log
 done
 verdicts=()
-for level in veq_slice veq_adapt veq_top_clip; do
+for level in veq_slice_vt veq_adapt_vt veq_top_vt; do
   if [ -f build/verdict-$level.txt ]; then
     verdicts+=("$(cat build/verdict-$level.txt)")
   else
@@ -82,11 +106,21 @@ for level in veq_slice veq_adapt veq_top_clip; do
   grep -q "^verdict $level: SIGNOFF PASS$" build/verdict-$level.txt 2>/dev/null || status=1
 done
 
+# Leakage of the recovered levels at TT (their sign-off), SS and FF, and
+# the bounds at SS
+echo "== make vt-power-table"
+if [ $power_top -eq 0 ] && [ $power_partitions -eq 0 ] && make vt-power-table; then
+  verdicts+=("verdict vt-power-table: PASS")
+else
+  verdicts+=("verdict vt-power-table: FAIL")
+  status=1
+fi
+
 # Run the project's own checks
 for check in check-flat-timing check-scan check-scan-chains check-reset check-reset-netlist "check-slvt SLVT_STAGE=6_final" check-floorplan \
   check-flow check-slice-handoff "check-flat-timing FLAT_CORNER=fast"; do
-  echo "== make $check TOP_VARIANT=clip"
-  if make $check TOP_VARIANT=clip; then
+  echo "== make $check TOP_VARIANT=vt PARTITION_VARIANT=vt"
+  if make $check TOP_VARIANT=vt PARTITION_VARIANT=vt; then
     verdicts+=("verdict $check: PASS")
   else
     verdicts+=("verdict $check: FAIL")

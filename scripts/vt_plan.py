@@ -97,6 +97,7 @@ def main():
     parser.add_argument("--json", help="figures for the records")
     parser.add_argument("--power", action="append", default=[], metavar="CORNER=FOLDER",
                         help="sign-off's power run of the start at a corner, for the bound there")
+    parser.add_argument("--savings", help="leakage saved at TT by each master's swap, for the swap's order")
     parser.add_argument("--allowance", type=float, default=30.0,
                         help="slack beyond the guard that a cell needs in the estimate, in ps")
     args = parser.parse_args()
@@ -199,6 +200,12 @@ def main():
         print(f"bound at {corner}: {len(chosen)} cells with {guard + args.allowance:g} ps at SS save {1e3 * saving:.3f} uW, "
               f"{100 * saving / start['leakage_power_mw']:.2f}% of the level's {start['leakage_power_mw']:.5f} mW "
               f"(cells and macros), so leakage_power_mw max = {goals[corner]['leakage_power_mw_max']:.5f}")
+
+    if args.savings:
+        with open(args.savings, "w") as stream:
+            stream.write("master\tswap\tsaving_nw\n")
+            for master, swap in sorted({(row["master"], row["swap"]) for row in rows if row["swap"] != "-"}):
+                stream.write(f"{master}\t{swap}\t{leakage['TT'][master] - leakage['TT'][swap]:.6f}\n")
 
     if args.json:
         with open(args.json, "w") as stream:

@@ -60,12 +60,12 @@ proc slack_of {inst} {
   return $slack
 }
 
-# Swap in tiers from the most slack down. After each tier, every swapped
-# cell whose slack fell below the guard goes back: first those of this tier,
-# then any other, so that cells swapped in the tiers before stay.
+# Cells with ample slack swap in one tier. Every swapped cell whose slack
+# then fell below the guard goes back: first those of the tier, then any
+# other, so that cells swapped before stay.
 set swapped {}
 set rejected {}
-foreach margin {160 80 40 20 10 0} {
+foreach margin {160} {
   set tier {}
   dict for {name entry} $candidates {
     if {[dict exists $swapped $name] || [dict exists $rejected $name]} {
@@ -104,6 +104,72 @@ foreach margin {160 80 40 20 10 0} {
   }
   puts "vt-swap: tier at guard + $margin ps swapped [dict size $tier], took back $reverted, [dict size $swapped] swapped in all"
 }
+
+# Then the cells left, one at a time, those that save the most leakage
+# first and among them those with the most slack: a cell keeps its swap if
+# its own worst path still has the guard. Every path through it then has
+# the guard, so no other swapped cell loses it. (Ordering by the saving per
+# ps that a trial swap costs the cell's path kept 1% less on the adaptation.)
+set savings {}
+set stream [open $::env(VT_SAVINGS)]
+gets $stream
+while {[gets $stream line] >= 0} {
+  lassign [split $line "\t"] master swap saving
+  dict set savings $master $saving
+}
+close $stream
+set rest {}
+dict for {name entry} $candidates {
+  if {![dict exists $swapped $name]} {
+    set slack [slack_of [lindex $entry 0]]
+    set master [[lindex $entry 1] getName]
+    set saving [expr {[dict exists $savings $master] ? [dict get $savings $master] : 0.0}]
+    if {$slack >= $guard} {
+      lappend rest [list $name $slack $saving]
+    }
+  }
+}
+set kept 0
+set started [clock seconds]
+foreach item [lsort -real -decreasing -index 2 [lsort -real -decreasing -index 1 $rest]] {
+  set name [lindex $item 0]
+  lassign [dict get $candidates $name] inst lower higher
+  if {[slack_of $inst] < $guard} {
+    continue
+  }
+  $inst swapMaster $higher
+  if {[slack_of $inst] < $guard} {
+    $inst swapMaster $lower
+  } else {
+    dict set swapped $name [dict get $candidates $name]
+    dict unset rejected $name
+    incr kept
+  }
+}
+puts "vt-swap: one at a time, $kept of [llength $rest] more cells kept the guard, [dict size $swapped] swapped in all, [expr {[clock seconds] - $started}] s"
+
+# A swap also slows the slews and loads beside the cell, so a few cells
+# swapped before can end under the guard: those go back until none is left
+set returned 0
+for {set round 1} {$round <= 20} {incr round} {
+  set low {}
+  dict for {name entry} $swapped {
+    if {[slack_of [lindex $entry 0]] < $guard} {
+      lappend low $name
+    }
+  }
+  if {![llength $low]} {
+    break
+  }
+  foreach name $low {
+    lassign [dict get $swapped $name] inst lower higher
+    $inst swapMaster $lower
+    dict unset swapped $name
+    dict set rejected $name 1
+    incr returned
+  }
+}
+puts "vt-swap: $returned cells went back for the slews and loads of their neighbours"
 
 # Every swapped cell keeps the guard, or the stage stops
 set least ""
