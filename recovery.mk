@@ -24,8 +24,10 @@ vt_start_check = digest=$$(sha256sum $(call vt_start_results,$(1))/6_final.def 2
 		echo "vt-start-check: $(1)'s start $(call vt_start_results,$(1))/6_final.def is not release 1.2's (sha256 $${digest:-missing})"; exit 1; fi; \
 	echo "vt-start-check: $(1)'s start is release 1.2's final DEF"
 
-# The top holds the cones at its partitions' pins and the ADC's outputs
+# The top holds the cones at its partitions' pins and the ADC's outputs,
+# and the logic into and out of its port registers
 VT_MACRO_CONES.veq_top = veq_slice veq_adapt rx_adc
+VT_HOLD_NEIGHBOURS.veq_top = 1
 
 # Guard band at SS: every path through a swapped cell keeps this much setup
 # slack in the layout tool's timing. On release 1.2's layouts that timing
@@ -79,11 +81,11 @@ $(addprefix vt-measure-,$(VT_LEVELS)): vt-measure-%:
 	$(call vt_script,$*,$(PROJECT_DIR)/flow/hooks/vt_slack.tcl,vt_measure_setup,$(vt_start.$*),CORNERS=slow \
 		VT_ODB=$(call vt_start_results,$*)/6_final.odb VT_SDC=$(call vt_start_results,$*)/6_final.sdc \
 		VT_SPEF=$(call vt_start_results,$*)/6_final.spef VT_TABLE=$(call vt_work,$*)/start_setup.tsv VT_PROPERTY=slack_max \
-		VT_MACRO_CONES="$(VT_MACRO_CONES.$*)")
+		VT_MACRO_CONES="$(VT_MACRO_CONES.$*)" VT_HOLD_NEIGHBOURS=$(or $(VT_HOLD_NEIGHBOURS.$*),0))
 	$(call vt_script,$*,$(PROJECT_DIR)/flow/hooks/vt_slack.tcl,vt_measure_hold,$(vt_start.$*),CORNERS=fast \
 		VT_ODB=$(call vt_start_results,$*)/6_final.odb VT_SDC=$(call vt_work,$*)/start_hold.sdc \
 		VT_SPEF=$(call vt_start_results,$*)/6_final.spef VT_TABLE=$(call vt_work,$*)/start_hold.tsv VT_PROPERTY=slack_min \
-		VT_MACRO_CONES="$(VT_MACRO_CONES.$*)")
+		VT_MACRO_CONES="$(VT_MACRO_CONES.$*)" VT_HOLD_NEIGHBOURS=$(or $(VT_HOLD_NEIGHBOURS.$*),0))
 	$(PYTHON) scripts/vt_plan.py --table $(call vt_work,$*)/start_setup.tsv --hold-table $(call vt_work,$*)/start_hold.tsv \
 		--hold-guard $(VT_HOLD_GUARD_PS) --level $* --liberty-dir $(KIT_LIBERTY_DIR) \
 		--guard $(VT_PLAN_GUARDS) --json $(call vt_work,$*)/start_plan.json --savings $(call vt_work,$*)/savings.tsv \
@@ -130,7 +132,13 @@ $(addprefix vt-swap-,$(VT_LEVELS)): vt-swap-%:
 	cp $(call vt_start_results,$*)/scan_chains.tsv $(call vt_results,$*)/scan_chains.tsv
 	$(call vt_layout_make,$*,run RUN_SCRIPT=$(PROJECT_DIR)/flow/hooks/vt_swap.tcl RUN_LOG_NAME_STEM=7_vt_swap CORNERS=slow \
 		VT_SPEF=$(call vt_start_results,$*)/6_final.spef VT_GUARD_PS=$(VT_GUARD_PS) VT_MACRO_CONES="$(VT_MACRO_CONES.$*)" \
+		VT_HOLD_NEIGHBOURS=$(or $(VT_HOLD_NEIGHBOURS.$*),0) \
 		VT_HOLD_TABLE=$(call vt_work,$*)/start_hold.tsv VT_HOLD_GUARD_PS=$(VT_HOLD_GUARD_PS) VT_SAVINGS=$(call vt_work,$*)/savings.tsv)
+	@# Shift-mode setup: the start's worst, then the swaps under it go back
+	echo "# shift constraints follow in the script" > $(call vt_results,$*)/7_vt_shift.sdc
+	$(foreach odb,6_0_start.odb 6_1_fill.odb,$(call vt_layout_make,$*,run RUN_SCRIPT=$(PROJECT_DIR)/flow/hooks/vt_shift.tcl \
+		RUN_LOG_NAME_STEM=7_vt_shift_$(basename $(odb)) CORNERS=slow VT_SHIFT_ODB=$(odb) \
+		VT_SPEF=$(call vt_start_results,$*)/6_final.spef VT_SHIFT_START=$(call vt_work,$*)/start_shift_slack.txt) &&) true
 	cp $(call vt_results,$*)/6_0_start.sdc $(call vt_results,$*)/6_1_fill.sdc
 	cp $(call vt_results,$*)/6_1_fill.sdc $(call vt_results,$*)/6_final.sdc
 	$(call vt_layout_make,$*,do-6_report do-gds)
@@ -148,8 +156,8 @@ $(addprefix vt-views-,$(VT_LEVELS)): vt-views-%:
 
 # Every level's recovery, the partitions first
 vt-layout:
-	$(MAKE) --no-print-directory vt-swap-veq_slice vt-swap-veq_adapt
-	$(MAKE) --no-print-directory vt-views-veq_slice vt-views-veq_adapt
+	$(MAKE) --no-print-directory -j2 vt-swap-veq_slice vt-swap-veq_adapt
+	$(MAKE) --no-print-directory -j2 vt-views-veq_slice vt-views-veq_adapt
 	$(MAKE) --no-print-directory vt-swap-veq_top
 
 # Power and leakage of the levels before and after, at each corner. The

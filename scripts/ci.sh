@@ -82,9 +82,12 @@ step check-slice-handoff-selftest make check-slice-handoff-selftest
 step vt-start-check make vt-start-check
 step vt-start-check-selftest make vt-start-check-selftest
 step vt-power-table-selftest make vt-power-table-selftest
+measures=()
 for level in veq_slice veq_adapt veq_top; do
-  step vt-measure-$level make vt-measure-$level
+  step vt-measure-$level make vt-measure-$level &
+  measures+=($!)
 done
+wait "${measures[@]}"
 step vt-layout make vt-layout
 step vt-views-veq_top make vt-views-veq_top
 step check-scan-chains-vt make check-scan-chains TOP_VARIANT=vt PARTITION_VARIANT=vt
@@ -99,10 +102,13 @@ step handoff make -j4 handoff HANDOFF_RUN=ci \
   HANDOFF_NO_LEAKAGE="CI makes no power runs"
 step check-handoff-selftest make check-handoff-selftest
 
-# Constraints and taps on every placed level
+# Constraints and taps on every placed level, side by side
+earlies=()
 for level in veq_slice veq_adapt veq_top; do
-  step early-$level make early-$level
+  step early-$level make early-$level &
+  earlies+=($!)
 done
+wait "${earlies[@]}"
 
 # Own checks on the built levels
 step check-slvt make check-slvt SLVT_STAGE=6_final

@@ -95,6 +95,16 @@ proc vt_held_cells {} {
     }
   }
 
+  # At the top, the port registers' neighbours: the logic into and out of
+  # the registers of the port cones. Those registers sit on the ports' own
+  # clock branch, whose arrival the layout tool reads later than sign-off (a
+  # gather path that the tool gave 10 ps failed sign-off by 1.6 ps once
+  # swapped).
+  set neighbours [expr {[info exists ::env(VT_HOLD_NEIGHBOURS)] && $::env(VT_HOLD_NEIGHBOURS)}]
+  if {$neighbours} {
+    vt_hold_neighbours held port
+  }
+
   # Macro cones: the ADC's capture registers and the partitions' port
   # registers, with the logic between, for the masters that VT_MACRO_CONES
   # names
@@ -135,7 +145,55 @@ proc vt_held_cells {} {
       }
     }
   }
+  if {$neighbours} {
+    vt_hold_neighbours held macro
+  }
   return $held
+}
+
+# Hold the logic into and out of the registers that a rule holds, up to the
+# next registers, under the rule's name with "_neighbour"
+proc vt_hold_neighbours {held_name rule} {
+  upvar 1 $held_name held
+  set block [ord::get_db_block]
+  set inputs {}
+  set outputs {}
+  dict for {name why} $held {
+    if {$why ne $rule} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![vt_is_register [$inst getMaster]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [vt_on_clock $iterm] || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [get_pins -quiet $name/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        lappend outputs $pin
+      } elseif {[$iterm isInputSignal]} {
+        lappend inputs $pin
+      }
+    }
+  }
+  set cone {}
+  if {[llength $inputs]} {
+    lappend cone {*}[get_fanin -to $inputs -flat -only_cells]
+  }
+  if {[llength $outputs]} {
+    lappend cone {*}[get_fanout -from $outputs -flat -only_cells]
+  }
+  foreach cell $cone {
+    set name [vt_db_name $cell]
+    if {$name ne "" && ![dict exists $held $name]} {
+      dict set held $name ${rule}_neighbour
+    }
+  }
 }
 
 # Worst slack at a cell's signal pins, in ps: slack_max for setup, slack_min
