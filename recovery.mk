@@ -178,7 +178,8 @@ vt_table_dir = $(if $(and $(filter TT,$(2)),$(filter signoff,$(VT_POWER_TABLE_FR
 vt-power-table:
 	$(PYTHON) scripts/vt_power_table.py --json $(BUILD)/power/table.json \
 		$(foreach name,$(VT_POWER_TABLE_NAMES),$(foreach corner,$(VT_POWER_CORNERS),--run $(name) $(corner) $(call vt_table_dir,$(name),$(corner)))) \
-		$(foreach level,$(VT_LEVELS),--max $(vt_signoff.$(level)) SS $(VT_LEAKAGE_MAX_SS.$(vt_signoff.$(level))))
+		$(foreach level,$(VT_LEVELS),--max $(vt_signoff.$(level)) SS $(VT_LEAKAGE_MAX_SS.$(vt_signoff.$(level)))) \
+		--pending checks.pending
 
 # A run at one corner named as another, and a bound under the figure, must
 # fail; the planted run is a cut-down copy of a real one

@@ -12,7 +12,13 @@ the R4 rows; the runs named there are in the run record "The port
 registers' own clock branch". The plan of the release 1.2 ECO (trim clip
 flags) was reviewed against the requirements and the change request before
 any RTL was written, and its findings are the R5 rows; the runs are in the
-run record "Release 1.2 ECO: trim clip flags". Every row names the test or run that covers it. A row whose
+run record "Release 1.2 ECO: trim clip flags". The plan of the release 1.3
+leakage recovery (which cells may swap, the guard bands, the order of the
+levels, the configurations and their frozen tables), with the measurements
+of release 1.2's layouts, was reviewed against the requirements and the
+change request before the configurations were committed, and its findings
+are the R6 rows; the runs are in the run record "Release 1.3 leakage
+recovery". Every row names the test or run that covers it. A row whose
 test or run does not exist yet says so.
 
 .. list-table::
@@ -403,3 +409,102 @@ test or run does not exist yet says so.
        is unchanged.
      - The run record "Release 1.2 ECO: trim clip flags"; the patched
        bench's W1C sweep and reads.
+   * - R6-01
+     - serious
+     - The plan took the cells' share of the Liberty leakage as the share of
+       sign-off's leakage figure, which also counts the memories. At TT the
+       adaptation's eight register files give 1.0312 of its 1.0372 mW and
+       the slice's capture RAMs 0.129 of 0.156 mW, so a bound of the start
+       times half could never be met, and neither partition can halve its
+       leakage.
+     - Each bound is the start run's leakage_power_mw less a saving summed
+       cell by cell from that run's instance table times the Liberty ratio
+       of the masters. The record states the memories' share and that the
+       partitions cannot reach half.
+     - The goals on leakage_power_mw of the three recovery configurations;
+       the run record, section Estimate.
+   * - R6-02
+     - serious
+     - Nothing held a level to 2 ps of release 1.2's slack: sign-off's
+       slack check and the flat timing check fail only below zero, and the
+       swap looked at setup at SS only. The top's hold could fall from
+       +2.5 to +0.1 ps and every check would pass.
+     - Goals bound every setup and hold slack of each mode at each corner
+       to the start's less 2 ps, and the port skew to the start's plus
+       2 ps. The flat timing check takes floors and ceilings, set to rel-5's
+       flat figures less and plus 2 ps.
+     - The goals of the recovery configurations; check-flat-timing at SS and
+       FF, seen failing with a floor raised above its result.
+   * - R6-03
+     - serious
+     - The own checks switched only the top to another layout, so flat
+       timing, scan and the slice hand-off check would have read release
+       1.2's partitions beside the recovered top.
+     - PARTITION_VARIANT selects the partitions' layout. make signoff and CI
+       run the own checks with TOP_VARIANT=vt PARTITION_VARIANT=vt.
+     - check-flat-timing, whose log names the recovered parasitics of each
+       partition copy.
+   * - R6-04
+     - moderate
+     - The top's power run without the partitions' sign-off reports gives
+       144.7 mW, not rel-5's 528.0 mW, so its figure is no baseline for
+       the recovered top, whose sign-off counts the recovered partitions.
+     - The top's power goal is rel-5's whole sign-off figure; the record
+       says which runs count the partitions, and only leakage is read from
+       the top's SS and FF runs.
+     - The power goal of the recovered top's sign-off.
+   * - R6-05
+     - moderate
+     - The leakage at SS, which the release is judged on, had no committed
+       bound: sign-off's goals judge TT only.
+     - Bounds at SS from the same estimate are committed with the goals,
+       and make vt-power-table judges them on the recovered levels' SS
+       runs.
+     - make vt-power-table in make signoff; its selftest with a planted run.
+   * - R6-06
+     - moderate
+     - The frozen start is the rebuilt DEF of the working build, so a drift
+       of the rebuild would pass unseen.
+     - make vt-start-check holds each start DEF to the sha256 of rel-5's,
+       and the stage's measurement and swap call it.
+     - vt-start-check in make signoff and CI; its selftest with a wrong
+       digest.
+   * - R6-07
+     - moderate
+     - The plan left out parts of the change request: the patched sources
+       were still rewritten in place, the ECO'd top's mutants were not run
+       twice, no power split at TT, no design and bench checks of the new
+       configurations in CI, the order of the sign-offs, and the clip
+       leaf's clock slew.
+     - Rebuilt folders are renamed into place. The mutants ran twice. The
+       record has the split. CI runs the configurations' design and bench
+       checks. make signoff signs off the partitions before the top. The
+       clock slew stays listed.
+     - The run record; the CI steps ``vt-function-LEVEL``; make signoff.
+   * - R6-08
+     - moderate
+     - CI would have run the swap before the configurations had their
+       leakage and power goals.
+     - The goals were committed before the first swap run and before CI
+       ran the stage.
+     - The order of the commits.
+   * - R6-09
+     - minor
+     - The swap stopped taking cells back after 20 rounds and wrote the
+       database without checking the guard again.
+     - The stage fails if any swapped cell ends under the guard, and prints
+       the least slack among them.
+     - The log of make vt-swap-LEVEL.
+   * - R6-10
+     - minor
+     - A comment said that the layout tool's timing reads within 2 ps of
+       sign-off's; it read 1.5 against 10.1 ps at the top.
+     - The guard's basis is stated against the three pairs of figures: the
+       tool reads less slack than sign-off at every level.
+     - The run record, section Start.
+   * - R6-11
+     - minor
+     - The second stages of two synchronizers were open to the swap, and a
+       higher threshold resolves metastability more slowly.
+     - Every cell of a synchronizer instance is held.
+     - No synchronizer is in any level's list of swapped cells.

@@ -302,3 +302,133 @@ builds the library names from the flavour list and has no entry for this
 flavour's files, so the views, the final reports, the GDS merge and the
 project's own timing checks would each need their own library list. This
 release swaps LVT to RVT only.
+
+The swap runs
+=============
+
+``make vt-swap-LEVEL`` copies the start's database into the variant,
+swaps, and writes the final database, DEF, netlist, parasitics and GDS again
+(``do-6_report do-gds``), with the partitions' via cells renamed as in their
+base layouts. The top is timed with the recovered partitions' views
+(``make vt-views-LEVEL``, one corner a session). Each run took under three
+minutes at four threads, the slice's longest.
+
+Three orders were tried on the adaptation, each from the same start and
+with the same guard:
+
+.. list-table:: Adaptation, cells kept and leakage saved at TT (start run's instance leakage)
+   :header-rows: 1
+
+   * - Order
+     - Cells swapped
+     - Saved at TT
+   * - tiers by slack (guard + 160, 80, 40, 20, 10, 0 ps), each followed by
+       taking back the tier's cells under the guard
+     - 3,106
+     - 2.16 uW
+   * - the same, then the cells left one at a time by slack
+     - 3,393
+     - 2.37 uW
+   * - cells with 170 ps at once, then the rest one at a time by leakage
+       saved, then back any that neighbours' slews pushed under the guard
+     - 3,192
+     - 2.45 uW
+   * - the same, ordered by leakage saved per ps that a trial swap costs
+     - 3,322
+     - 2.43 uW
+
+The third is kept. One at a time, a cell keeps
+its swap only if its own worst path keeps the guard, so every path through
+it does too. The slower slews of a swapped cell still reach paths beside
+it: 37 to 41 cells a level went back for that, and the stage then checks
+that every swapped cell has the guard (least 10.00 to 10.02 ps).
+
+A trial sign-off of the first recovered top (``--only
+frozen,timing,power,goals``) failed setup at SS by 1.58 ps, from
+``u_gather.middle_data[10]`` through five RVT cells to
+``u_gather.dec_data[10]``, a decision port register, which the layout tool
+had timed with at least 10 ps. Those registers sit on the ports' own clock
+branch (``clkbuf_port_branch_*``), whose arrival the tool reads later than
+sign-off. At the top only, the logic into and out of the port and
+macro-cone registers is now held as well (``port_neighbour`` 474 and
+``macro_neighbour`` 640 LVT cells), which the estimate and the goals above
+did not hold. The partitions' trial timing passed with the rules as they
+were, so they keep them.
+
+The swap times the functional mode only, where cells on scan paths can be
+untimed. A second step at SS in shift mode takes back every swap on a path
+under the start's worst shift setup. No cell went back at any level. The
+slice's worst shift path in the tool fell from 2,477.4 to 2,469.1 ps with
+no swapped cell on it: it ends at ``scan_out[0]``, whose budget counts from
+a reference register that the tool's constraints pick near the mean clock
+arrival of the port registers, and sign-off's goals judge the level's own
+figure.
+
+.. list-table:: The kept runs
+   :header-rows: 1
+
+   * - Level
+     - Open
+     - Swapped
+     - Layout tool's worst setup at SS, start / end
+     - Saved at TT / SS (start's instance leakage)
+     - Leakage at TT / SS so expected, against the bounds
+   * - slice
+     - 21,823
+     - 12,542
+     - 5.23 / 5.36 ps
+     - 10.69 / 98.8 uW
+     - 0.1457 / 0.3212 mW, bounds 0.14435 / 0.30812
+   * - adaptation
+     - 4,927
+     - 3,192
+     - 5.97 / 5.98 ps
+     - 2.45 / 22.5 uW
+     - 1.0347 / 1.0718 mW, bounds 1.03403 / 1.06528
+   * - top
+     - 10,445
+     - 5,841
+     - 1.53 / 1.84 ps
+     - 6.16 / 57.1 uW
+     - 0.0120 / 0.1303 mW, bounds 0.00784 / 0.09188
+
+The open counts include the tie cells, which have no timing and all swap.
+The estimate counted more than the swap keeps: 15,004, 3,613 and 10,392
+cells with 40 ps at SS, against 12,542, 3,192 and 5,841 kept. A path whose
+cells are mostly LVT loses more than the 30 ps allowed for four stages, so
+cells with 40 to 80 ps on such paths cannot all swap, and the top holds
+1,114 more cells than the estimate did. Each partition saves about 40% of
+its cells' leakage at TT and the top 34%, short of the estimate's 44 to
+55%, so every level is expected to miss its leakage bounds. Sign-off's own
+figures follow.
+
+The abstract LEFs of the recovered partitions equal release 1.2's byte for
+byte. Their Liberty arcs differ from release 1.2's by about 0.1 ps.
+
+The ECO'd top's mutants, twice
+==============================
+
+Release 1.2's run rel-5 found a mutant survivor (mutant 5) that came from
+the patched source copy being rewritten while the run read it. The make
+steps that rebuild a folder now build it beside its place and rename it in.
+``signoff run signoff/veq_top_clip.toml --only mutants`` was then run twice
+on the working build, one run after the other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Mutants, all / control
+     - Survivors
+   * - rel-5
+     - 96.667% (29 of 30) / 95.0% (19 of 20)
+     - 17, 91
+   * - first (1,333 s)
+     - 96.667% / 95.0%
+     - 17, 91
+   * - second (1,382 s)
+     - 96.667% / 95.0%
+     - 17, 91
+
+Both lists hold the same 50 mutants with the same verdicts. For ten caught
+mutants the first failing test differs, since the tests run side by side.

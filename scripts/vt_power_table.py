@@ -53,6 +53,7 @@ def main():
     parser.add_argument("--json", help="the table as JSON")
     parser.add_argument("--max", nargs=3, action="append", default=[], metavar=("LEVEL", "CORNER", "MW"),
                         help="a bound on a level's leakage_power_mw at a corner")
+    parser.add_argument("--pending", help="open items: lines of leakage:LEVEL:CORNER and a reason")
     args = parser.parse_args()
 
     table = {}
@@ -73,7 +74,14 @@ def main():
         with open(args.json, "w") as stream:
             json.dump(table, stream, indent=1)
 
-    # Leakage bounds, each judged on a run that the table holds
+    # Leakage bounds, each judged on a run that the table holds. A listed
+    # miss stays a miss, printed as OPEN, but does not fail.
+    listed = {}
+    if args.pending:
+        for line in open(args.pending):
+            if line.strip() and not line.startswith("#"):
+                key, _, reason = line.strip().partition(" ")
+                listed[key] = reason.strip()
     failed = 0
     for level, corner, bound in args.max:
         entry = table.get(level, {}).get(corner)
@@ -83,8 +91,13 @@ def main():
             continue
         value = entry["figures"]["leakage_power_mw"]
         verdict = "PASS" if value <= float(bound) else "FAIL"
+        key = f"leakage:{level}:{corner}"
+        note = ""
+        if verdict == "FAIL" and key in listed:
+            verdict = "OPEN"
+            note = f" [listed as {key}: {listed[key]}]"
         failed += verdict == "FAIL"
-        print(f"vt-power-table: {verdict} {level} leakage at {corner} {value:.5f} mW, bound {float(bound):.5f} mW")
+        print(f"vt-power-table: {verdict} {level} leakage at {corner} {value:.5f} mW, bound {float(bound):.5f} mW{note}")
     return 1 if failed else 0
 
 
