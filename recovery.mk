@@ -194,3 +194,12 @@ vt-power-table-selftest:
 		echo "vt-power-table-selftest: FAIL, a bound under the figure passed"; exit 1; fi
 	@grep -E "not a run at FF|FAIL veq_adapt" $(TMPDIR)/vt_power_selftest.log
 	@echo "vt-power-table-selftest: PASS, both planted faults failed"
+
+# Picture of a recovered level by flavour: swapped cells green, LVT cells
+# kept red, RVT cells of the start grey, macros dark
+vt_map_lefs = $(platform_lefs) $(macro_lefs.$(1))
+vt_map_lefs.veq_top = $(platform_lefs) $(foreach box,$(PARTITIONS),$(call vt_views,$(box))/$(box).lef) macros/rx_adc/rx_adc.lef
+.PHONY: $(addprefix vt-map-,$(VT_LEVELS))
+$(addprefix vt-map-,$(VT_LEVELS)): vt-map-%:
+	$(PYTHON) scripts/vt_map.py --def $(call vt_results,$*)/6_final.def --swapped $(call vt_results,$*)/vt_swapped.tsv \
+		--lef $(or $(vt_map_lefs.$*),$(call vt_map_lefs,$*)) --width 1000 --out $(call vt_work,$*)/$*_vt.png

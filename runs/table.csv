@@ -100,3 +100,7 @@ signoff-eco-13,2026-12-24,veq_top,signoff,10.1,0.0,2.5,14,0,5089.44,33312,the EC
 rel-5,2026-12-24,veq_slice,signoff,7.4,0.0,5.7,,0,10993.6,68649,make signoff on a clean clone of 025de21 beside the lock with an empty HOME: SIGNOFF PASS (27 passed); final DEF as in rel-4
 rel-5,2026-12-24,veq_adapt,signoff,7.2,0.0,11.0,,0,2207,15637,make signoff on a clean clone of 025de21: SIGNOFF PASS (27 passed); final DEF as in rel-4
 rel-5,2026-12-24,veq_top,signoff,10.1,0.0,2.5,14,0,5089.44,33312,release 1.2: make signoff on a clean clone of 025de21 signs off the ECO'd top (signoff/veq_top_clip.toml): SIGNOFF PASS (30 passed; lock and frozen run); base top's final DEF equals rel-4 and the ECO'd equals eco-clip-13; port skew 28.0/23.0/20.5 ps; clock slew 53.3 ps at TT; flat SS setup +1.5 hold +26.4 skew 25.7, FF hold +7.7 skew 17.2; every project check passes; make signoff exits 0 in 135.6 min; handoff and check-handoff pass
+trial-1,2026-12-25,veq_top,signoff,-1.6,-1.6,2.5,14,0,5089.44,33312,signoff run --only frozen,timing,power,goals on the first swap's top: setup at SS fails by 1.58 ps from u_gather.middle_data[10] to the decision port register u_gather.dec_data[10] (the ports' own clock branch); the tool had 10 ps; run stopped; the port registers' neighbours are held in the next swap
+trial-2,2026-12-25,veq_adapt,signoff,7.9,0.0,10.8,,0,2207,15637,signoff run --only frozen,timing,power,goals on the kept swap's adaptation: everything passes but goals: leakage_power_mw 1.0347 against 1.03403; power 79.551 mW
+trial-2,2026-12-25,veq_slice,signoff,7.0,0.0,5.3,,0,10993.6,68649,the same on the kept swap's slice: leakage_power_mw 0.14575 against 0.14435 fails; frozen, slack, clocks, power pass
+trial-2,2026-12-25,veq_top,signoff,9.7,0.0,2.5,14,0,5089.44,33312,the same on the kept swap's top: frozen, slack, clocks (22 of 22) pass; power and goals cannot run without the partitions' whole runs under build/signoff
