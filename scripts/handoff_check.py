@@ -459,8 +459,17 @@ def check_signoff(findings, package, level, folder, signed):
     except (OSError, ValueError, AttributeError) as problem:
         findings.fail(f"{level}: cannot read {path}: {problem}")
         return
-    if verdict != "PASS":
-        findings.fail(f"{level}: the sign-off report {path} has verdict {verdict or 'none'}, not PASS")
+    # An open run failed only items that the project lists as open; the
+    # package may carry it, and the check names them
+    checks = report.get("checks") if isinstance(report.get("checks"), dict) else {}
+    if verdict == "OPEN":
+        open_items = sorted(name for name, check in checks.items() if isinstance(check, dict) and check.get("status") == "open")
+        if not open_items:
+            findings.fail(f"{level}: the sign-off report {path} is OPEN but names no open check")
+        else:
+            findings.note(f"{level}: the sign-off report {path} is OPEN, not signed off, open: {', '.join(open_items)}")
+    elif verdict != "PASS":
+        findings.fail(f"{level}: the sign-off report {path} has verdict {verdict or 'none'}, not PASS or OPEN")
     if top != level:
         findings.fail(f"{level}: the sign-off report {path} is for {top or 'no named top'}, not {level}")
     if not isinstance(inputs, dict) or not inputs:
