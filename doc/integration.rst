@@ -326,25 +326,25 @@ straps above it inside the block.
      - Current at 0.7 V (mA)
      - Run
    * - each of four slices
-     - 75.9 (10.1 of it the capture RAM, an estimate)
-     - 108.5
-     - ``rel-5``
+     - 75.5 (10.1 of it the capture RAM, an estimate)
+     - 107.9
+     - ``rel-6``
    * - adaptation
      - 79.6 (72.6 of it the bank register files, an estimate)
-     - 113.7
-     - ``rel-5``
+     - 113.6
+     - ``rel-6``
    * - top's own cells
-     - 39.6 (38.9 in release 1.1)
-     - 56.5
-     - ``rel-5``
+     - 39.4 (39.6 in release 1.2)
+     - 56.3
+     - ``rel-6``
    * - ADC
      - 105
      - 150
      - the ADC's own figures
    * - block
-     - 528.0
-     - 754.3
-     - ``rel-5``, the top's power analysis, which adds the parts
+     - 525.9 (528.0 in release 1.2)
+     - 751.3
+     - ``rel-6``, the top's power analysis, which adds the parts
 
 The static drop limit of 2% a rail is shared out as 1.5% (10.5 mV) for the
 top's grid and 0.5% (3.5 mV) inside each partition. Your chip's grid must
@@ -352,10 +352,12 @@ hold the supply at the bumps, because its own drop adds to these.
 ``veq_top_power.csv`` takes these figures from the sign-off reports that
 ``build/signoff/`` holds at packaging time, and marks a level without one as
 not measured. Its columns ``leakage_tt_mw``, ``leakage_ss_mw`` and
-``leakage_ff_mw`` give each level's leakage from power runs of the packed
-layout at TT, SS and FF, on the sign-off's workload and parasitics
-(``build/power/RUN_CORNER/``, written by ``make vt-power-RUN-CORNER``), and
-``make handoff`` stops if one of them is missing or read another layout. The
+``leakage_ff_mw`` give each level's leakage on the sign-off's workload and
+parasitics: at TT from the level's own sign-off run, at SS and FF from power
+runs of the packed layout (``build/power/RUN_CORNER/``, written by ``make
+vt-power-RUN-CORNER``). ``make handoff`` stops if one of them is missing or
+read another layout. The memories' leakage has one typical view, so it is
+the same at every corner. The
 ADC's own figures give no leakage, so its row reads n/a.
 
 Metal fill
@@ -369,9 +371,9 @@ memories.
 Sign-off status
 ===============
 
-Release 1.2 was signed off by ``make signoff`` on a clean checkout of the
-design at commit 025de21 (run ``rel-5``), with the specification's lock
-beside it, and the package was made from that run:
+Release 1.3 was made by ``make signoff`` on a clean checkout of the design
+at commit ef4e07d (run ``rel-6``), with the specification's lock beside it,
+and the package was made from that run:
 
 .. list-table::
    :header-rows: 1
@@ -379,33 +381,60 @@ beside it, and the package was made from that run:
    * - Level
      - Run
      - Result
-   * - ``veq_slice``
-     - ``rel-5``
-     - SIGNOFF PASS, unchanged since release 1.1
-   * - ``veq_adapt``
-     - ``rel-5``
-     - SIGNOFF PASS, unchanged since release 1.1
-   * - ``veq_top`` with the clip-flag ECO (configuration ``veq_top_clip``)
-     - ``rel-5``
-     - SIGNOFF PASS, with the frozen check against release 1.1's top.
-       Sign-off slack is +10.1 ps of setup and +2.5 ps of hold, the port
-       registers lie within 28.0 ps of the mean clock arrival at SS against
-       33.875 ps, the clock slew at TT is 53.3 ps against 60 ps, and the
-       static drop is 1.01% on VDD and 1.14% on VSS.
+   * - ``veq_slice`` recovered (``veq_slice_vt``)
+     - ``rel-6``
+     - SIGNOFF OPEN: 28 checks pass, and the leakage goal of the recovery
+       is missed and listed (0.1458 mW at TT against 0.14435). Setup
+       +7.0 ps, hold +5.3 ps.
+   * - ``veq_adapt`` recovered (``veq_adapt_vt``)
+     - ``rel-6``
+     - SIGNOFF OPEN: 28 checks pass, the leakage goal is missed and listed
+       (1.0347 mW against 1.03403). Setup +7.9 ps, hold +10.8 ps.
+   * - ``veq_top`` with the clip-flag ECO, recovered (``veq_top_vt``)
+     - ``rel-6``
+     - SIGNOFF OPEN: 28 checks pass, the leakage goal is missed and listed
+       (0.0120 mW against 0.00784), and the levels check is open with the
+       partitions. Setup +9.7 ps, hold +2.5 ps, the port registers within
+       28.1 ps of the mean clock arrival at SS against 33.875 ps, clock
+       slew 53.3 ps at TT against 60 ps, static drop 1.14%.
    * - flat timing
-     - ``rel-5``
-     - setup +1.5 ps and hold +26.4 ps at SS, hold +7.7 ps at FF in both
+     - ``rel-6``
+     - setup +1.8 ps and hold +26.1 ps at SS, hold +7.7 ps at FF in both
        modes. The clock skew across the partition ports is 25.7 ps at SS and
        17.2 ps at FF against 33.875 ps. The ADC window's margins are those
        of release 1.1.
 
-Nothing was open in ``signoff/pending`` or ``checks.pending`` of the
-repository at that release.
+The three leakage goals are the open items of ``signoff/pending`` and, at
+SS, of ``checks.pending``. Every other check passed; the levels are not
+signed off until those goals are met or changed.
+
+Release 1.2 (commit 025de21, run ``rel-5``) signed off the slice, the
+adaptation and the ECO'd top with ``SIGNOFF PASS``: +10.1 ps of setup and
++2.5 ps of hold at the top, the port registers within 28.0 ps at SS, and
+flat timing of +1.5 ps of setup and +26.4 ps of hold at SS.
+``make handoff HANDOFF_RELEASE=1.2`` packs it.
 
 Release 1.1 (commit 8055bf9, run ``rel-4``) signed off the base top with
 +16.7 ps of setup and +2.5 ps of hold, and flat timing of +6.2 ps of setup
 and +30.5 ps of hold at SS. ``make handoff HANDOFF_RELEASE=1.2
 HANDOFF_TOP=base`` packs that top.
+
+The threshold-voltage recovery (release 1.3)
+============================================
+
+Release 1.3 swaps cells of every level from LVT to the RVT cell of the same
+footprint where the setup slack at SS allows, on release 1.2's routed
+layouts. No cell moved and no wire changed, so the abstracts are those of
+release 1.2, byte for byte, and the function is the same. The netlists name
+the RVT masters, the GDS carries their threshold layers, and the timing
+views of the partitions and the top differ from release 1.2's by about a
+tenth of a picosecond. The clock network, the clock gates, the
+synchronizers, every port register with the logic between it and its port,
+and the ADC's capture registers were not swapped; at the top neither were
+the registers at the partitions' pins (the ring and the gather among them)
+nor the logic into and out of any of these registers.
+``make handoff`` packs release 1.3; ``make handoff HANDOFF_RELEASE=1.2``
+packs release 1.2.
 
 The clip flags (release 1.2)
 ============================

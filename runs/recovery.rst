@@ -399,8 +399,11 @@ cells are mostly LVT loses more than the 30 ps allowed for four stages, so
 cells with 40 to 80 ps on such paths cannot all swap, and the top holds
 1,114 more cells than the estimate did. Each partition saves about 40% of
 its cells' leakage at TT and the top 34%, short of the estimate's 44 to
-55%, so every level is expected to miss its leakage bounds. Sign-off's own
-figures follow.
+55%, so every level is expected to miss its leakage bounds. The release
+run ``rel-6`` repeated these swaps cell for cell, and its sign-off
+confirmed the misses: leakage at TT 0.1458, 1.0347 and 0.0120 mW, at SS
+0.3212, 1.0718 and 0.1303 mW. Its before-and-after figures are in the run
+record "Release run rel-6 at ef4e07d".
 
 The abstract LEFs of the recovered partitions equal release 1.2's byte for
 byte. Their Liberty arcs differ from release 1.2's by about 0.1 ps.

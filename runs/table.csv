@@ -104,3 +104,6 @@ trial-1,2026-12-25,veq_top,signoff,-1.6,-1.6,2.5,14,0,5089.44,33312,signoff run 
 trial-2,2026-12-25,veq_adapt,signoff,7.9,0.0,10.8,,0,2207,15637,signoff run --only frozen,timing,power,goals on the kept swap's adaptation: everything passes but goals: leakage_power_mw 1.0347 against 1.03403; power 79.551 mW
 trial-2,2026-12-25,veq_slice,signoff,7.0,0.0,5.3,,0,10993.6,68649,the same on the kept swap's slice: leakage_power_mw 0.14575 against 0.14435 fails; frozen, slack, clocks, power pass
 trial-2,2026-12-25,veq_top,signoff,9.7,0.0,2.5,14,0,5089.44,33312,the same on the kept swap's top: frozen, slack, clocks (22 of 22) pass; power and goals cannot run without the partitions' whole runs under build/signoff
+rel-6,2026-12-25,veq_slice,signoff,7.0,0.0,5.3,,0,10993.6,68649,release 1.3: make signoff on a clean clone of ef4e07d beside the lock with an empty HOME: SIGNOFF OPEN (28 passed; goals open: leakage_power_mw 0.14575 against 0.14435); 12542 cells swapped to RVT; leakage TT/SS/FF 0.1458/0.3212/0.1401 mW; power 75.497 mW
+rel-6,2026-12-25,veq_adapt,signoff,7.9,0.0,10.8,,0,2207,15637,release 1.3: SIGNOFF OPEN (28 passed; goals open: leakage_power_mw 1.0347 against 1.03403); 3192 cells swapped; leakage TT/SS/FF 1.0347/1.0718/1.0334 mW; power 79.552 mW
+rel-6,2026-12-25,veq_top,signoff,9.7,0.0,2.5,14,0,5089.44,33312,release 1.3: the recovered ECO'd top (signoff/veq_top_vt.toml): SIGNOFF OPEN (28 passed; goals open: leakage_power_mw 0.011964 against 0.00784; levels open as the partitions' runs are); 5841 cells swapped; port skew 28.1 ps; clock slew 53.3 ps; flat SS setup +1.8 hold +26.1, FF hold +7.7; every project check passes; make signoff exits 1 on the open levels in 164.5 min

@@ -14,33 +14,37 @@ held at full size, about 300,000 cells, from its first synthesis.
 
 ## Status
 
-Release 1.2 carries the figures of `rel-5`, the `make signoff` run on a
-clean checkout of commit 025de21 placed beside the specification's lock,
-with an empty HOME (see [Release 1.2](#release-12)). It adds sticky clip
-flags to the trim (registers CLIP[0..2] at 0x0040, ID revision 2) as a
-functional ECO of release 1.1's routed top; the slice and the adaptation
-are unchanged. Every level is signed off: the slice, the adaptation and
-the ECO'd top, `veq_top_clip`, each gave `SIGNOFF PASS`, the ECO'd top with
-its lock, frozen, levels and goals checks passing, and every project check,
-flat timing included, passed. The base top still rebuilds to release 1.1's
-layout and is signed off alone by `make signoff-base-top`. Nothing is listed
-as pending in [signoff/pending](signoff/pending) or
-[checks.pending](checks.pending).
+Release 1.3 carries the figures of `rel-6`, the `make signoff` run on a
+clean checkout of commit ef4e07d placed beside the specification's lock,
+with an empty HOME (see [Release 1.3](#release-13)). It swaps cells of
+every level from LVT to RVT where the setup slack allows, on release 1.2's
+routed layouts, with no cell moved and no wire changed; the function is
+that of release 1.2. Each recovered level, `veq_slice_vt`, `veq_adapt_vt`
+and `veq_top_vt`, passed every sign-off check but its leakage goal, which
+the swap missed, so each is `SIGNOFF OPEN`: the misses are listed with
+their figures in [signoff/pending](signoff/pending) and
+[checks.pending](checks.pending), and `make signoff` exits 1 on them. Every
+project check on the recovered levels, flat timing included, passed.
+Release 1.2's levels still rebuild unchanged and keep their own make
+targets; `rel-5` signed them off.
 
 ## Targets and results
 
-Every figure comes from `rel-5` (commit 025de21), with the ECO'd top as the
-top, unless the row names another run. Levels were timed in both modes (functional and scan shift) at
+Every figure comes from `rel-6` (commit ef4e07d), with the recovered levels,
+unless the row names another run; `rel-5` (commit 025de21) is release 1.2
+with the ECO'd top. Levels were timed in both modes (functional and scan shift) at
 SS, TT and FF by the sign-off command; the flat timing is the project's
 `make check-flat-timing`, which `make signoff` runs after the sign-off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| rx_clk, tx_clk | 677.5 ps (1.476 GHz) | sign-off setup / hold: slice +7.4 / +5.7 ps, adaptation +7.2 / +11.0 ps, ECO'd top +10.1 / +2.5 ps (release 1.1's top +16.7 / +2.5 ps in rel-4) | rel-5 |
-| Flat timing across both levels | no negative slack | SS setup +1.5 ps, hold +26.4 ps; FF hold +7.7 ps; shift mode hold +26.4 ps at SS and +7.7 ps at FF | rel-5, `make check-flat-timing` |
-| Clock skew across the partition ports | at most 33.875 ps | 25.7 ps at SS, 17.2 ps at FF in the flat timing | rel-5 |
-| Port skew of the top's port registers | at most 33.875 ps | 28.0 ps at SS (a ring-close register at a scan chain's end), 23.0 ps at TT, 20.5 ps at FF; the gather registers have their own clock branch | rel-5 |
-| Clock slew | at most 60 ps at TT | 53.3 ps at the top, at the read-sample flops of the clip words, which the ECO hung on one existing clock leaf (30.0 ps in rel-4) | rel-5, the top's sign-off |
+| rx_clk, tx_clk | 677.5 ps (1.476 GHz) | sign-off setup / hold: slice +7.0 / +5.3 ps, adaptation +7.9 / +10.8 ps, recovered top +9.7 / +2.5 ps (release 1.2 in rel-5: +7.4 / +5.7, +7.2 / +11.0, +10.1 / +2.5 ps) | rel-6 |
+| Flat timing across both levels | no negative slack, and since release 1.3 no more than 2 ps under rel-5's | SS setup +1.8 ps, hold +26.1 ps; FF hold +7.7 ps; shift mode hold +26.1 ps at SS and +7.7 ps at FF | rel-6, `make check-flat-timing` |
+| Clock skew across the partition ports | at most 33.875 ps | 25.7 ps at SS, 17.2 ps at FF in the flat timing | rel-6 |
+| Port skew of the top's port registers | at most 33.875 ps | 28.1 ps at SS (a ring-close register at a scan chain's end); 28.0 / 23.0 / 20.5 ps at SS / TT / FF in rel-5; the gather registers have their own clock branch | rel-6 |
+| Clock slew | at most 60 ps at TT | 53.3 ps at the top, at the read-sample flops of the clip words, which the ECO hung on one existing clock leaf (30.0 ps in rel-4) | rel-6, the top's sign-off |
+| Threshold-voltage mix, LVT share of the cells with signal pins | none set | slice 14.7%, adaptation 13.4%, top 23.0% (32.9%, 31.0% and 40.5% in release 1.2); the rest RVT, no SLVT | rel-6, `make vt-measure-LEVEL` on the start and the swap's lists |
+| Leakage at TT / SS / FF, sign-off's power check on the workload | the estimate committed before the swap: TT 0.14435, 1.03403 and 0.00784 mW; SS 0.30812, 1.06528 and 0.09188 mW | slice 0.1458 / 0.3212 / 0.1401 mW, adaptation 1.0347 / 1.0718 / 1.0334 mW, top's own cells 0.0120 / 0.1303 / 0.0071 mW; missed at every level, listed (release 1.2: 0.1564 / 0.4199 / 0.1455, 1.0372 / 1.0943 / 1.0347, 0.0181 / 0.1874 / 0.0103 mW) | rel-6; release 1.2's from power runs of its layouts |
 | Decision outputs (`dec_data`, `dec_valid`) | 270 ps of output delay against `fec_clk` at its pin | met: setup +18.8 ps at SS (`dec_data[26]`), hold +28.7 ps at FF | rel-5, the top's sign-off |
 | Transmit ports (`tx_in_*` in, `tx_out_*` out) | 300 ps of input and of output delay on `tx_clk` | met: inputs +58.6 ps setup at SS, +2.5 ps hold at FF (`tx_in_data[96]`); outputs +51.9 ps setup at SS (`tx_out_data[4]`), +63.1 ps hold at FF | rel-5, the top's sign-off |
 | AHB-Lite ports, both ways | 1.0 ns of input and of output delay on `hclk` | met: inputs +467.3 ps setup at SS (`ahb_hsel`), +14.6 ps hold at FF; outputs +491.0 ps setup at SS (`ahb_hreadyout`), +102.7 ps hold at FF | rel-5, the top's sign-off |
@@ -50,18 +54,18 @@ SS, TT and FF by the sign-off command; the flat timing is the project's
 | ADC pins to decisions | at most 16 cycles | 15 | rel-5, bench workload |
 | Transmit feedthrough | exactly 3 cycles | 3 in simulation; 145 of 145 bits pass three one-cycle stages in timing | rel-5, bench workload and flat timing |
 | Ring hop from slice to slice | register to register in one cycle, no logic between | all 240 bits of each of the four hops run register to register with only buffers between (up to 3 on the top's wire, up to 4 in the two slices) and the one inverter behind each register's QN; timed in one cycle, setup +113.5 ps at SS, hold +9.5 ps at FF | rel-5, `make check-slice-handoff`; slacks from the flat timing of rel-3's layout, whose ring wires and clocks rel-4 and the ECO keep |
-| Coverage | 90% of lines and branches | slice 100% / 100%, adaptation 99.0% / 98.8%, ECO'd top 98.9% / 98.3% | rel-5 |
-| Mutants caught | at least 85% of all, 70% of control mutants | all / control: slice 100% / 100%, adaptation 100% / 95% (97 survives), ECO'd top 96.7% / 95% (17 and 91 survive) | rel-5 |
-| SLVT share | at most 25% of cells | 0% | rel-5, `make check-slvt` |
+| Coverage | 90% of lines and branches | slice 100% / 100%, adaptation 99.0% / 98.8%, top 98.9% / 98.3% | rel-6 |
+| Mutants caught | at least 85% of all, 70% of control mutants | all / control: slice 100% / 100%, adaptation 100% / 95% (97 survives), top 96.7% / 95% (17 and 91 survive; the same in two runs of the ECO'd top's mutants alone) | rel-6 |
+| SLVT share | at most 25% of cells | 0% | rel-6, `make check-slvt` |
 | Master banks | eight at every SPAN, 12 SRAMs in the block | eight banks, 12 SRAMs | synthesis at c1cc218 |
 | Outline | 146,520 to 146,521 µm² | 498.776 x 293.760 um (146,520 µm², 1.70:1) | `flow/floorplan.py` |
 | Start utilization of the partitions | 62% of the core | slice 61.8%, adaptation 61.3% | rel-4, floorplan and `make check-floorplan` |
 | Channel widths | 12 um, none wider | middle 11.88, beside the adaptation 11.66 and 11.66, beside the ADC halo 11.72 (west) and 11.45 (east) um | rel-3, `make check-floorplan` on the placed top; rel-4's floorplan gives 11.71 and 11.46 um beside the ADC, and its check passes |
 | Placed cells, all levels | about 300,000 | 323,545: four slices of 68,649, the adaptation 15,637 and the ECO'd top 33,312, without macros and the ADC | rel-5, final layouts |
 | Routing | partitions M1-M6, top M1-M7 | held; 0 router violations at every level, the ECO's reroute included | rel-5 |
-| Static IR drop | 1.5% top, 0.5% a partition | top 1.01% VDD / 1.14% VSS, slice 0.25%, adaptation 0.46% | rel-5 |
-| Power at TT on the workload | none set | block 528.0 mW: each slice 75.9, adaptation 79.6, top's own cells 39.6, ADC 105 (its stated figure); estimates where the memories' Liberty views give their power | rel-5 |
-| Sign-off | SIGNOFF PASS at every level | slice, adaptation and ECO'd top `SIGNOFF PASS`; `make signoff` ends with a verdict line per level and check, and exits 0 | rel-5 |
+| Static IR drop | 1.5% top, 0.5% a partition | top 1.14% (VSS), slice 0.25%, adaptation 0.46% | rel-6 |
+| Power at TT on the workload | none set, and since release 1.3 not above release 1.2's | block 525.9 mW: each slice 75.5, adaptation 79.6, top's own cells 39.4, ADC 105 (its stated figure); estimates where the memories' Liberty views give their power (528.0 mW in rel-5) | rel-6 |
+| Sign-off | SIGNOFF PASS at every level | recovered slice, adaptation and top `SIGNOFF OPEN`: every check passes but the leakage goals, which are listed (and the top's levels check, open with them); `make signoff` ends with a verdict line per level and check, and exits 1 on them. Release 1.2's levels `SIGNOFF PASS` in rel-5 | rel-6 |
 
 The memories (the slice's capture RAM and the adaptation's eight bank
 register files) are abstract models: their power is what their Liberty views
@@ -106,8 +110,12 @@ the project's sign-off. Only `SIGNOFF PASS` from it counts as signed off.
 It installs pytest and runs `make ci`: the model's tests, the lock of the
 specification's limits, the unit benches, the testbench and function checks
 of each level, synthesis and equivalence, the layout of every level at full
-size, early sign-off on every placed level, and the floorplan and flow
-checks. It ends with a line `N passed, N failed`.
+size, the release 1.2 ECO, the release 1.3 recovery of every level with the
+design and bench checks of its configurations and the own checks on the
+recovered levels, early sign-off on every placed level, and the floorplan
+and flow checks. It ends with a line `N passed, N failed`. CI makes no
+sign-off run or power run, so its hand-off package leaves out the release
+checks and the leakage columns, and says so.
 
 ## Make targets
 
@@ -119,13 +127,18 @@ checks. It ends with a line `N passed, N failed`.
 | `make equiv-LEVEL` | prove the level's netlist equal to its RTL |
 | `make function-LEVEL` | testbench and function checks of the sign-off command |
 | `make check-reset`, `check-slvt`, `check-flat-timing`, `check-scan`, `check-scan-chains`, `check-routing-layers`, `check-floorplan`, `check-power-sources`, `check-pin-feeds`, `check-slice-handoff`, `check-table`, `check-handoff` | the project's own checks |
-| `make handoff` | the integration package and its check, with the ECO'd top (`HANDOFF_TOP=base`: release 1.1's top) |
+| `make handoff` | the integration package and its check, with release 1.3's recovered levels (`HANDOFF_RELEASE=1.2`: release 1.2's, and with `HANDOFF_TOP=base` release 1.1's top) |
 | `make eco-views` | the ECO'd top's abstract, timing views and GDS for the package |
 | `make eco-layout` | the release 1.2 ECO: patched copy of the sources, its synthesis, the cone patch and the ECO stage on the routed top (layout variant `clip`) |
 | `make eco-function`, `make eco-model`, `make eco-signoff` | the ECO's bench and design checks, its model's tests, and its whole sign-off |
 | `make signoff-base-top` | sign-off of the base top alone, as release 1.1 signed it off |
+| `make vt-start-check`, `make vt-measure-LEVEL` | the recovery's start held to release 1.2's final DEFs, and each cell's flavour, slack at SS and hold at FF with the estimate |
+| `make vt-swap-LEVEL`, `make vt-views-LEVEL`, `make vt-layout` | the release 1.3 threshold-voltage swap of a level (layout variant `vt`), its views, and all three in order |
+| `make vt-power-NAME-CORNER`, `make vt-power-table` | sign-off's power check of a level at TT, SS or FF, and the leakage table with its bounds at SS |
+| `make vt-function-LEVEL`, `make vt-map-LEVEL` | design and bench checks of a recovered level's configuration, and its picture by flavour |
+| `make CHECK TOP_VARIANT=vt PARTITION_VARIANT=vt` | a project check on the recovered levels |
 | `make CHECK TOP_VARIANT=clip` | a project check on the ECO'd top in place of the base top |
-| `make signoff` | every level from a clean checkout to GDS, the ECO, then the whole sign-off of the slice, the adaptation and the ECO'd top |
+| `make signoff` | every level from a clean checkout to GDS, the ECO and the recovery, then the whole sign-off of the recovered slice, adaptation and top, their leakage at SS and FF, and the project's checks on them |
 | `make ci` | the CI steps |
 
 ## What is closed and what is open
@@ -135,7 +148,9 @@ commit c1cc218, which builds all eight master banks and takes MU when a pass
 starts. The die outline is derived from the measured partition areas in the
 specification (section Outline) and is unchanged. Since release 1.1 the
 base RTL and bench are locked; release 1.2 changes the top by a patch and a
-functional ECO of its routed layout. Closed, in the layouts of `rel-5`:
+functional ECO of its routed layout, and release 1.3 recovers leakage on the
+routed layouts of every level without changing the function. Closed, in
+the layouts of `rel-6`:
 
 - the specification, the interface, the reference model and its vectors;
 - the RTL of every level, its unit benches and the top-level testbench, whose
@@ -148,7 +163,11 @@ functional ECO of its routed layout. Closed, in the layouts of `rel-5`:
   size for every level, with no router violation;
 - the clip-flag ECO of the top, signed off with its frozen table against
   the base top's layout and its size goals;
-- whole sign-off of every level (`SIGNOFF PASS`), the top's port registers
+- the threshold-voltage recovery of every level, each with its frozen table
+  against release 1.2's final DEF (nothing moved, nothing rerouted), every
+  slack within 2 ps of release 1.2's and power not above it;
+- whole sign-off of every level, `SIGNOFF PASS` but for the recovery's
+  listed leakage goals (`SIGNOFF OPEN`), the top's port registers
   on a clock branch of their own ([runs/clock-branch.rst](runs/clock-branch.rst)),
   and the flow's clock arrivals measured as sign-off measures them
   ([runs/clock-arrivals.rst](runs/clock-arrivals.rst));
@@ -179,18 +198,33 @@ since reads of one word are an even number of cycles apart.
 
 Open, and known weaknesses:
 
+- every level misses its leakage goal of release 1.3: the estimate, made
+  before the first swap run, counted the cells with 40 ps of setup slack at
+  SS, and the swap keeps fewer (12,542, 3,192 and 5,841 against 15,004,
+  3,613 and 10,392), because paths of mostly LVT cells lose more than the
+  30 ps allowed, and the top holds the logic around its port registers
+  after a trial sign-off failed there; the misses are listed with their
+  figures, and the levels are `SIGNOFF OPEN`;
+- the partitions cannot halve their leakage by any swap: the memories give
+  82% (slice) and 99% (adaptation) of it at TT;
+- the kit's high-threshold (SRAM) flavour is timed by sign-off but not used:
+  the layout flow's platform set-up has no library list for it;
 - no metal fill beyond the fill cells is drawn (doc/integration.rst says what
   the chip must add);
 - the port skew at SS has 5.9 ps left, at a ring-close register at the end of
   a scan chain in the west strip, which no change has touched;
-- the ECO'd top's flat timing at SS has 1.5 ps of setup left (a clip flag's
-  clear path from the register crossing), and its clock slew at TT 6.7 ps
-  (the 32 read-sample flops of the clip words on one existing leaf);
+- the ECO'd top's flat timing at SS has 1.8 ps of setup left after the
+  recovery (1.5 ps in release 1.2, a clip flag's clear path from the register
+  crossing), and its clock slew at TT 6.7 ps (the 32 read-sample flops of the
+  clip words on one existing leaf);
+- the layout tool reads the slice's worst shift path (to `scan_out[0]`)
+  8 ps lower after the swap with no swapped cell on it, since its budget
+  counts from a reference register picked near the mean clock arrival;
+  sign-off's shift slack of the slice did not fall;
 - the ECO's size goal (at most 1,390 cells added) was set after an earlier
   ECO run, not before any run as the plan's estimate of 600 cells was;
 - the patched bench's twelve runs take about 158 s together, against the
   40 s that the sign-off advises;
-- `check-handoff` does not read the package's `release.tsv`;
 - the flow reads the strips' clock arrivals about 5 ps earlier than sign-off,
   on the long clock wires into the strips, and the constraints' mean arrival
   inside the layout tool still leaves out the falling-edge capture flops, so
@@ -204,6 +238,95 @@ Open, and known weaknesses:
 
 The integration package is built by `make handoff` into build/handoff and
 checked by `make check-handoff`; see [doc/integration.rst](doc/integration.rst).
+
+## Release 1.3
+
+Release 1.3 is commit ef4e07d, made by the release run `rel-6`: `make
+signoff` on a clean checkout with the specification's lock beside it and an
+empty HOME, which rebuilt release 1.2's three layouts (their final DEFs equal
+`rel-5`'s by sha256, as `make vt-start-check` requires), recovered them and
+signed off the recovered levels ([runs/release-5.rst](runs/release-5.rst)).
+Each level's only miss is its leakage goal, an estimate that the swap fell
+short of; those misses are listed in [signoff/pending](signoff/pending) and
+[checks.pending](checks.pending) with their figures, so the levels are
+`SIGNOFF OPEN`. The hand-off package was made from that run by
+`make -j4 handoff HANDOFF_RUN=rel-6`, and its check passed. Later commits add the flavour pictures' script, let `check-handoff` take
+a run that is open, and change documents and run records.
+
+What changed since 1.2: on release 1.2's routed layouts, cells are swapped
+from LVT to the RVT cell of the same footprint where the setup slack at SS
+allows, with no cell moved and no wire changed
+([recovery.mk](recovery.mk), `flow/hooks/vt_swap.tcl`). The base RTL and
+bench, the clip patch and release 1.2's flow are unchanged and locked, and
+make still rebuilds release 1.2's layouts and signs each off by its own
+target. The recovery, its measurements, the estimate and every try are in
+[runs/recovery.rst](runs/recovery.rst); its plan was reviewed before the
+configurations were committed (rows R6-01 to R6-11 of
+doc/design_review.rst).
+
+- Held, never swapped: the clock network and clock gates, the port cones
+  (the port and ring registers among them), the synchronizers, registers
+  with less than 15 ps of hold slack at FF, and at the top the cones at the
+  partitions' and the ADC's pins (the ADC's capture registers among them)
+  with the logic into and out of all these registers.
+- Guard band: every swapped cell keeps 10 ps of setup slack at SS in the
+  layout tool's timing, which reads less slack than sign-off at every level;
+  swaps on shift-mode paths under the start's worst go back.
+- Order: the partitions from their final layouts, their views (one corner a
+  session), then the top from the ECO'd top, timed with those views.
+- Configurations: [signoff/veq_slice_vt.toml](signoff/veq_slice_vt.toml),
+  [signoff/veq_adapt_vt.toml](signoff/veq_adapt_vt.toml) and
+  [signoff/veq_top_vt.toml](signoff/veq_top_vt.toml), each with its level's
+  locked limits and release 1.2's synthesized netlist, a frozen table
+  against `rel-5`'s final DEF (logic, placement, pins, pin order, outline,
+  clock tree, no exception), and goals: no cell moved, no net rerouted,
+  leakage and power within the estimate committed before the first swap
+  run, every worst slack within 2 ps of release 1.2's, port skew within
+  2 ps.
+
+The pictures show each level's cells by flavour: swapped to RVT green, LVT
+kept red, RVT from the start grey, macros dark. They are written by
+`make vt-map-LEVEL` (`scripts/vt_map.py`) from `rel-6`'s final DEFs.
+
+![The recovered slice](doc/images/veq_slice_vt.png)
+![The recovered adaptation](doc/images/veq_adapt_vt.png)
+![The recovered top](doc/images/veq_top_vt.png)
+
+Figures of `rel-6` beside release 1.2's (`rel-5`, and for leakage the power
+runs of the same layouts):
+
+| Figure | Slice | Adaptation | Top |
+|---|---|---|---|
+| Cells swapped to RVT | 12,542 | 3,192 (544 tie cells) | 5,841 |
+| LVT share, before / after | 32.9% / 14.7% | 31.0% / 13.4% | 40.5% / 23.0% |
+| Leakage at TT, mW | 0.1564 / 0.1458 | 1.0372 / 1.0347 | 0.0181 / 0.0120 |
+| Leakage at SS, mW | 0.4199 / 0.3212 | 1.0943 / 1.0718 | 0.1874 / 0.1303 |
+| Leakage at FF, mW | 0.1455 / 0.1401 | 1.0347 / 1.0334 | 0.0103 / 0.0071 |
+| Cells' own leakage at TT | -39% | -41% | -34% |
+| Leakage goal at TT (set before the swap) | 0.14435, missed | 1.03403, missed | 0.00784, missed |
+| Power at TT, mW | 75.948 / 75.497 | 79.577 / 79.552 | 528.036 / 525.917 (block) |
+| Setup / hold, worst, ps | +7.43 / +5.68 to +7.02 / +5.33 | +7.20 / +11.01 to +7.93 / +10.85 | +10.14 / +2.53 to +9.73 / +2.53 |
+| Port skew at SS, ps (limit 33.875) | 11.72 to 11.67 | 7.59 to 7.59 | 28.08 to 28.14 |
+| Clock slew at TT, ps (limit 60) | 26.7 | 27.7 | 53.3 |
+| Frozen against rel-5's final DEF | 6 of 6, no exception; 0 moved, 0 rerouted | the same | the same |
+| Sign-off verdict | SIGNOFF OPEN (goals) | SIGNOFF OPEN (goals) | SIGNOFF OPEN (levels, goals) |
+
+Every worst slack of every mode and corner stays within 2 ps of release
+1.2's, as the goals require; flat timing gives setup +1.8 ps and hold
++26.1 ps at SS and hold +7.7 ps at FF (+1.5, +26.4 and +7.7 ps in `rel-5`).
+The memories give 82% (slice) and 99% (adaptation) of the partitions'
+leakage at TT, and no swap touches them. The kit's SRAM flavour, one step
+above RVT, is timed by sign-off (a trial with one cell) but not used in this
+release. The ECO'd top's mutants were run twice on the working build with
+the same result (96.7% / 95%, 17 and 91 survive), after the make steps that
+rebuild a folder came to build it beside its place and rename it in.
+
+`make signoff` signs off the recovered levels; `make eco-signoff` and
+`make signoff-base-top` sign off release 1.2's and 1.1's tops, and the
+partitions' own configurations release 1.2's partitions. CI runs each
+level's recovery, the recovered configurations' `signoff run --only
+lock,design,bench`, the project's own checks on the recovered levels and
+the hand-off package of release 1.3.
 
 ## Release 1.2
 
