@@ -40,11 +40,14 @@ for level in veq_top veq_slice veq_adapt; do
 done
 step eco-function make eco-function &
 
-# Design and bench checks of the release 1.3 configurations, after the
-# release 1.2 ones have started
-for level in veq_slice veq_adapt veq_top; do
-  step vt-function-$level make vt-function-$level &
-done
+# Design and bench checks of the release 1.3 configurations, one at a time
+# beside the release 1.2 ones: seven bench builds at once ran the machine
+# out of memory
+(
+  for level in veq_adapt veq_slice veq_top; do
+    step vt-function-$level make vt-function-$level
+  done
+) &
 
 # Synthesis and equivalence of the partitions
 step synth-veq_slice make synth-veq_slice
