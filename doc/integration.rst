@@ -334,8 +334,8 @@ straps above it inside the block.
      - 113.6
      - ``rel-6``
    * - top's own cells
-     - 39.4 (39.6 in release 1.2)
-     - 56.3
+     - 39.3 (39.6 in release 1.2)
+     - 56.1
      - ``rel-6``
    * - ADC
      - 105

@@ -166,6 +166,15 @@ with ``TOP_VARIANT=vt PARTITION_VARIANT=vt``, beside ``rel-5``:
      - 104.94 / 160.31 ps
      - 104.94 / 160.31 ps
 
+The hand-off package was made on the release checkout after it was moved
+to commit 9e72f01, which adds only the records of this run and lets
+``check-handoff`` take an open run: ``make -j4 handoff HANDOFF_RUN=rel-6``
+took 7.9 minutes, and its check passed, naming each level's run as open
+(goals; the top's levels too) and finding the packed GDS and DEF of every
+level to be the signed ones by sha256. Its ``release.tsv`` names release
+1.3, run ``rel-6``, commit 9e72f01 and the recovered top, and its power
+table gives leakage at TT, SS and FF for each level.
+
 Not run in ``rel-6``: the release 1.2 levels' own sign-offs (``make
 eco-signoff`` and the partitions' configurations), whose layouts it rebuilt
 unchanged, and the power runs of the start at TT, SS and FF, which were run

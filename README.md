@@ -64,7 +64,7 @@ SS, TT and FF by the sign-off command; the flat timing is the project's
 | Placed cells, all levels | about 300,000 | 323,545: four slices of 68,649, the adaptation 15,637 and the ECO'd top 33,312, without macros and the ADC | rel-5, final layouts |
 | Routing | partitions M1-M6, top M1-M7 | held; 0 router violations at every level, the ECO's reroute included | rel-5 |
 | Static IR drop | 1.5% top, 0.5% a partition | top 1.14% (VSS), slice 0.25%, adaptation 0.46% | rel-6 |
-| Power at TT on the workload | none set, and since release 1.3 not above release 1.2's | block 525.9 mW: each slice 75.5, adaptation 79.6, top's own cells 39.4, ADC 105 (its stated figure); estimates where the memories' Liberty views give their power (528.0 mW in rel-5) | rel-6 |
+| Power at TT on the workload | none set, and since release 1.3 not above release 1.2's | block 525.9 mW: each slice 75.5, adaptation 79.6, top's own cells 39.3, ADC 105 (its stated figure); estimates where the memories' Liberty views give their power (528.0 mW in rel-5) | rel-6 |
 | Sign-off | SIGNOFF PASS at every level | recovered slice, adaptation and top `SIGNOFF OPEN`: every check passes but the leakage goals, which are listed (and the top's levels check, open with them); `make signoff` ends with a verdict line per level and check, and exits 1 on them. Release 1.2's levels `SIGNOFF PASS` in rel-5 | rel-6 |
 
 The memories (the slice's capture RAM and the adaptation's eight bank
