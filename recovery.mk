@@ -141,7 +141,10 @@ $(addprefix vt-swap-,$(VT_LEVELS)): vt-swap-%:
 		VT_SPEF=$(call vt_start_results,$*)/6_final.spef VT_SHIFT_START=$(call vt_work,$*)/start_shift_slack.txt) &&) true
 	cp $(call vt_results,$*)/6_0_start.sdc $(call vt_results,$*)/6_1_fill.sdc
 	cp $(call vt_results,$*)/6_1_fill.sdc $(call vt_results,$*)/6_final.sdc
-	$(call vt_layout_make,$*,do-6_report do-gds)
+	@# The report and the GDS one after the other: under a parallel make the
+	@# flow would start the GDS merge before the final DEF is written
+	$(call vt_layout_make,$*,do-6_report)
+	$(call vt_layout_make,$*,do-gds)
 	$(if $(filter $*,$(PARTITIONS)),$(PYTHON) scripts/gds_level_vias.py $(call vt_results,$*)/6_final.gds --level $*)
 
 # Views of a recovered level, one corner a session, written beside the
