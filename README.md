@@ -251,7 +251,9 @@ short of; those misses are listed in [signoff/pending](signoff/pending) and
 [checks.pending](checks.pending) with their figures, so the levels are
 `SIGNOFF OPEN`. The hand-off package was made from that run by
 `make -j4 handoff HANDOFF_RUN=rel-6`, and its check passed. Later commits add the flavour pictures' script, let `check-handoff` take
-a run that is open, and change documents and run records.
+a run that is open, fix two faults that only CI's parallel runs show (its
+bench checks ran out of memory side by side, and `make -j2 vt-layout` merged
+a GDS before its DEF was written), and change documents and run records.
 
 What changed since 1.2: on release 1.2's routed layouts, cells are swapped
 from LVT to the RVT cell of the same footprint where the setup slack at SS
