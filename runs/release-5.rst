@@ -179,3 +179,10 @@ Not run in ``rel-6``: the release 1.2 levels' own sign-offs (``make
 eco-signoff`` and the partitions' configurations), whose layouts it rebuilt
 unchanged, and the power runs of the start at TT, SS and FF, which were run
 on the same layouts in the working build.
+
+A CI dry run of commit 3a8e6c3 on a clean clone with an empty HOME
+(``bash .ci/run``) passed 61 of 61 steps in 33.2 minutes, against the 40
+that CI allows. Two earlier dry runs failed and led to fixes: seven bench
+builds side by side ran out of memory, and ``make -j2 vt-layout`` merged the
+adaptation's GDS before its final DEF was written; neither touched the
+release run, which runs those steps one at a time.
