@@ -42,9 +42,10 @@ That value is the common multiple of the M5 and M7 track pitches (0.048 um and
 the top.
 
 No signal may be routed over the macro below M8. The LEF therefore obstructs M1
-to M7 over the whole outline, except a band 0.64 um deep along the north edge
-on M5 and M6. That band holds the pins, and lets the router land a via on a pin
-or continue a pin's M5 track to the north.
+to M7 over the whole outline, and leaves only the pin shapes free on M5: beside
+and between the pins the M5 blockage reaches the north edge. A pin is reached
+along its own M5 track from the north, and the via to the next layer lies
+outside the outline.
 
 Pins
 ====

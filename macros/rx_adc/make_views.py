@@ -17,7 +17,6 @@ TRACK_OFFSET = 0.012
 PIN_TRACKS = 5
 PIN_WIDTH = 0.024
 PIN_LENGTH = 0.480
-PIN_BAND = 0.640
 
 # Supply strips on M7
 STRIP_LAYER = "M7"
@@ -139,11 +138,19 @@ def lef_text():
                          f"{um(x + STRIP_WIDTH / 2)} {um(STRIP_TOP)} ;")
         lines += ["    END", f"  END {net}"]
 
-    # Block every routing layer below M8, with a band on M5 and M6 for pin access
+    # Block every routing layer below M8 over the whole outline, but for the
+    # pin shapes on M5: between and beside the pins the M5 blockage reaches the
+    # north edge, so a pin is reached only along its own track from the north
     lines.append("  OBS")
     for layer in ("M1", "M2", "M3", "M4", "M5", "M6", "M7"):
-        top = HEIGHT - PIN_BAND if layer in ("M5", "M6") else HEIGHT
-        lines += [f"    LAYER {layer} ;", f"      RECT 0.000 0.000 {um(WIDTH)} {um(top)} ;"]
+        lines.append(f"    LAYER {layer} ;")
+        if layer != PIN_LAYER:
+            lines.append(f"      RECT 0.000 0.000 {um(WIDTH)} {um(HEIGHT)} ;")
+            continue
+        lines.append(f"      RECT 0.000 0.000 {um(WIDTH)} {um(HEIGHT - PIN_LENGTH)} ;")
+        edges = [0.0] + [edge for x in centres for edge in (x - PIN_WIDTH / 2, x + PIN_WIDTH / 2)] + [WIDTH]
+        for left, right in zip(edges[0::2], edges[1::2]):
+            lines.append(f"      RECT {um(left)} {um(HEIGHT - PIN_LENGTH)} {um(right)} {um(HEIGHT)} ;")
     lines += ["  END", "END rx_adc", "", "END LIBRARY", ""]
     return "\n".join(lines)
 
