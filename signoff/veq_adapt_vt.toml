@@ -51,7 +51,7 @@ reason = "the chains are stitched after placement, and until then scan_out is ti
 
 [[allow]]
 what = "unread_input"
-names = ["cfg_wdata"]
+names = ["cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "masters, thresholds and levels are at most 24 bits wide, so bits 31:24 of a register write carry nothing here; the top sends the whole AHB word"
 
 # The swap keeps release 1.2's layout: every cell where it was, every wire,
