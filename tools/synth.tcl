@@ -8,8 +8,15 @@ file mkdir $work
 puts "synth: $level into $out"
 
 # Find the RTL files in the level's design description, or fall back to the
-# package and the level's own file, with rtl/ searched for the rest
+# package and the level's own file, with rtl/ searched for the rest. A level
+# built from patched sources names its own description in SYNTH_DESIGN.
 set design designs/$level.json
+if {[info exists env(SYNTH_DESIGN)] && $env(SYNTH_DESIGN) ne ""} {
+  set design $env(SYNTH_DESIGN)
+  if {![file exists $design]} {
+    error "synth: no design description $design"
+  }
+}
 set files {}
 if {[file exists $design]} {
   set channel [open $design]

@@ -47,7 +47,10 @@ def liberty_files():
 
 
 def rtl_files(level):
-    design = f"designs/{level}.json"
+    # A level built from patched sources names its own description
+    design = os.environ.get("EQUIV_DESIGN") or f"designs/{level}.json"
+    if os.environ.get("EQUIV_DESIGN") and not os.path.exists(design):
+        sys.exit(f"prove: no design description {design}")
     if os.path.exists(design):
         with open(design) as handle:
             files = json.load(handle)["files"]
