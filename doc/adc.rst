@@ -36,10 +36,10 @@ placed centred on the south edge of the die in orientation R0, so its pins face
 north toward the front end. The floorplan keeps a placement halo of 10 um on
 the west, south and east sides and 3 um on the north (pin) side.
 
-Place the macro's origin at a multiple of 0.192 um in x from the die origin.
-That value is the common multiple of the M5 and M7 track pitches (0.048 um and
-0.064 um), so every pin and every supply strip then lies on a routing track of
-the top.
+The block places the macro's origin at x = 179.424 um, a multiple of the M5
+track pitch (0.048 um), so every pin lies on an M5 track of the top. It is not
+a multiple of the M7 pitch (0.064 um), so the supply strips lie half an M7
+pitch (0.032 um) off the top's M7 tracks.
 
 No signal may be routed over the macro below M8. The LEF therefore obstructs M1
 to M7 over the whole outline, and leaves only the pin shapes free on M5: beside

@@ -496,7 +496,7 @@ supply pins. So the M8 straps of the two rails lie a quarter pitch either side
 of the ADC's middle row (M8 offset 4.4 um, M9 offset 2 um). The via arrays
 between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 one
 of 0.114 um, because the default arrays break the kit's via spacing. M8 and M9
-get the extraction rules' resistance (8.4 and 8.9 mΩ/µm), which the platform
+get the extraction rules' resistance (8.4 and 8.9 Ω/µm), which the platform
 leaves out.
 
 Partition supply pins

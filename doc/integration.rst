@@ -287,7 +287,7 @@ clocks running:
      - Clocks that must run
      - First transfer after release
    * - ``rx_rst_n``
-     - 6 ns (nine ``rx_clk`` and three ``hclk`` cycles)
+     - 6.1 ns, the longer of three ``hclk`` cycles and nine ``rx_clk`` cycles
      - ``rx_clk`` (the ADC's ``clk_div``) and ``hclk``
      - ``dec_valid`` rises with the first block that enters the front end
    * - ``tx_rst_n``

@@ -360,8 +360,9 @@ Transfers and responses
    * - IDLE or BUSY transfer, or ``ahb_hsel`` low
      - OKAY with no wait state
    * - ``ahb_hsize`` other than word, or ``ahb_haddr[1:0]`` not zero
-     - ERROR, without crossing
-   * - address that names no register, write to ID, STATUS or CAPTURE
+     - ERROR at once, in the first cycle of the data phase, without crossing
+   * - address that names no register, write to ID, STATUS, PASS_COUNT or
+       CAPTURE
      - ERROR
    * - TAP or PAIR access while PASS_BUSY, LOAD_BUSY or CLEARING
      - ERROR, nothing changes
@@ -375,8 +376,9 @@ Transfers and responses
    * - any other access
      - OKAY, after wait states for the crossing
 
-ERROR is the two-cycle response of AHB-Lite: ``ahb_hresp`` high with
-``ahb_hreadyout`` low, then both high. Write data is taken in the data phase.
+At the rated clocks every access that crosses ends, OKAY or ERROR, after at
+most 20 wait states. ERROR is the two-cycle response of AHB-Lite:
+``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high. Write data is taken in the data phase.
 Bursts are accepted as a sequence of single transfers. ``ahb_hburst`` and
 ``ahb_hprot`` are not used.
 
@@ -399,10 +401,11 @@ synchronizer's resolution window of an edge, the effect comes one edge later.
      - First traffic after the release
      - First register access after the release
    * - ``rx_rst_n``
-     - 6.1 ns (the longer of 6 ns and nine rx_clk cycles)
+     - 6.1 ns, the longer of three hclk cycles and nine rx_clk cycles
      - ``dec_valid`` rises with the block launched at edge 2 of rx_clk
-     - ERROR until the rx half of the crossing is ready again, a few hclk
-       cycles later. TAP and PAIR accesses also end with ERROR while CLEARING
+     - ERROR until the rx half of the crossing is ready again, and an access
+       whose address phase is at the fifth rising edge of hclk after the
+       release, or later, is served. TAP and PAIR accesses also end with ERROR while CLEARING
        is set, for 32 rx_clk cycles.
    * - ``tx_rst_n``
      - three tx_clk cycles
@@ -438,7 +441,8 @@ Where requests meet
    * - load request while a pass runs
      - the load waits until the pass ends
    * - several requests pending at once
-     - they start in the order capture, pass, load
+     - they start in the order in which they were requested, and requests
+       set by one CTRL write in the order capture, pass, load
    * - capture request while a capture runs
      - the request stays pending and starts when the capture ends
    * - MU write while a pass runs

@@ -536,6 +536,8 @@ Broadcast
 
 The broadcast sends every live value (E, C, THR, LVL and every Q) on
 ``upd_*``, two entries a cycle, each entry with its own index and valid bit.
+A broadcast sends 16 ceil(P/2) + 10 beats (58 at SPAN 4), one a cycle, but
+for the cycles that carry a host THR or LVL write.
 
 .. list-table::
    :header-rows: 1
@@ -573,8 +575,11 @@ Scheduling
 ----------
 
 The host starts work by writing CTRL. Each of its three bits (CAP_START,
-PASS_START, LOAD) sets a pending request. A request starts when its resources
-are free, in the order capture, pass, load where several are pending:
+PASS_START, LOAD) sets a pending request. Pending requests start in the order
+in which they were requested, and requests set by one CTRL write in the order
+capture, pass, load. A repeated request of a kind that is already pending
+keeps its place. A request starts when no earlier pending request of another
+kind waits and its resources are free:
 
 * a capture starts when no pass or load is running;
 * a pass starts when no capture is busy and no load is running, so it always
@@ -584,8 +589,11 @@ are free, in the order capture, pass, load where several are pending:
 * no pass or load starts while a host register access is being served, so
   the host and the adaptation never meet on a bank or capture RAM.
 
-A request never overtakes an earlier pending one of another kind. A pass
-takes MU_LIN and MU_PAIR once, in the cycle in which it starts, and trains
+A request never overtakes an earlier pending one of another kind. A request
+that waits for nothing starts at rx_clk edge T+5, where T is the edge at
+which the rx half takes the CTRL write, and STATUS shows it from that edge.
+A capture that starts at edge S holds in word w the block launched at edge
+S-10+w. A pass takes MU_LIN and MU_PAIR once, in the cycle in which it starts, and trains
 every position with them. A write to MU during a pass takes effect from the
 next pass.
 
@@ -658,7 +666,7 @@ first cycle after it rises.
      - Clears
      - First transfer accepted
    * - rx_rst_n
-     - 6 ns (three hclk cycles, nine rx_clk cycles)
+     - 6.1 ns, the longer of three hclk cycles and nine rx_clk cycles
      - front end, trim registers, valid pipeline, gather, slices' live tables
        and capture control, adaptation (masters, banks by clearing, requests,
        THR, LVL, MU), the rx half of the register crossing
@@ -692,8 +700,10 @@ that have no reset and change only when a request is served. Only the
 handshake flags are reset.
 
 1. The hclk half accepts a transfer, inserts wait states (``ahb_hreadyout``
-   low), and launches the request by raising ``req``. A write launches in the
-   data phase, when the write data is known.
+   low), and launches the request by raising ``req``. A read or a write
+   launches at the rising edge of hclk that ends the first cycle of its data
+   phase, or, while the previous request's acknowledge is still seen high, at
+   the first edge after it is seen low.
 2. The rx half sees ``req`` through ``veq_sync``, serves the access once (a
    top register in two cycles, or the adaptation through ``cfg_*``), stores the
    read data and error flag, and raises ``ack``, but only if ``req`` stayed
