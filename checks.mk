@@ -156,13 +156,15 @@ checks-selftest: check-reset-selftest check-slvt-selftest check-flat-timing-self
 
 CHECK_ROUTING_LAYERS = $(PYTHON) scripts/check_routing_layers.py
 KIT_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+ADC_LEF = macros/rx_adc/rx_adc.lef
 ROUTED_DEF.veq_top ?= $(call final_def,veq_top)
 ROUTED_DEF.veq_slice ?= $(call final_def,veq_slice)
 ROUTED_DEF.veq_adapt ?= $(call final_def,veq_adapt)
 
 .PHONY: check-routing-layers check-routing-layers-selftest
 check-routing-layers:
-	$(CHECK_ROUTING_LAYERS) --tech-lef $(KIT_TECH_LEF) $(foreach level,$(LEVELS),--level $(level) $(ROUTED_DEF.$(level)))
+	$(CHECK_ROUTING_LAYERS) --tech-lef $(KIT_TECH_LEF) --macro-lef $(ADC_LEF) \
+		$(foreach level,$(LEVELS),--level $(level) $(ROUTED_DEF.$(level)))
 
 check-routing-layers-selftest:
 	@echo "check-routing-layers-selftest: a slice net on M7 must fail"
@@ -173,6 +175,17 @@ check-routing-layers-selftest:
 	@grep "FAIL veq_slice 3 signal shapes above M6 on 1 nets" $(CHECKS_DIR)/routing_layers_selftest.log || \
 		{ cat $(CHECKS_DIR)/routing_layers_selftest.log; echo "check-routing-layers-selftest: FAIL, the M7 wire was not reported"; exit 1; }
 	@echo "check-routing-layers-selftest: PASS, the bad case failed"
+	@echo "check-routing-layers-selftest: top wires and a via inside the ADC below M8 must fail, a landing on its pin must pass"
+	@if $(CHECK_ROUTING_LAYERS) --tech-lef $(KIT_TECH_LEF) --macro-lef $(ADC_LEF) \
+		--level veq_top tests/cases/routing_layers/veq_top_adc.def > $(CHECKS_DIR)/routing_layers_adc_selftest.log 2>&1; then \
+		cat $(CHECKS_DIR)/routing_layers_adc_selftest.log; echo "check-routing-layers-selftest: FAIL, the ADC case passed"; exit 1; fi
+	@grep "FAIL veq_top 5 signal shapes below M8 inside u_adc on 3 nets" $(CHECKS_DIR)/routing_layers_adc_selftest.log || \
+		{ cat $(CHECKS_DIR)/routing_layers_adc_selftest.log; echo "check-routing-layers-selftest: FAIL, the shapes inside the ADC were not reported"; exit 1; }
+	@$(CHECK_ROUTING_LAYERS) --tech-lef $(KIT_TECH_LEF) --macro-lef $(ADC_LEF) \
+		--level veq_top tests/cases/routing_layers/veq_top_adc_clean.def > $(CHECKS_DIR)/routing_layers_adc_clean.log 2>&1 || \
+		{ cat $(CHECKS_DIR)/routing_layers_adc_clean.log; echo "check-routing-layers-selftest: FAIL, the landing on the ADC pin failed"; exit 1; }
+	@grep "PASS, no signal shape below M8 inside u_adc" $(CHECKS_DIR)/routing_layers_adc_clean.log
+	@echo "check-routing-layers-selftest: PASS, the ADC case failed and its clean variant passed"
 
 # Scan chains traced through the routed netlists
 

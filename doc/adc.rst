@@ -37,7 +37,8 @@ north toward the front end. The floorplan keeps a placement halo of 10 um on
 the west, south and east sides and 3 um on the north (pin) side.
 
 The block places the macro's origin at x = 179.424 um, a multiple of the M5
-track pitch (0.048 um), so every pin lies on an M5 track of the top. It is not
+track pitch (0.048 um), so every pin lies on an M5 track of the top. Keep the
+origin on that grid: off it, the router finds no access point for the pins. It is not
 a multiple of the M7 pitch (0.064 um), so the supply strips lie half an M7
 pitch (0.032 um) off the top's M7 tracks.
 
@@ -187,8 +188,15 @@ The following checks were run on the generated views.
    * - OpenROAD reads the kit's technology LEF and ``rx_adc.lef``
      - 507 pins, 140 x 90 um, class BLOCK, obstructions on M1 to M7
    * - OpenROAD routes 505 nets from the macro's pins to die pins 20 um to the
-       north, with the macro at an origin on the 0.192 um grid
-     - no DRC violations; wires on M3 to M6, none below y = 89.36 um
+       north, with the macro's origin on the M5 track grid, once with each die
+       pin above its macro pin and once with the die pins 4.992 um east
+     - no DRC violations; every net reaches its pin from the north on M5, and
+       no wire lies inside the outline. With the origin off the M5 grid
+       (x = 10 um) the router found no access point for the pins.
+   * - The project's routing check (``make check-routing-layers``) on the
+       routed top
+     - no signal shape below M8 inside the outline; 505 nets end on their
+       own pins, 0.048 um inside the north edge
    * - The simulation model with a stand-in package, at 1 ns/1 ps, 1 ps/1 fs
        and 1 ns/1 fs, in Icarus Verilog, Verilator (``--timing``) and the
        four-state simulator
