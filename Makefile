@@ -70,7 +70,10 @@ help:
 	@echo "                         HANDOFF_NO_RELEASE_CHECKS=REASON leaves those release checks out"
 	@echo "  make check-handoff-selftest  the check against planted faulty packages"
 
-# Synthesis
+# Synthesis. The adaptation is built from the patched sources, whose
+# scheduler keeps the order of pending requests.
+SYNTH_DESIGN.veq_adapt = designs/veq_adapt_sched.json
+synth-veq_adapt: eco-source
 
 .PHONY: $(addprefix synth-,$(LEVELS))
 $(addprefix synth-,$(LEVELS)): synth-%:

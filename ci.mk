@@ -15,11 +15,13 @@ unit:
 
 # Testbench and function checks of one level
 .PHONY: $(addprefix function-,$(LEVELS))
+function-veq_adapt: eco-source
 $(addprefix function-,$(LEVELS)): function-%:
 	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/$*.function
 
 # Equivalence of a level's synthesized netlist with its RTL
 .PHONY: $(addprefix equiv-,$(LEVELS))
+equiv-veq_adapt: eco-source
 $(addprefix equiv-,$(LEVELS)): equiv-%:
 	$(call require,EQUIV_RUN,an equivalence command taking the level)
 	$(call EQUIV_RUN,$*)

@@ -1,10 +1,11 @@
-# Functional ECO of the routed top: trim clip flags (release 1.2)
+# Patched sources, and the functional ECO of the routed top
 
-# The base RTL, bench and model stay as they are. The patch is applied to a
-# copy under the build folder, from which the patched top is synthesized
-# with the base's script and settings, and the change is copied into the
-# base top's routed database as a layout variant of its own.
-ECO_PATCH = eco/clip_flags.patch
+# The base RTL, bench and model stay as they are. The patches are applied in
+# order to a copy under the build folder. The clip flags (release 1.2) change
+# the top, whose patched netlist is copied into the base top's routed
+# database as a layout variant of its own. The scheduler's start order
+# changes the adaptation, which is synthesized and laid out from the copy.
+ECO_PATCHES = eco/clip_flags.patch eco/sched_order.patch
 ECO_VARIANT = clip
 ECO_DIR = $(BUILD)/veq_top_$(ECO_VARIANT)
 ECO_SRC = $(ECO_DIR)/src
@@ -17,7 +18,7 @@ ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RL
 
 # A step is done again only when the content of its inputs changed
 eco_stamp = $(shell cat $(1) 2>/dev/null | md5sum | cut -c1-32)
-ECO_SOURCE_INPUTS = $(ECO_PATCH) $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/cells/*.sv model/*.py designs/*.json))
+ECO_SOURCE_INPUTS = $(ECO_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/cells/*.sv model/*.py designs/*.json))
 
 .PHONY: eco-image eco-source eco-synth eco-cones eco-layout eco-views eco-model eco-function eco-signoff signoff-base-top
 
@@ -29,10 +30,10 @@ eco-source:
 	cp -r rtl tb model designs $$new/ && \
 	for link in macros constraints tools tests; do ln -s $(PROJECT_DIR)/$$link $$new/$$link; done && \
 	for level in $(PARTITIONS); do ln -s $(BUILD)/$$level $$new/build/$$level; done && \
-	patch -d $$new -p1 --no-backup-if-mismatch --forward < $(ECO_PATCH) && \
+	$(foreach patch,$(ECO_PATCHES),patch -d $$new -p1 --no-backup-if-mismatch --forward < $(patch) &&) \
 	echo "$(call eco_stamp,$(ECO_SOURCE_INPUTS))" > $$new/.stamp && \
 	$(call replace_folder,$$new,$(ECO_SRC)) && \
-	echo "eco-source: $(ECO_PATCH) applied to a copy in $(ECO_SRC)" || { rm -rf $$new; exit 1; }; fi
+	echo "eco-source: $(ECO_PATCHES) applied in order to a copy in $(ECO_SRC)" || { rm -rf $$new; exit 1; }; fi
 
 # Synthesis of the patched top, with the base's script and settings, run in
 # the patched copy

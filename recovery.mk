@@ -50,10 +50,10 @@ vt_signoff.veq_slice = veq_slice_$(VT_VARIANT)
 vt_signoff.veq_adapt = veq_adapt_$(VT_VARIANT)
 vt_signoff.veq_top = veq_top_$(VT_VARIANT)
 
-# Function checks of a recovered level's configuration: the same RTL and
-# bench as release 1.2's, the top's from the patched copy
+# Function checks of a recovered level's configuration: the RTL and bench
+# of its start, the adaptation's and the top's from the patched copy
 .PHONY: $(addprefix vt-function-,$(VT_LEVELS))
-vt-function-veq_top: eco-source
+vt-function-veq_top vt-function-veq_adapt: eco-source
 $(addprefix vt-function-,$(VT_LEVELS)): vt-function-%:
 	signoff run signoff/$(vt_signoff.$*).toml --only lock,design,bench --out $(SIGNOFF_OUT)/$(vt_signoff.$*).function
 

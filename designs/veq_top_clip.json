@@ -93,7 +93,7 @@
       "+test=workload",
       "+test=vectors",
       "+test=ahb",
-      "+test=lms",
+      "+test=lms_order",
       "+test=resets",
       "+test=tx",
       "+test=control",

@@ -1,5 +1,5 @@
 include = "signoff/veq_adapt.limits.toml"
-design = "designs/veq_adapt.json"
+design = "designs/veq_adapt_sched.json"
 
 [files]
 synth = "build/veq_adapt/synth/veq_adapt.v"

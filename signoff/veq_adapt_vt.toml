@@ -1,5 +1,5 @@
 include = "signoff/veq_adapt.limits.toml"
-design = "designs/veq_adapt.json"
+design = "designs/veq_adapt_sched.json"
 
 # Release 1.2's synthesis, and its layout after the threshold-voltage swap
 [files]
