@@ -4,11 +4,12 @@ HANDOFF = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_RUN ?=
 
-# The package carries release 1.3 by default, every level after the
-# threshold-voltage recovery. HANDOFF_RELEASE=1.2 packs release 1.2, the
-# partitions' base layouts and the top with the clip-flag ECO, and
-# HANDOFF_TOP=base then packs the base top of release 1.1 instead.
-HANDOFF_RELEASE ?= 1.3
+# The package carries release 1.4, every level after the threshold-voltage
+# recovery. The planted packages of the check's selftest name release 1.2,
+# whose layouts (the partitions' base layouts, the top with the clip-flag
+# ECO, or with HANDOFF_TOP=base the base top) are described here for it;
+# packages of release 1.3 and earlier are made at their own commits.
+HANDOFF_RELEASE ?= 1.4
 HANDOFF_TOP ?= $(ECO_VARIANT)
 handoff_packed = $(HANDOFF_RELEASE)
 
@@ -16,18 +17,17 @@ handoff_packed = $(HANDOFF_RELEASE)
 handoff_layout.1.2.veq_slice = base
 handoff_layout.1.2.veq_adapt = base
 handoff_layout.1.2.veq_top = $(HANDOFF_TOP)
-handoff_layout.1.3.veq_slice = $(VT_VARIANT)
-handoff_layout.1.3.veq_adapt = $(VT_VARIANT)
-handoff_layout.1.3.veq_top = $(VT_VARIANT)
+handoff_layout.1.4.veq_slice = $(VT_VARIANT)
+handoff_layout.1.4.veq_adapt = $(VT_VARIANT)
+handoff_layout.1.4.veq_top = $(VT_VARIANT)
 
-# Stop on a release the package does not know, and on HANDOFF_TOP given
-# for a release whose top it does not choose
+# Stop on a release that this commit does not build
 ifneq ($(filter handoff handoff-files check-handoff,$(MAKECMDGOALS)),)
-ifeq ($(handoff_layout.$(HANDOFF_RELEASE).veq_top),)
-$(error HANDOFF_RELEASE=$(HANDOFF_RELEASE) is not a release of the package (1.2 or 1.3))
+ifneq ($(HANDOFF_RELEASE),1.4)
+$(error HANDOFF_RELEASE=$(HANDOFF_RELEASE): this commit packs release 1.4 only; release 1.3 is packed at commit 9892978)
 endif
-ifneq ($(and $(filter command line environment,$(origin HANDOFF_TOP)),$(filter-out 1.2,$(HANDOFF_RELEASE))),)
-$(error HANDOFF_TOP chooses the top of release 1.2 only; give HANDOFF_RELEASE=1.2 with it)
+ifneq ($(filter command line environment,$(origin HANDOFF_TOP)),)
+$(error HANDOFF_TOP chose the top of release 1.2, which this commit does not pack)
 endif
 endif
 
@@ -53,7 +53,7 @@ handoff_signed = build/$(call handoff_layouts,$(1))/$(handoff_variant.$(1))/6_fi
 # $(3) the top's variant, $(4) the release
 handoff_commit = $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
 handoff_top_text.base = the base top of release 1.1
-handoff_top_text.$(VT_VARIANT) = the ECO'd top of release 1.2 after the threshold-voltage recovery of release 1.3
+handoff_top_text.$(VT_VARIANT) = the ECO'd top after the threshold-voltage recovery
 handoff_top_text = $(1) ($(or $(handoff_top_text.$(1)),the top with the $(1) ECO of release 1.2))
 handoff_release = printf 'item\tvalue\nrelease\t%s\nrun\t%s\ncommit\t%s\ntop\t%s\n' "$(4)" "$(2)" "$(handoff_commit)" \
 	"$(call handoff_top_text,$(3))" > $(1)

@@ -1,9 +1,9 @@
-# Leakage recovery by threshold-voltage swap (release 1.3)
+# Leakage recovery by threshold-voltage swap
 
-# Each level's routed database of release 1.2 is the start: the slice and
-# the adaptation from their final layouts, the top from the ECO'd top. The
-# recovered level is a layout variant of its own, whose partitions' views
-# the recovered top reads.
+# Each level's routed database is the start: the slice and the adaptation
+# from their final layouts, the top from the ECO'd top. The recovered level
+# is a layout variant of its own, whose partitions' views the recovered top
+# reads.
 VT_VARIANT = vt
 VT_LEVELS = veq_slice veq_adapt veq_top
 vt_start.veq_slice = base
@@ -14,15 +14,17 @@ vt_results = $(BUILD)/$(1)/flow/results/asap7/$(1)/$(VT_VARIANT)
 vt_work = $(BUILD)/$(1)/$(VT_VARIANT)
 vt_views = $(BUILD)/$(1)/views_$(VT_VARIANT)
 
-# Release 1.2's final DEFs as the release run rel-5 signed them off. The
-# recovery starts from these layouts only.
+# The starts' final DEFs: the slice's as the release run rel-5 signed it
+# off, the adaptation's with the scheduler's order mend and the ECO'd top's
+# with the new ADC abstract as the working build made them before the
+# goals were set. The recovery starts from these layouts only.
 VT_START_SHA256.veq_slice = c14709bc73ff476d23200271c267480ab29fb8e22f395a39112dbf2291122407
-VT_START_SHA256.veq_adapt = 69a505ac576bffe54402ac6f9fb479c6dc36584751dd52ce4f9fb98634290273
-VT_START_SHA256.veq_top = 4b1be446e9c05c126ac8c1ce0b8c85e4da25802767f71f9cdf6a3a8ac3212946
+VT_START_SHA256.veq_adapt = 079209e263f2aba583a418f25c16681a97f53a0ffe7217e49fb4729d8ee63b18
+VT_START_SHA256.veq_top = 31a41aac4a213b1d66d705a3bb7a742c7eea83bc62742569e2b6f8bba3b78f87
 vt_start_check = digest=$$(sha256sum $(call vt_start_results,$(1))/6_final.def 2>/dev/null | cut -c1-64); \
 	if [ "$$digest" != "$(VT_START_SHA256.$(1))" ]; then \
-		echo "vt-start-check: $(1)'s start $(call vt_start_results,$(1))/6_final.def is not release 1.2's (sha256 $${digest:-missing})"; exit 1; fi; \
-	echo "vt-start-check: $(1)'s start is release 1.2's final DEF"
+		echo "vt-start-check: $(1)'s start $(call vt_start_results,$(1))/6_final.def is not the recovery's start (sha256 $${digest:-missing})"; exit 1; fi; \
+	echo "vt-start-check: $(1)'s start is the recovery's start"
 
 # The top holds the cones at its partitions' pins and the ADC's outputs,
 # and the logic into and out of its port registers
@@ -68,7 +70,7 @@ vt-start-check:
 vt-start-check-selftest:
 	@if $(MAKE) --no-print-directory vt-start-check VT_START_SHA256.veq_adapt=0 > $(TMPDIR)/vt_start_selftest.log 2>&1; then \
 		cat $(TMPDIR)/vt_start_selftest.log; echo "vt-start-check-selftest: FAIL, a wrong digest passed"; exit 1; fi
-	@grep "is not release 1.2's" $(TMPDIR)/vt_start_selftest.log
+	@grep "is not the recovery's start" $(TMPDIR)/vt_start_selftest.log
 	@echo "vt-start-check-selftest: PASS, the wrong digest failed"
 
 # Slack and flavour of every cell of the start, and the recovery estimate
