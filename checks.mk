@@ -83,12 +83,14 @@ FLAT_SPEF.veq_slice ?= $(call final_spef,veq_slice)
 FLAT_SPEF.veq_adapt ?= $(call final_spef,veq_adapt)
 PLACED_DIR = $(CHECKS_DIR)/placed
 
-# Release 1.2's flat figures (release run rel-5) less 2 ps, and its skew
-# across the partition ports plus 2 ps, which no later layout may pass
-FLAT_FLOORS.slow = func:setup=-0.47 func:hold=24.38 func:adc_late=102.94 func:adc_early=158.31 shift:setup=260.95 shift:hold=24.38
-FLAT_CEILINGS.slow = func:boundary_skew=27.70
-FLAT_FLOORS.fast = func:setup=76.10 func:hold=5.72 func:adc_late=76.10 func:adc_early=229.36 shift:setup=477.05 shift:hold=5.72
-FLAT_CEILINGS.fast = func:boundary_skew=19.19
+# The recovery's start (the partitions' final layouts and the ECO'd top,
+# timed flat in the working build before the recovery's goals were set) less
+# 2 ps, and its skew across the partition ports plus 2 ps, which no later
+# layout may pass
+FLAT_FLOORS.slow = func:setup=1.15 func:hold=30.10 func:adc_late=106.71 func:adc_early=149.56 shift:setup=293.55 shift:hold=30.10
+FLAT_CEILINGS.slow = func:boundary_skew=32.16
+FLAT_FLOORS.fast = func:setup=79.99 func:hold=6.39 func:adc_late=79.99 func:adc_early=230.87 shift:setup=489.83 shift:hold=6.39
+FLAT_CEILINGS.fast = func:boundary_skew=25.04
 
 .PHONY: check-flat-timing check-flat-timing-placed check-flat-timing-selftest
 check-flat-timing:

@@ -166,12 +166,13 @@ vt-layout:
 	$(MAKE) --no-print-directory vt-swap-veq_top
 
 # Power and leakage of the levels before and after, at each corner. The
-# bounds at SS are the estimate's (run record "Release 1.3 leakage
-# recovery", section Estimate), set before the first swap run; sign-off's
+# bounds at SS are the estimate's: the slice's from the run record "Release
+# 1.3 leakage recovery", the adaptation's and the top's from "Release 1.4
+# scheduler order and ADC abstract" (section Estimate of each); sign-off's
 # own goals judge TT.
 VT_LEAKAGE_MAX_SS.veq_slice_$(VT_VARIANT) = 0.30812
-VT_LEAKAGE_MAX_SS.veq_adapt_$(VT_VARIANT) = 1.06528
-VT_LEAKAGE_MAX_SS.veq_top_$(VT_VARIANT) = 0.09188
+VT_LEAKAGE_MAX_SS.veq_adapt_$(VT_VARIANT) = 1.06441
+VT_LEAKAGE_MAX_SS.veq_top_$(VT_VARIANT) = 0.10095
 # The table reads the recovered levels by default, TT from their sign-off
 # runs; VT_POWER_TABLE_FROM=power reads the power runs at TT too, which
 # release 1.2's levels need (vt-power-start).

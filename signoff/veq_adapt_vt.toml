@@ -1,7 +1,8 @@
 include = "signoff/veq_adapt.limits.toml"
 design = "designs/veq_adapt_sched.json"
 
-# Release 1.2's synthesis, and its layout after the threshold-voltage swap
+# The synthesis from the patched sources, and the layout after the
+# threshold-voltage swap
 [files]
 synth = "build/veq_adapt/synth/veq_adapt.v"
 def = "build/veq_adapt/flow/results/asap7/veq_adapt/vt/6_final.def"
@@ -54,7 +55,7 @@ what = "unread_input"
 names = ["cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "masters, thresholds and levels are at most 24 bits wide, so bits 31:24 of a register write carry nothing here; the top sends the whole AHB word"
 
-# The swap keeps release 1.2's layout: every cell where it was, every wire,
+# The swap keeps the start's layout: every cell where it was, every wire,
 # the pins and the clock tree. Only masters change, to their twins of the
 # same footprint.
 [frozen]
@@ -73,72 +74,73 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 
-# Leakage and power, bounded before the first swap run by the estimate of
-# the run record "Release 1.3 leakage recovery" (section Estimate): the
-# 3,613 cells with at least 40 ps of setup slack at SS save 3.151 uW at TT
-# of the level's 1.03718 mW. The eight register files' own 1.031 mW is
-# untouched by any swap, so the level cannot reach half its leakage. Total
-# power at TT on the workload must not rise above release 1.2's.
+# Leakage and power, bounded by the estimate of the run record "Release 1.4
+# scheduler order and ADC abstract" (section Estimate), by the rule of
+# release 1.3: the 3,404 cells with at least 40 ps of setup slack at SS save
+# 2.873 uW at TT of the start's 1.03681 mW. The eight register files' own
+# 1.031 mW is untouched by any swap, so the level cannot reach half its
+# leakage. Total power at TT on the workload must not rise above the
+# start's.
 [[goal]]
 figure = "leakage_power_mw"
-max = 1.03403
+max = 1.03394
 
 [[goal]]
 figure = "power_mw"
-max = 79.5768
+max = 79.5988
 
-# No worst slack, in any mode at any corner, falls more than 2 ps below
-# release 1.2's (its layout timed by sign-off, run record "Release 1.3
-# leakage recovery", section Start), and the port registers' clock skew
-# rises by no more than 2 ps
+# No worst slack, in any mode at any corner, falls more than 2 ps below the
+# start's (its layout timed by sign-off, run record "Release 1.4 scheduler
+# order and ADC abstract", section Start), and the port registers' clock
+# skew rises by no more than 2 ps
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min = 0.005197
+min = 0.015807
 
 [[goal]]
 figure = "setup_slack_func_TT_ns"
-min = 0.055247
+min = 0.060344
 
 [[goal]]
 figure = "setup_slack_func_FF_ns"
-min = 0.077075
+min = 0.082067
 
 [[goal]]
 figure = "setup_slack_shift_SS_ns"
-min = 2.531717
+min = 2.533516
 
 [[goal]]
 figure = "setup_slack_shift_TT_ns"
-min = 2.615683
+min = 2.609616
 
 [[goal]]
 figure = "setup_slack_shift_FF_ns"
-min = 2.659988
+min = 2.652625
 
 [[goal]]
 figure = "hold_slack_func_SS_ns"
-min = 0.009012
+min = 0.015391
 
 [[goal]]
 figure = "hold_slack_func_TT_ns"
-min = 0.015559
+min = 0.013146
 
 [[goal]]
 figure = "hold_slack_func_FF_ns"
-min = 0.009030
+min = 0.009152
 
 [[goal]]
 figure = "hold_slack_shift_SS_ns"
-min = 0.009012
+min = 0.015391
 
 [[goal]]
 figure = "hold_slack_shift_TT_ns"
-min = 0.015559
+min = 0.013146
 
 [[goal]]
 figure = "hold_slack_shift_FF_ns"
-min = 0.009030
+min = 0.009152
 
 [[goal]]
 figure = "port_skew_ns"
-max = 0.009585
+max = 0.009653

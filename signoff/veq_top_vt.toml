@@ -127,7 +127,7 @@ what = "unread_input"
 names = ["ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_htrans[0]", "ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]"]
 reason = "the block decodes a 64 KiB window selected by ahb_hsel, so haddr[31:16] are not read; NONSEQ and SEQ are served alike, single beats as well as bursts, whatever the protection attributes"
 
-# The swap keeps release 1.2's layout: every cell where it was, every wire,
+# The swap keeps the start's layout: every cell where it was, every wire,
 # the pins and the clock tree. Only masters change, to their twins of the
 # same footprint.
 [frozen]
@@ -146,72 +146,72 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 
-# Leakage and power, bounded before the first swap run by the estimate of
-# the run record "Release 1.3 leakage recovery" (section Estimate): the
-# 10,392 cells with at least 40 ps of setup slack at SS save 10.284 uW at TT
-# of the level's 0.01813 mW (its own cells). Total power at TT on the
-# workload, the partitions' runs included, must not rise above release
-# 1.2's.
+# Leakage and power, bounded by the estimate of the run record "Release 1.4
+# scheduler order and ADC abstract" (section Estimate), by the rule of
+# release 1.3: the 9,289 cells with at least 40 ps of setup slack at SS save
+# 8.866 uW at TT of the start's 0.01775 mW (its own cells). Total power at TT
+# on the workload, the partitions included, must not rise above the start's
+# (the start top's own power run and its partitions' at TT).
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.00784
+max = 0.00888
 
 [[goal]]
 figure = "power_mw"
-max = 528.0357
+max = 527.3787
 
-# No worst slack, in any mode at any corner, falls more than 2 ps below
-# release 1.2's (its layout timed by sign-off, run record "Release 1.3
-# leakage recovery", section Start), and the port registers' clock skew
-# rises by no more than 2 ps
+# No worst slack, in any mode at any corner, falls more than 2 ps below the
+# start's (its layout timed by sign-off, run record "Release 1.4 scheduler
+# order and ADC abstract", section Start), and the port registers' clock
+# skew rises by no more than 2 ps
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min = 0.008141
+min = 0.022254
 
 [[goal]]
 figure = "setup_slack_func_TT_ns"
-min = 0.142806
+min = 0.151987
 
 [[goal]]
 figure = "setup_slack_func_FF_ns"
-min = 0.181603
+min = 0.203211
 
 [[goal]]
 figure = "setup_slack_shift_SS_ns"
-min = 0.281818
+min = 0.295200
 
 [[goal]]
 figure = "setup_slack_shift_TT_ns"
-min = 0.412430
+min = 0.421328
 
 [[goal]]
 figure = "setup_slack_shift_FF_ns"
-min = 0.485784
+min = 0.491000
 
 [[goal]]
 figure = "hold_slack_func_SS_ns"
-min = 0.025602
+min = 0.028338
 
 [[goal]]
 figure = "hold_slack_func_TT_ns"
-min = 0.010899
+min = 0.014234
 
 [[goal]]
 figure = "hold_slack_func_FF_ns"
-min = 0.000529
+min = 0.003009
 
 [[goal]]
 figure = "hold_slack_shift_SS_ns"
-min = 0.025602
+min = 0.028338
 
 [[goal]]
 figure = "hold_slack_shift_TT_ns"
-min = 0.010899
+min = 0.014234
 
 [[goal]]
 figure = "hold_slack_shift_FF_ns"
-min = 0.000529
+min = 0.003009
 
 [[goal]]
 figure = "port_skew_ns"
-max = 0.030078
+max = 0.029934
