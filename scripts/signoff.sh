@@ -57,16 +57,17 @@ sign_off() {
   echo "== signoff run signoff/$level.toml: $verdict"
 }
 
-# Release 1.2's top and its ECO. Release 1.2's levels keep their own make
-# targets (signoff-base-top, eco-signoff); this run signs off release 1.3's.
+# The top and its clip-flag ECO. The levels before the recovery keep their
+# own make targets (eco-signoff and the partitions' configurations); this run
+# signs off the recovered levels.
 build make synth-veq_top
 build make flow-veq_top
 build make eco-veq_top
 build make eco-layout
 
-# The release 1.3 recovery: the starts are checked against release 1.2's
-# final DEFs, the partitions are swapped and their views written, then the
-# top is swapped with those views. The partitions are signed off while the
+# The recovery: the starts are checked against their final DEFs, the
+# partitions are swapped and their views written, then the top is swapped
+# with those views. The partitions are signed off while the
 # top recovers, and the top after them, since its levels check reads their
 # runs.
 build make vt-start-check
