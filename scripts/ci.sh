@@ -32,7 +32,7 @@ step check-table make check-table
 step check-table-selftest make check-table-selftest
 
 # Testbench, coverage and mutants of each level, beside the builds, and
-# the patched model, bench and design checks of the release 1.2 ECO
+# the patched model, bench and design checks of the ECO'd top
 step eco-model make eco-model
 step eco-source make eco-source
 for level in veq_top veq_slice veq_adapt; do
@@ -40,9 +40,9 @@ for level in veq_top veq_slice veq_adapt; do
 done
 step eco-function make eco-function &
 
-# Design and bench checks of the release 1.3 configurations, one at a time
-# beside the release 1.2 ones: seven bench builds at once ran the machine
-# out of memory
+# Design and bench checks of the recovered levels' configurations, one at a
+# time beside the others: seven bench builds at once ran the machine out of
+# memory
 (
   for level in veq_adapt veq_slice veq_top; do
     step vt-function-$level make vt-function-$level
@@ -70,7 +70,7 @@ step synth-veq_top make synth-veq_top
 step equiv-veq_top make equiv-veq_top
 step flow-veq_top make flow-veq_top
 
-# The release 1.2 ECO stage on the routed top
+# The clip-flag ECO stage on the routed top
 step eco-layout make eco-layout
 step check-scan-chains-eco make check-scan-chains TOP_VARIANT=clip
 step check-power-sources make check-power-sources
@@ -80,8 +80,8 @@ step check-pin-feeds-selftest make check-pin-feeds-selftest
 step check-slice-handoff make check-slice-handoff
 step check-slice-handoff-selftest make check-slice-handoff-selftest
 
-# The release 1.3 recovery of every level, the partitions first, from
-# release 1.2's final layouts
+# The recovery of every level, the partitions first, from the final
+# layouts that the start check holds
 step vt-start-check make vt-start-check
 step vt-start-check-selftest make vt-start-check-selftest
 step vt-power-table-selftest make vt-power-table-selftest
