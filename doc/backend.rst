@@ -238,7 +238,7 @@ again with another seed, up to three times, and keeps the sound wires.
    :alt: The routed slice, with the capture RAM in the north-east corner
 
 .. image:: images/veq_adapt_route.png
-   :alt: The routed adaptation, with its six register files along the north edge
+   :alt: The routed adaptation, with its eight register files
 
 After detailed routing the rows are filled with filler and decap cells, and
 the finish stage writes the final database, DEF, netlist and extracted

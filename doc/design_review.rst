@@ -18,8 +18,10 @@ levels, the configurations and their frozen tables), with the measurements
 of release 1.2's layouts, was reviewed against the requirements and the
 change request before the configurations were committed, and its findings
 are the R6 rows; the runs are in the run record "Release 1.3 leakage
-recovery". Every row names the test or run that covers it. A row whose
-test or run does not exist yet says so.
+recovery". The R7 rows are two faults of release 1.3 that were found after
+it was made, not by a review; the runs are in the run record "Release 1.4
+scheduler order and ADC abstract". Every row names the test or run that
+covers it. A row whose test or run does not exist yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -508,3 +510,26 @@ test or run does not exist yet says so.
        higher threshold resolves metastability more slowly.
      - Every cell of a synchronizer instance is held.
      - No synchronizer is in any level's list of swapped cells.
+   * - R7-01
+     - serious
+     - The scheduler kept one pending bit a kind and started them by a fixed
+       priority, so a later request overtook an earlier pending one of
+       another kind: a capture asked for during a pass after a second pass
+       ran first and the second pass trained on it, a capture overtook an
+       earlier load and ran beside it, and a second pass overtook an
+       earlier load.
+     - One order bit for each pair of kinds, set by whichever is asked for
+       while the other waits; a request starts only when no earlier pending
+       one of another kind waits (``eco/sched_order.patch``).
+     - The bench's order test (``+test=order`` inside ``+test=lms_order``),
+       which fails on the unmended RTL in its four cases.
+   * - R7-02
+     - serious
+     - The ADC's abstract obstructed M5 and M6 only up to y = 89.36 um, so
+       a band of about ten M6 tracks inside the outline, and M5 between the
+       pins, lay open to signal wires below M8, and no check looked there.
+     - M6 is obstructed over the whole outline and M5 everywhere but the pin
+       shapes. The routing check fails on any signal shape inside the
+       ADC's outline below M8.
+     - ``make check-routing-layers`` and its selftest's planted wires, on
+       the routed top.

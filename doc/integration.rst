@@ -228,11 +228,11 @@ every stage of a chain.
    * - 16 to 19
      - ``scan_clk``
      - adaptation
-     - 626
+     - 633 (634 in chain 19)
    * - 20, 21
      - ``scan_clk``
      - top, through the falling-edge ADC capture flops
-     - 2,895 and 2,896
+     - 2,966 and 2,934
    * - 22
      - ``tx_clk``
      - top
@@ -242,7 +242,7 @@ every stage of a chain.
      - top
      - 104
 
-The counts are those of the build at c4456ca (``ci-6``). Each level's
+The counts are those of release 1.4's layouts (``rel-7``). Each level's
 ``LEVEL_scan_chains.tsv`` lists its chains flop by flop, from the scan input
 on (chain, position, instance, clock edge), and its netlist holds them as
 stitched.
@@ -328,23 +328,23 @@ straps above it inside the block.
    * - each of four slices
      - 75.5 (10.1 of it the capture RAM, an estimate)
      - 107.9
-     - ``rel-6``
+     - ``rel-7``
    * - adaptation
      - 79.6 (72.6 of it the bank register files, an estimate)
-     - 113.6
-     - ``rel-6``
+     - 113.7
+     - ``rel-7``
    * - top's own cells
-     - 39.3 (39.6 in release 1.2)
-     - 56.1
-     - ``rel-6``
+     - 38.6
+     - 55.1
+     - ``rel-7``
    * - ADC
      - 105
      - 150
      - the ADC's own figures
    * - block
-     - 525.9 (528.0 in release 1.2)
-     - 751.3
-     - ``rel-6``, the top's power analysis, which adds the parts
+     - 525.3 (527.4 before the recovery)
+     - 750.4
+     - ``rel-7``, the top's power analysis, which adds the parts
 
 The static drop limit of 2% a rail is shared out as 1.5% (10.5 mV) for the
 top's grid and 0.5% (3.5 mV) inside each partition. Your chip's grid must
@@ -371,9 +371,9 @@ memories.
 Sign-off status
 ===============
 
-Release 1.3 was made by ``make signoff`` on a clean checkout of the design
-at commit ef4e07d (run ``rel-6``), with the specification's lock beside it,
-and the package was made from that run:
+Release 1.4 was made by ``make signoff`` on a clean checkout of the design
+at commit 530dfb3 (run ``rel-7``), with the specification's lock beside it,
+and the package is made from that run:
 
 .. list-table::
    :header-rows: 1
@@ -382,59 +382,80 @@ and the package was made from that run:
      - Run
      - Result
    * - ``veq_slice`` recovered (``veq_slice_vt``)
-     - ``rel-6``
+     - ``rel-7``
      - SIGNOFF OPEN: 28 checks pass, and the leakage goal of the recovery
        is missed and listed (0.1458 mW at TT against 0.14435). Setup
-       +7.0 ps, hold +5.3 ps.
+       +7.0 ps, hold +5.3 ps. The layout is release 1.3's.
    * - ``veq_adapt`` recovered (``veq_adapt_vt``)
-     - ``rel-6``
-     - SIGNOFF OPEN: 28 checks pass, the leakage goal is missed and listed
-       (1.0347 mW against 1.03403). Setup +7.9 ps, hold +10.8 ps.
+     - ``rel-7``
+     - SIGNOFF FAIL: 28 checks pass; the goals miss leakage (1.0348 mW
+       against 1.03394, listed) and setup at SS (13.2 ps against the
+       goal of 15.8 ps, listed since the run). Setup +13.2 ps, hold
+       +11.1 ps.
    * - ``veq_top`` with the clip-flag ECO, recovered (``veq_top_vt``)
-     - ``rel-6``
-     - SIGNOFF OPEN: 28 checks pass, the leakage goal is missed and listed
-       (0.0120 mW against 0.00784), and the levels check is open with the
-       partitions. Setup +9.7 ps, hold +2.5 ps, the port registers within
-       28.1 ps of the mean clock arrival at SS against 33.875 ps, clock
-       slew 53.3 ps at TT against 60 ps, static drop 1.14%.
+     - ``rel-7``
+     - SIGNOFF FAIL: 28 checks pass; the goals miss leakage (0.0115 mW
+       against 0.00888, listed) and setup at SS (10.0 ps against the goal
+       of 22.3 ps, listed since the run), and the levels check fails with
+       the adaptation's run. Setup +10.0 ps, hold +5.0 ps, the port
+       registers within 28.0 ps of the mean clock arrival at SS against
+       33.875 ps, clock slew 49.3 ps at TT against 60 ps, static drop
+       1.13%.
    * - flat timing
-     - ``rel-6``
-     - setup +1.8 ps and hold +26.1 ps at SS, hold +7.7 ps at FF in both
-       modes. The clock skew across the partition ports is 25.7 ps at SS and
-       17.2 ps at FF against 33.875 ps. The ADC window's margins are those
-       of release 1.1.
+     - ``rel-7``
+     - setup +2.8 ps and hold +31.7 ps at SS, hold +8.4 ps at FF in both
+       modes. The clock skew across the partition ports is 30.2 ps at SS
+       and 23.0 ps at FF against 33.875 ps. The ADC window's margins are
+       108.7 ps (late) and 151.6 ps (early) at SS.
 
-The three leakage goals are the open items of ``signoff/pending`` and, at
-SS, of ``checks.pending``. Every other check passed; the levels are not
-signed off until those goals are met or changed.
+Every limit of the specification is met at every level. The goals are the
+recovery's own: the leakage misses are the open items of
+``signoff/pending`` and, at SS, of ``checks.pending``, and the setup goals
+at SS are listed there too. The levels are not signed off until those
+goals are met or changed.
 
-Release 1.2 (commit 025de21, run ``rel-5``) signed off the slice, the
-adaptation and the ECO'd top with ``SIGNOFF PASS``: +10.1 ps of setup and
-+2.5 ps of hold at the top, the port registers within 28.0 ps at SS, and
-flat timing of +1.5 ps of setup and +26.4 ps of hold at SS.
-``make handoff HANDOFF_RELEASE=1.2`` packs it.
+Release 1.3 (commit ef4e07d, run ``rel-6``), release 1.2 (commit 025de21,
+run ``rel-5``, ``SIGNOFF PASS`` at every level) and release 1.1 (commit
+8055bf9, run ``rel-4``) are packed at commit 9892978.
 
-Release 1.1 (commit 8055bf9, run ``rel-4``) signed off the base top with
-+16.7 ps of setup and +2.5 ps of hold, and flat timing of +6.2 ps of setup
-and +30.5 ps of hold at SS. ``make handoff HANDOFF_RELEASE=1.2
-HANDOFF_TOP=base`` packs that top.
+Scheduler order and ADC abstract (release 1.4)
+==============================================
+
+Release 1.4 changes the adaptation's scheduler: pending requests start in
+the order in which they were requested, and requests set by one CTRL write
+in the order capture, pass, load (the specification, *Scheduling*). Firmware
+that asks for a pass and then a capture now gets the pass trained on the
+capture that was the last when it asked, and a stream of capture requests
+no longer holds a pending pass or load back. The adaptation gains three
+order flops, and its layout is new, so its abstract keeps its pins and
+outline and its timing views, netlist and GDS change. The top is laid out
+again with the new adaptation views and the mended ADC abstract, and the
+clip-flag ECO of release 1.2 is applied to it as before; the top's abstract
+keeps its pins and outline.
+
+The ADC abstract ``rx_adc.lef`` now obstructs M1 to M7 over the whole
+outline but for the pin shapes on M5, which each net reaches from the north
+along its own track. Use this abstract when you route over or next to the
+ADC: the earlier one left a band 0.64 um deep along the north edge open on
+M5 and M6. The block's own routing has no signal shape below M8 inside the
+ADC's outline.
 
 The threshold-voltage recovery (release 1.3)
 ============================================
 
 Release 1.3 swaps cells of every level from LVT to the RVT cell of the same
-footprint where the setup slack at SS allows, on release 1.2's routed
-layouts. No cell moved and no wire changed, so the abstracts are those of
-release 1.2, byte for byte, and the function is the same. The netlists name
-the RVT masters, the GDS carries their threshold layers, and the timing
-views of the partitions and the top differ from release 1.2's by about a
-tenth of a picosecond. The clock network, the clock gates, the
+footprint where the setup slack at SS allows, on the routed layouts that it
+starts from, and release 1.4 does the same on its new layouts. No cell moves
+and no wire changes, so the abstracts are those of the starts, byte for
+byte, and the function is the same. The netlists name the RVT masters, the
+GDS carries their threshold layers, and the timing views of the partitions
+and the top differ from the starts' by about a tenth of a picosecond. The clock network, the clock gates, the
 synchronizers, every port register with the logic between it and its port,
 and the ADC's capture registers were not swapped; at the top neither were
 the registers at the partitions' pins (the ring and the gather among them)
 nor the logic into and out of any of these registers.
-``make handoff`` packs release 1.3; ``make handoff HANDOFF_RELEASE=1.2``
-packs release 1.2.
+``make handoff`` packs release 1.4; the packages of release 1.3 and earlier
+are made at commit 9892978.
 
 The clip flags (release 1.2)
 ============================
@@ -453,9 +474,10 @@ shows, so the top's abstract is unchanged (the abstract LEF written from
 placement or routing around the block needs to change. The top's timing
 views, netlist, parasitics, scan chain table and GDS do change: chains 20
 and 21 take the new flops, each after the rising-edge flop nearest it, and
-grow from 2,896 to 2,967 and from 2,897 to 2,933 entries of
+grow from 2,896 to 2,966 and from 2,897 to 2,934 entries of
 ``veq_top_scan_chains.tsv``; a test program must take their new lengths.
-``make handoff HANDOFF_RELEASE=1.2`` packs the ECO'd top, with its own timing
-views written from its routed database one corner a session, and adding
-``HANDOFF_TOP=base`` packs release 1.1's top. The package's ``release.tsv``
-names the release, the run, the commit and which top it carries.
+At commit 9892978, ``make handoff HANDOFF_RELEASE=1.2`` packs release 1.2's
+ECO'd top, with its own timing views written from its routed database one
+corner a session, and adding ``HANDOFF_TOP=base`` packs release 1.1's top.
+The package's ``release.tsv`` names the release, the run, the commit and
+which top it carries.

@@ -194,3 +194,150 @@ it.
      - 527.379 (block: own 143.988, four slices of 75.948 from release 1.2's
        power run of the same slice, adaptation 79.599)
 
+Release run
+===========
+
+``rel-7`` is the release run of release 1.4: ``make signoff`` on a clean
+checkout of commit 530dfb3, placed beside the specification's lock, with an
+empty HOME and nothing else but light checks of the working build running.
+It built every level from its RTL and the patched sources, applied the clip
+ECO, checked the three starts against the committed digests (passed),
+recovered the levels, signed off the recovered slice and adaptation while
+the top recovered, then the recovered top, ran the power check at SS and FF
+on every recovered level and the project's checks on the recovered levels.
+It took 228.5 minutes, of which the adaptation's sign-off took 60 (the patched bench's runs, about 200 s, slow its rtl, bench, coverage and mutants checks) and the top's 89 (drc 5,452 s, mutants 4,780 s).
+
+The log ends::
+
+    verdict veq_slice_vt: SIGNOFF OPEN (open: goals)
+    verdict veq_adapt_vt: SIGNOFF FAIL (failed: goals)
+    verdict veq_top_vt: SIGNOFF FAIL (failed: levels, goals)
+    verdict vt-power-table: PASS
+    verdict check-flat-timing: PASS
+    verdict check-scan: PASS
+    verdict check-scan-chains: PASS
+    verdict check-reset: PASS
+    verdict check-reset-netlist: PASS
+    verdict check-slvt SLVT_STAGE=6_final: PASS
+    verdict check-floorplan: PASS
+    verdict check-flow: PASS
+    verdict check-slice-handoff: PASS
+    verdict check-flat-timing FLAT_CORNER=fast: PASS
+    verdict make signoff: FAIL
+
+The recovered DEFs equal the working build's by sha256 (slice 5954c7ff,
+adaptation e9a1c3bd, top ceaf8794); the slice's is release 1.3's. The swaps
+kept 12,542, 2,794 (544 of them tie cells) and 5,935 cells.
+
+The recovered adaptation failed one goal that was not listed:
+
+.. code-block:: text
+
+    FAIL  goals        15 of 17 items passed, 0 s
+            fail setup_slack_func_SS_ns: 0.013197 (at least 0.015807)
+            fail leakage_power_mw: 1.0348 (at most 1.0339) [open: ...]
+
+The swap keeps every swapped cell at 10 ps of setup slack at SS in the
+layout tool's timing, and the goal, set by release 1.3's rule, allows 2 ps
+under the start's worst slack at sign-off. Release 1.3's starts had less
+than the guard on their worst paths (the tool read 5.97 ps at the
+adaptation), so no swap could reach those paths, and the two rules never
+met. This start has 17.8 ps at sign-off and 16.6 ps in the tool, so the swap
+took the worst path down to the guard in the tool's timing and to 13.2 ps at
+sign-off. The clock is met by 13.2 ps. The miss is listed in
+``signoff/pending`` since this run, which read the list without it, so the
+run's verdict for the adaptation is ``SIGNOFF FAIL``. Holding the guard to
+the start's worst slack less 2 ps would keep the goal, but it would change
+the recovery, and it was not run.
+
+The recovered top failed the same goal, and its levels check failed with
+the adaptation's run:
+
+.. code-block:: text
+
+    FAIL  levels       0 of 2 items passed, 0 s
+            fail veq_adapt: build/signoff/veq_adapt_vt/report.json says FAIL
+            fail veq_slice: build/signoff/veq_slice_vt/report.json says OPEN [open: listed at the block's level]
+    FAIL  goals        22 of 24 items passed, 0 s
+            fail setup_slack_func_SS_ns: 0.010006 (at least 0.022254)
+            fail leakage_power_mw: 0.011526 (at most 0.00888) [open: ...]
+    SIGNOFF FAIL veq_top_vt (not signed off): 28 passed; failed: levels, goals; not applicable: antenna, rebuilt, faults, record
+
+Its start reads 24.25 ps at sign-off and 3.15 ps in the layout tool, whose
+worst path the swap does not touch, but the path that sign-off reads
+worst after the swap (the trim's gain register to its product, 10.0 ps)
+had more than the guard in the tool, so the swap took it to the guard.
+
+.. list-table:: Sign-off figures of the starts and of ``rel-7``
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Adaptation
+     - Top
+   * - cells swapped
+     - 12,542
+     - 2,794 (544 tie cells)
+     - 5,935
+   * - LVT share of the cells with signal pins, start / recovered
+     - 32.9% / 14.7%
+     - 28.7% / 13.8%
+     - 40.6% / 22.6%
+   * - leakage at TT, mW (goal)
+     - 0.1564 / 0.1458 (0.14435)
+     - 1.0368 / 1.0348 (1.03394)
+     - 0.0177 / 0.0115 (0.00888)
+   * - leakage at SS, mW (bound)
+     - 0.4199 / 0.3212 (0.30812)
+     - 1.0908 / 1.0722 (1.06441)
+     - 0.1835 / 0.1259 (0.10095)
+   * - leakage at FF, mW
+     - 0.1455 / 0.1401
+     - 1.0345 / 1.0334
+     - not run / 0.0069
+   * - power at TT on the workload, mW
+     - 75.948 / 75.497
+     - 79.599 / 79.578
+     - 527.379 / 525.260 (the block)
+   * - setup, worst over modes and corners (ps)
+     - +7.43 / +7.02
+     - +17.81 / +13.20
+     - +24.25 / +10.01
+   * - hold, worst (ps)
+     - +5.68 / +5.33
+     - +11.15 / +11.15
+     - +5.01 / +5.01
+   * - port skew at SS (ps, limit 33.875)
+     - 11.72 / 11.67
+     - 7.65 / 7.65
+     - 27.93 / 28.00
+   * - clock slew at TT (ps, limit 60)
+     - 26.7
+     - 28.5 / 28.5
+     - 49.5 / 49.3
+   * - static drop
+     - 0.25%
+     - 0.46%
+     - 1.13%
+   * - coverage, lines / branches
+     - 100% / 100%
+     - 99.0% / 98.8%
+     - 98.9% / 98.3%
+   * - mutants, all / control
+     - 100% / 100%
+     - 100% / 95% (97 survives)
+     - 96.7% / 95% (17 and 91 survive)
+
+Every other goal passed: power at TT does not rise at any level, every
+other worst slack stays within 2 ps of the start, and the port skew within
+2 ps. Flat timing of the recovered levels (``make check-flat-timing`` with
+``TOP_VARIANT=vt PARTITION_VARIANT=vt``): setup +2.77 and hold +31.70 ps at
+SS, hold +8.39 ps at FF, shift setup +295.54 ps at SS, skew across the
+partition ports 30.16 ps at SS and 22.98 ps at FF, ADC window margins
+108.71 / 151.56 ps at SS. The routing check on the recovered DEFs found no
+signal shape inside the ADC's outline below M8 (539 shapes within 1 um of
+it, 505 on their own pins).
+
+Not run in ``rel-7``: the unrecovered levels' own sign-offs (``make
+eco-signoff`` and the partitions' configurations) and the hand-off
+package, which was made only in the working build with CI's settings.

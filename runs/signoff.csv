@@ -29,18 +29,18 @@ veq_adapt_vt,bench_lms_r3_02_cycles_per_position,2
 veq_adapt_vt,bench_lms_repeat_cycles_per_position,2
 veq_adapt_vt,bench_lms_zero_cycles_per_position,2
 veq_adapt_vt,bench_tx_feedthrough_cycles,3
-veq_adapt_vt,cell_area_um2,2207
+veq_adapt_vt,cell_area_um2,2203.72
 veq_adapt_vt,core_area_um2,4257.36
 veq_adapt_vt,die_area_um2,4660.93
 veq_adapt_vt,excepted_endpoints,0
 veq_adapt_vt,exceptions,2
-veq_adapt_vt,hold_slack_ns,0.010845
+veq_adapt_vt,hold_slack_ns,0.011149
 veq_adapt_vt,period_ns,0.6775
-veq_adapt_vt,power_mw,79.5515
-veq_adapt_vt,setup_slack_ns,0.007932
-veq_adapt_vt,synth_cells,12984
-veq_adapt_vt,timed_endpoints,10928
-veq_adapt_vt,wire_length_um,108675
+veq_adapt_vt,power_mw,79.5776
+veq_adapt_vt,setup_slack_ns,0.013197
+veq_adapt_vt,synth_cells,13031
+veq_adapt_vt,timed_endpoints,10940
+veq_adapt_vt,wire_length_um,108476
 veq_slice,bench_adc_to_decision_cycles,15
 veq_slice,bench_decisions_per_cycle,72
 veq_slice,bench_lms_cycles_per_position,2
@@ -126,16 +126,16 @@ veq_top_vt,bench_lms_r3_02_cycles_per_position,2
 veq_top_vt,bench_lms_repeat_cycles_per_position,2
 veq_top_vt,bench_lms_zero_cycles_per_position,2
 veq_top_vt,bench_tx_feedthrough_cycles,3
-veq_top_vt,cell_area_um2,5089.44
+veq_top_vt,cell_area_um2,5054.49
 veq_top_vt,core_area_um2,146511
 veq_top_vt,die_area_um2,146520
 veq_top_vt,excepted_endpoints,344
 veq_top_vt,exceptions,12
-veq_top_vt,hold_slack_ns,0.002529
+veq_top_vt,hold_slack_ns,0.005009
 veq_top_vt,max_delays_ns,0.6775
 veq_top_vt,period_ns,0.6775
-veq_top_vt,power_mw,525.917
-veq_top_vt,setup_slack_ns,0.009725
-veq_top_vt,synth_cells,25352
+veq_top_vt,power_mw,525.26
+veq_top_vt,setup_slack_ns,0.010006
+veq_top_vt,synth_cells,25255
 veq_top_vt,timed_endpoints,29894
-veq_top_vt,wire_length_um,583668
+veq_top_vt,wire_length_um,586564

@@ -107,3 +107,8 @@ trial-2,2026-12-25,veq_top,signoff,9.7,0.0,2.5,14,0,5089.44,33312,the same on th
 rel-6,2026-12-25,veq_slice,signoff,7.0,0.0,5.3,,0,10993.6,68649,release 1.3: make signoff on a clean clone of ef4e07d beside the lock with an empty HOME: SIGNOFF OPEN (28 passed; goals open: leakage_power_mw 0.14575 against 0.14435); 12542 cells swapped to RVT; leakage TT/SS/FF 0.1458/0.3212/0.1401 mW; power 75.497 mW
 rel-6,2026-12-25,veq_adapt,signoff,7.9,0.0,10.8,,0,2207,15637,release 1.3: SIGNOFF OPEN (28 passed; goals open: leakage_power_mw 1.0347 against 1.03403); 3192 cells swapped; leakage TT/SS/FF 1.0347/1.0718/1.0334 mW; power 79.552 mW
 rel-6,2026-12-25,veq_top,signoff,9.7,0.0,2.5,14,0,5089.44,33312,release 1.3: the recovered ECO'd top (signoff/veq_top_vt.toml): SIGNOFF OPEN (28 passed; goals open: leakage_power_mw 0.011964 against 0.00784; levels open as the partitions' runs are); 5841 cells swapped; port skew 28.1 ps; clock slew 53.3 ps; flat SS setup +1.8 hold +26.1, FF hold +7.7; every project check passes; make signoff exits 1 on the open levels in 164.5 min
+start-2,2026-12-25,veq_adapt,signoff,17.8,0.0,11.2,,0,2203.7,15636,the recovery's new start: the adaptation laid out from the patched sources with the scheduler's order mend; signoff --only timing in the working build (setup SS/TT/FF 17.81/62.34/84.07 hold 17.39/15.15/11.15 port skew 7.65); power runs TT/SS/FF leakage 1.0368/1.0908/1.0345 mW; its final DEF is the start that vt-start-check holds
+start-2,2026-12-25,veq_top,signoff,24.3,0.0,5.0,13,0,5054.49,32996,the recovery's new start: the top laid out with the mended ADC abstract and the new adaptation views then the clip ECO; signoff --only timing in the working build (setup SS/TT/FF 24.25/153.99/205.21 hold 30.34/16.23/5.01 port skew 27.93 clock slew 49.5); power runs TT/SS leakage 0.0177/0.1835 mW (FF stopped); overflow is the ECO's incremental global route before its reroute; flat SS setup +3.2 hold +32.1 skew 30.2
+rel-7,2026-12-25,veq_slice,signoff,7.0,0.0,5.3,,0,10993.6,68649,release 1.4: make signoff on a clean clone of 530dfb3 beside the lock with an empty HOME: SIGNOFF OPEN (28 passed; goals open: leakage_power_mw 0.14575 against 0.14435); the layout is release 1.3's; leakage TT/SS/FF 0.1458/0.3212/0.1401 mW
+rel-7,2026-12-25,veq_adapt,signoff,13.2,0.0,11.1,,0,2203.7,15636,release 1.4: the recovered adaptation from the patched sources: SIGNOFF FAIL (28 passed; goals fail setup_slack_func_SS_ns 0.013197 against 0.015807 unlisted at the run and leakage_power_mw 1.0348 against 1.03394 listed); 2794 cells swapped; leakage TT/SS/FF 1.0348/1.0722/1.0334 mW; power 79.578 mW
+rel-7,2026-12-25,veq_top,signoff,10.0,0.0,5.0,13,0,5054.49,32996,release 1.4: the recovered ECO'd top with the mended ADC abstract: SIGNOFF FAIL (28 passed; goals fail setup_slack_func_SS_ns 0.010006 against 0.022254 unlisted at the run and leakage_power_mw 0.011526 against 0.00888 listed; levels fail with the adaptation's run); 5935 cells swapped; port skew 28.0 ps; clock slew 49.3 ps; flat SS setup +2.8 hold +31.7 FF hold +8.4; no signal shape inside the ADC below M8

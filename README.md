@@ -14,58 +14,69 @@ held at full size, about 300,000 cells, from its first synthesis.
 
 ## Status
 
-Release 1.3 carries the figures of `rel-6`, the `make signoff` run on a
-clean checkout of commit ef4e07d placed beside the specification's lock,
-with an empty HOME (see [Release 1.3](#release-13)). It swaps cells of
-every level from LVT to RVT where the setup slack allows, on release 1.2's
-routed layouts, with no cell moved and no wire changed; the function is
-that of release 1.2. Each recovered level, `veq_slice_vt`, `veq_adapt_vt`
-and `veq_top_vt`, passed every sign-off check but its leakage goal, which
-the swap missed, so each is `SIGNOFF OPEN`: the misses are listed with
-their figures in [signoff/pending](signoff/pending) and
-[checks.pending](checks.pending), and `make signoff` exits 1 on them. Every
-project check on the recovered levels, flat timing included, passed.
-Release 1.2's levels still rebuild unchanged and keep their own make
-targets; `rel-5` signed them off.
+Release 1.4 carries the figures of `rel-7`, the `make signoff` run on a
+clean checkout of commit 530dfb3 placed beside the specification's lock,
+with an empty HOME (see [Release 1.4](#release-14)). It mends two faults of
+release 1.3. The adaptation's scheduler now starts pending requests in the
+order in which they were requested, and requests of one CTRL write in the
+order capture, pass, load, so a later request never overtakes an earlier
+pending one of another kind. The ADC's abstract obstructs M6 over its whole
+outline and M5 everywhere but its pins, and the routing check fails on any
+signal shape inside the ADC's outline below M8. The adaptation is laid out
+anew from the patched sources, the top anew with the new abstract and the
+new adaptation views and with release 1.2's clip-flag ECO, and release
+1.3's threshold-voltage recovery is run again on these layouts; the slice is
+unchanged. Every recovered level meets every limit of the specification
+and passed 28 sign-off checks; each misses goals of its own recovery. The
+slice misses only its leakage goal, which is listed, so `veq_slice_vt` is
+`SIGNOFF OPEN`. The adaptation and the top also miss the goal of setup at
+SS within 2 ps of their starts (+13.2 and +10.0 ps against 15.8 and
+22.3 ps), which the run read unlisted, so `veq_adapt_vt` and `veq_top_vt`
+are `SIGNOFF FAIL`; those misses are listed in
+[signoff/pending](signoff/pending) since the run. `make signoff` exits 1.
+Every project check on the recovered levels (flat timing at SS and FF,
+scan, scan chains, reset, reset on the netlist, SLVT share, floorplan, flow,
+ring hand-off) and the leakage table at SS, whose misses are listed,
+passed. Nothing is signed off in this release.
 
 ## Targets and results
 
-Every figure comes from `rel-6` (commit ef4e07d), with the recovered levels,
-unless the row names another run; `rel-5` (commit 025de21) is release 1.2
-with the ECO'd top. Levels were timed in both modes (functional and scan shift) at
+Every figure comes from `rel-7` (commit 530dfb3), with the recovered levels,
+unless the row names another run; `rel-6` (commit ef4e07d) is release 1.3
+and `rel-5` (commit 025de21) release 1.2. Levels were timed in both modes (functional and scan shift) at
 SS, TT and FF by the sign-off command; the flat timing is the project's
 `make check-flat-timing`, which `make signoff` runs after the sign-off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| rx_clk, tx_clk | 677.5 ps (1.476 GHz) | sign-off setup / hold: slice +7.0 / +5.3 ps, adaptation +7.9 / +10.8 ps, recovered top +9.7 / +2.5 ps (release 1.2 in rel-5: +7.4 / +5.7, +7.2 / +11.0, +10.1 / +2.5 ps) | rel-6 |
-| Flat timing across both levels | no negative slack, and since release 1.3 no more than 2 ps under rel-5's | SS setup +1.8 ps, hold +26.1 ps; FF hold +7.7 ps; shift mode hold +26.1 ps at SS and +7.7 ps at FF | rel-6, `make check-flat-timing` |
-| Clock skew across the partition ports | at most 33.875 ps | 25.7 ps at SS, 17.2 ps at FF in the flat timing | rel-6 |
-| Port skew of the top's port registers | at most 33.875 ps | 28.1 ps at SS (a ring-close register at a scan chain's end); 28.0 / 23.0 / 20.5 ps at SS / TT / FF in rel-5; the gather registers have their own clock branch | rel-6 |
-| Clock slew | at most 60 ps at TT | 53.3 ps at the top, at the read-sample flops of the clip words, which the ECO hung on one existing clock leaf (30.0 ps in rel-4) | rel-6, the top's sign-off |
-| Threshold-voltage mix, LVT share of the cells with signal pins | none set | slice 14.7%, adaptation 13.4%, top 23.0% (32.9%, 31.0% and 40.5% in release 1.2); the rest RVT, no SLVT | rel-6, `make vt-measure-LEVEL` on the start and the swap's lists |
-| Leakage at TT / SS / FF, sign-off's power check on the workload | the estimate committed before the swap: TT 0.14435, 1.03403 and 0.00784 mW; SS 0.30812, 1.06528 and 0.09188 mW | slice 0.1458 / 0.3212 / 0.1401 mW, adaptation 1.0347 / 1.0718 / 1.0334 mW, top's own cells 0.0120 / 0.1303 / 0.0071 mW; missed at every level, listed (release 1.2: 0.1564 / 0.4199 / 0.1455, 1.0372 / 1.0943 / 1.0347, 0.0181 / 0.1874 / 0.0103 mW) | rel-6; release 1.2's from power runs of its layouts |
-| Decision outputs (`dec_data`, `dec_valid`) | 270 ps of output delay against `fec_clk` at its pin | met: setup +18.8 ps at SS (`dec_data[26]`), hold +28.7 ps at FF | rel-5, the top's sign-off |
-| Transmit ports (`tx_in_*` in, `tx_out_*` out) | 300 ps of input and of output delay on `tx_clk` | met: inputs +58.6 ps setup at SS, +2.5 ps hold at FF (`tx_in_data[96]`); outputs +51.9 ps setup at SS (`tx_out_data[4]`), +63.1 ps hold at FF | rel-5, the top's sign-off |
-| AHB-Lite ports, both ways | 1.0 ns of input and of output delay on `hclk` | met: inputs +467.3 ps setup at SS (`ahb_hsel`), +14.6 ps hold at FF; outputs +491.0 ps setup at SS (`ahb_hreadyout`), +102.7 ps hold at FF | rel-5, the top's sign-off |
-| ADC window, both bounds at both corners | 60 to 237 ps after clk_div | met; margins 104.9 ps (late) and 160.3 ps (early) at SS, 78.1 ps and 231.4 ps at FF | rel-5 |
-| Decisions per cycle | 72 | 72 | rel-5, bench workload |
-| LMS cycles per position | at most 2.0 | 2.0, also in the five directed streams | rel-5, bench workload and lms_directed |
-| ADC pins to decisions | at most 16 cycles | 15 | rel-5, bench workload |
-| Transmit feedthrough | exactly 3 cycles | 3 in simulation; 145 of 145 bits pass three one-cycle stages in timing | rel-5, bench workload and flat timing |
-| Ring hop from slice to slice | register to register in one cycle, no logic between | all 240 bits of each of the four hops run register to register with only buffers between (up to 3 on the top's wire, up to 4 in the two slices) and the one inverter behind each register's QN; timed in one cycle, setup +113.5 ps at SS, hold +9.5 ps at FF | rel-5, `make check-slice-handoff`; slacks from the flat timing of rel-3's layout, whose ring wires and clocks rel-4 and the ECO keep |
-| Coverage | 90% of lines and branches | slice 100% / 100%, adaptation 99.0% / 98.8%, top 98.9% / 98.3% | rel-6 |
-| Mutants caught | at least 85% of all, 70% of control mutants | all / control: slice 100% / 100%, adaptation 100% / 95% (97 survives), top 96.7% / 95% (17 and 91 survive; the same in two runs of the ECO'd top's mutants alone) | rel-6 |
-| SLVT share | at most 25% of cells | 0% | rel-6, `make check-slvt` |
+| rx_clk, tx_clk | 677.5 ps (1.476 GHz) | sign-off setup / hold: slice +7.0 / +5.3 ps, adaptation +13.2 / +11.1 ps, recovered top +10.0 / +5.0 ps (the starts: adaptation +17.8 / +11.2, top +24.3 / +5.0 ps; release 1.3 in rel-6: +7.0 / +5.3, +7.9 / +10.8, +9.7 / +2.5 ps) | rel-7 |
+| Flat timing across both levels | no negative slack, and no more than 2 ps under the recovery's start | SS setup +2.8 ps, hold +31.7 ps; FF hold +8.4 ps; shift mode hold +31.7 ps at SS and +8.4 ps at FF (the start: +3.2, +32.1 and +8.4 ps) | rel-7, `make check-flat-timing` |
+| Clock skew across the partition ports | at most 33.875 ps | 30.2 ps at SS, 23.0 ps at FF in the flat timing (25.7 and 17.2 ps in rel-6) | rel-7 |
+| Port skew of the top's port registers | at most 33.875 ps | 28.0 / 24.0 / 22.2 ps at SS / TT / FF (a gather register); the gather registers have their own clock branch | rel-7 |
+| Clock slew | at most 60 ps at TT | 49.3 ps at the top, at the read-sample flops of the clip words, which the ECO hangs on one existing clock leaf (53.3 ps in rel-6) | rel-7, the top's sign-off |
+| Threshold-voltage mix, LVT share of the cells with signal pins | none set | slice 14.7%, adaptation 13.8%, top 22.6% (32.9%, 28.7% and 40.6% at the starts); the rest RVT, no SLVT | rel-7, `make vt-measure-LEVEL` on the start and the swap's lists |
+| Leakage at TT / SS / FF, sign-off's power check on the workload | the estimate from the start: TT 0.14435, 1.03394 and 0.00888 mW; SS 0.30812, 1.06441 and 0.10095 mW | slice 0.1458 / 0.3212 / 0.1401 mW, adaptation 1.0348 / 1.0722 / 1.0334 mW, top's own cells 0.0115 / 0.1259 / 0.0069 mW; missed at every level, listed (the starts: slice 0.1564 / 0.4199 / 0.1455, adaptation 1.0368 / 1.0908 / 1.0345, top 0.0177 / 0.1835 mW, FF not run) | rel-7; the starts' from power runs of their layouts |
+| Decision outputs (`dec_data`, `dec_valid`) | 270 ps of output delay against `fec_clk` at its pin | met: every output meets setup by at least +53.6 ps at SS; the worst output hold is `dec_data[119]`, +28.3 ps at FF | rel-7, the top's sign-off (worst output path of each corner) |
+| Transmit ports (`tx_in_*` in, `tx_out_*` out) | 300 ps of input and of output delay on `tx_clk` | met: outputs +53.6 ps setup at SS (`tx_out_data[89]`, the worst output); inputs +5.0 ps hold at FF (`tx_in_data[122]`, the worst hold of the top) | rel-7, the top's sign-off |
+| AHB-Lite ports, both ways | 1.0 ns of input and of output delay on `hclk` | met; no AHB port is on a corner's worst path, so each has more than the figures above; per-port figures were not drawn from this run (rel-5: inputs +467.3 ps setup, +14.6 ps hold; outputs +491.0 ps setup, +102.7 ps hold) | rel-7, the top's sign-off |
+| ADC window, both bounds at both corners | 60 to 237 ps after clk_div | met; margins 108.7 ps (late) and 151.6 ps (early) at SS, 82.0 ps and 232.9 ps at FF | rel-7, `make check-flat-timing` |
+| Decisions per cycle | 72 | 72 | rel-7, bench workload |
+| LMS cycles per position | at most 2.0 | 2.0, also in the five directed streams | rel-7, bench workload and lms_directed |
+| ADC pins to decisions | at most 16 cycles | 15 | rel-7, bench workload |
+| Transmit feedthrough | exactly 3 cycles | 3 in simulation; 145 of 145 bits pass three one-cycle stages in timing | rel-7, bench workload and flat timing |
+| Ring hop from slice to slice | register to register in one cycle, no logic between | all 240 bits of each of the four hops run register to register with only buffers between (up to 3 on the top's wire) and the one inverter behind each register's QN; timed in one cycle by the flat timing, which meets setup and hold at every endpoint | rel-7, `make check-slice-handoff` and `make check-flat-timing` |
+| Coverage | 90% of lines and branches | slice 100% / 100%, adaptation 99.0% / 98.8%, top 98.9% / 98.3% | rel-7 |
+| Mutants caught | at least 85% of all, 70% of control mutants | all / control: slice 100% / 100%, adaptation 100% / 95% (97 survives), top 96.7% / 95% (17 and 91 survive) | rel-7 |
+| SLVT share | at most 25% of cells | 0% | rel-7, `make check-slvt` |
 | Master banks | eight at every SPAN, 12 SRAMs in the block | eight banks, 12 SRAMs | synthesis at c1cc218 |
 | Outline | 146,520 to 146,521 µm² | 498.776 x 293.760 um (146,520 µm², 1.70:1) | `flow/floorplan.py` |
-| Start utilization of the partitions | 62% of the core | slice 61.8%, adaptation 61.3% | rel-4, floorplan and `make check-floorplan` |
+| Start utilization of the partitions | 62% of the core | slice 61.8%, adaptation 61.3% | rel-7, floorplan and `make check-floorplan` |
 | Channel widths | 12 um, none wider | middle 11.88, beside the adaptation 11.66 and 11.66, beside the ADC halo 11.72 (west) and 11.45 (east) um | rel-3, `make check-floorplan` on the placed top; rel-4's floorplan gives 11.71 and 11.46 um beside the ADC, and its check passes |
-| Placed cells, all levels | about 300,000 | 323,545: four slices of 68,649, the adaptation 15,637 and the ECO'd top 33,312, without macros and the ADC | rel-5, final layouts |
-| Routing | partitions M1-M6, top M1-M7 | held; 0 router violations at every level, the ECO's reroute included | rel-5 |
-| Static IR drop | 1.5% top, 0.5% a partition | top 1.14% (VSS), slice 0.25%, adaptation 0.46% | rel-6 |
-| Power at TT on the workload | none set, and since release 1.3 not above release 1.2's | block 525.9 mW: each slice 75.5, adaptation 79.6, top's own cells 39.3, ADC 105 (its stated figure); estimates where the memories' Liberty views give their power (528.0 mW in rel-5) | rel-6 |
-| Sign-off | SIGNOFF PASS at every level | recovered slice, adaptation and top `SIGNOFF OPEN`: every check passes but the leakage goals, which are listed (and the top's levels check, open with them); `make signoff` ends with a verdict line per level and check, and exits 1 on them. Release 1.2's levels `SIGNOFF PASS` in rel-5 | rel-6 |
+| Placed cells, all levels | about 300,000 | 323,228: four slices of 68,649, the adaptation 15,636 and the ECO'd top 32,996, without macros and the ADC | rel-7, final layouts |
+| Routing | partitions M1-M6, top M1-M7, none over the ADC below M8 | held; 0 router violations at every level, the ECO's reroute included; no signal shape inside the ADC's outline below M8 | rel-7; `make check-routing-layers` on its recovered DEFs |
+| Static IR drop | 1.5% top, 0.5% a partition | top 1.13%, slice 0.25%, adaptation 0.46% | rel-7 |
+| Power at TT on the workload | none set, and not above the recovery's start | block 525.3 mW: each slice 75.5, adaptation 79.6, top's own cells 38.6, ADC 105.1 (its stated figure); estimates where the memories' Liberty views give their power (the start 527.4 mW) | rel-7 |
+| Sign-off | SIGNOFF PASS at every level | every limit met and 28 checks passed at each level; recovered slice `SIGNOFF OPEN` (leakage goal, listed), recovered adaptation and top `SIGNOFF FAIL` on the goal of setup at SS within 2 ps of the start (+13.2 and +10.0 ps against 15.8 and 22.3 ps, listed since the run) besides the listed leakage goals, and the top's levels check with them; `make signoff` exits 1 | rel-7 |
 
 The memories (the slice's capture RAM and the adaptation's eight bank
 register files) are abstract models: their power is what their Liberty views
@@ -74,12 +85,12 @@ and the block's total, are estimates.
 
 SPAN is 4. The first synthesis of the slice gave 44,595, 49,637, 57,792,
 67,588 and 80,803 cells at SPAN 2 to 6, and SPAN 4 is nearest the planned
-58,000 ([runs/tree-trial.rst](runs/tree-trial.rst)). Synthesis gives 58,534
-cells a slice, 12,984 for the adaptation and 24,824 for the top; after scan,
-the clock trees and repair the slice holds 68,649 placed cells, the
-adaptation 15,637 and the base top 32,096 (1,085 of them hold buffers),
-322,329 in all with four slices. Synthesis of the patched top gives 25,352
-cells; the ECO'd top holds 33,312 placed cells, 323,545 in all.
+58,000 ([runs/tree-trial.rst](runs/tree-trial.rst)). In `rel-7` synthesis
+gives 58,535 cells a slice, 13,039 for the adaptation from the patched
+sources and 24,908 for the base top; after scan, the clock trees and repair
+the slice holds 68,649 placed cells, the adaptation 15,636 and the base top
+31,550. Synthesis of the patched top gives 25,261 cells; the ECO'd top holds
+32,996 placed cells, 323,228 in all with four slices.
 
 ## Documents
 
@@ -108,12 +119,12 @@ the project's sign-off. Only `SIGNOFF PASS` from it counts as signed off.
     bash .ci/run
 
 It installs pytest and runs `make ci`: the model's tests, the lock of the
-specification's limits, the unit benches, the testbench and function checks
-of each level, synthesis and equivalence, the layout of every level at full
-size, the release 1.2 ECO, the release 1.3 recovery of every level with the
-design and bench checks of its configurations and the own checks on the
-recovered levels, early sign-off on every placed level, and the floorplan
-and flow checks. It ends with a line `N passed, N failed`. CI makes no
+specification's limits, the unit benches, the patched sources, the testbench
+and function checks of each level, synthesis and equivalence, the layout of
+every level at full size, the top's clip-flag ECO, the recovery of every
+level with the design and bench checks of its configurations and the own
+checks on the recovered levels, early sign-off on every placed level, and
+the floorplan and flow checks. It ends with a line `N passed, N failed`. CI makes no
 sign-off run or power run, so its hand-off package leaves out the release
 checks and the leakage columns, and says so.
 
@@ -127,13 +138,14 @@ checks and the leakage columns, and says so.
 | `make equiv-LEVEL` | prove the level's netlist equal to its RTL |
 | `make function-LEVEL` | testbench and function checks of the sign-off command |
 | `make check-reset`, `check-slvt`, `check-flat-timing`, `check-scan`, `check-scan-chains`, `check-routing-layers`, `check-floorplan`, `check-power-sources`, `check-pin-feeds`, `check-slice-handoff`, `check-table`, `check-handoff` | the project's own checks |
-| `make handoff` | the integration package and its check, with release 1.3's recovered levels (`HANDOFF_RELEASE=1.2`: release 1.2's, and with `HANDOFF_TOP=base` release 1.1's top) |
+| `make handoff` | the integration package and its check, with release 1.4's recovered levels (the packages of earlier releases are made at commit 9892978) |
 | `make eco-views` | the ECO'd top's abstract, timing views and GDS for the package |
-| `make eco-layout` | the release 1.2 ECO: patched copy of the sources, its synthesis, the cone patch and the ECO stage on the routed top (layout variant `clip`) |
+| `make eco-source` | the patched copy of the sources in `build/veq_top_clip/src`: the clip flags and the scheduler's order, applied in that order |
+| `make eco-layout` | the clip-flag ECO: the patched top's synthesis, the cone patch and the ECO stage on the routed top (layout variant `clip`) |
 | `make eco-function`, `make eco-model`, `make eco-signoff` | the ECO's bench and design checks, its model's tests, and its whole sign-off |
-| `make signoff-base-top` | sign-off of the base top alone, as release 1.1 signed it off |
-| `make vt-start-check`, `make vt-measure-LEVEL` | the recovery's start held to release 1.2's final DEFs, and each cell's flavour, slack at SS and hold at FF with the estimate |
-| `make vt-swap-LEVEL`, `make vt-views-LEVEL`, `make vt-layout` | the release 1.3 threshold-voltage swap of a level (layout variant `vt`), its views, and all three in order |
+| `make signoff-base-top` | sign-off of the base top alone, as release 1.1 signed it off; its configuration reads the base RTL, whose adaptation is not the one laid out here, so run it at commit 9892978 |
+| `make vt-start-check`, `make vt-measure-LEVEL` | the recovery's start held to its final DEFs, and each cell's flavour, slack at SS and hold at FF with the estimate |
+| `make vt-swap-LEVEL`, `make vt-views-LEVEL`, `make vt-layout` | the threshold-voltage swap of a level (layout variant `vt`), its views, and all three in order |
 | `make vt-power-NAME-CORNER`, `make vt-power-table` | sign-off's power check of a level at TT, SS or FF, and the leakage table with its bounds at SS |
 | `make vt-function-LEVEL`, `make vt-map-LEVEL` | design and bench checks of a recovered level's configuration, and its picture by flavour |
 | `make CHECK TOP_VARIANT=vt PARTITION_VARIANT=vt` | a project check on the recovered levels |
@@ -148,9 +160,13 @@ commit c1cc218, which builds all eight master banks and takes MU when a pass
 starts. The die outline is derived from the measured partition areas in the
 specification (section Outline) and is unchanged. Since release 1.1 the
 base RTL and bench are locked; release 1.2 changes the top by a patch and a
-functional ECO of its routed layout, and release 1.3 recovers leakage on the
-routed layouts of every level without changing the function. Closed, in
-the layouts of `rel-6`:
+functional ECO of its routed layout, release 1.3 recovers leakage on the
+routed layouts of every level without changing the function, and release
+1.4 changes the adaptation's scheduler by a second patch, lays the
+adaptation out anew from the patched sources and the top anew with the
+mended ADC abstract. No ECO script or patch became unused: the top's clip
+ECO and the recovery run on the new layouts. Closed, in the layouts of
+`rel-7`:
 
 - the specification, the interface, the reference model and its vectors;
 - the RTL of every level, its unit benches and the top-level testbench, whose
@@ -161,11 +177,16 @@ the layouts of `rel-6`:
 - synthesis of every level, proved equal to its RTL;
 - floorplan, power grids, scan, clock trees, routing, fill and GDS at full
   size for every level, with no router violation;
-- the clip-flag ECO of the top, signed off with its frozen table against
-  the base top's layout and its size goals;
+- the scheduler's start order (the specification, *Scheduling*), with a
+  bench test that fails on the unmended RTL;
+- the ADC's abstract, with no signal routing over the ADC below M8, and a
+  routing check that fails on a signal shape inside its outline;
+- the clip-flag ECO of the top, applied by its scripted stage to the new
+  top; its own sign-off (`make eco-signoff`, frozen table and size goals)
+  was not run on this layout, whose recovered variant is signed off;
 - the threshold-voltage recovery of every level, each with its frozen table
-  against release 1.2's final DEF (nothing moved, nothing rerouted), every
-  slack within 2 ps of release 1.2's and power not above it;
+  against its start's final DEF (nothing moved, nothing rerouted), every
+  slack within 2 ps of the start's and power not above it;
 - whole sign-off of every level, `SIGNOFF PASS` but for the recovery's
   listed leakage goals (`SIGNOFF OPEN`), the top's port registers
   on a clock branch of their own ([runs/clock-branch.rst](runs/clock-branch.rst)),
@@ -198,33 +219,45 @@ since reads of one word are an even number of cycles apart.
 
 Open, and known weaknesses:
 
-- every level misses its leakage goal of release 1.3: the estimate, made
-  before the first swap run, counted the cells with 40 ps of setup slack at
-  SS, and the swap keeps fewer (12,542, 3,192 and 5,841 against 15,004,
-  3,613 and 10,392), because paths of mostly LVT cells lose more than the
-  30 ps allowed, and the top holds the logic around its port registers
-  after a trial sign-off failed there; the misses are listed with their
-  figures, and the levels are `SIGNOFF OPEN`;
+- the recovered adaptation and top miss the goal of setup at SS within 2 ps
+  of their starts (+13.2 and +10.0 ps against 15.8 and 22.3 ps): the
+  swap's 10 ps guard in the layout tool's timing lies under what that goal
+  asks on starts with more slack than release 1.3's; listed, and the run's
+  verdicts for those levels are `SIGNOFF FAIL`;
+- every level misses its leakage goal: the estimate counts the cells with
+  40 ps of setup slack at SS, and the swap keeps fewer (12,542, 2,794 and
+  5,935 against 15,004, 3,404 and 9,289), because paths of mostly LVT cells
+  lose more than the 30 ps allowed; the misses are listed with their
+  figures;
+- the order test of the scheduler does not reach three kinds pending at
+  once in other orders, requests behind a running load, a repeated request
+  of a pending kind, a request in the cycle in which its pending one
+  starts, nor a host access or the clearing at the moment of a start, and
+  in its case behind a running capture it compares no masters;
+- the skew across the partition ports rose from 25.7 to 30.2 ps at SS and
+  from 17.2 to 23.0 ps at FF with the new top's clock tree, within the
+  limit; not traced;
+- the clip ECO's own sign-off (`make eco-signoff`) and the sign-offs of the
+  unrecovered adaptation and top were not run on the new layouts;
 - the partitions cannot halve their leakage by any swap: the memories give
   82% (slice) and 99% (adaptation) of it at TT;
 - the kit's high-threshold (SRAM) flavour is timed by sign-off but not used:
   the layout flow's platform set-up has no library list for it;
 - no metal fill beyond the fill cells is drawn (doc/integration.rst says what
   the chip must add);
-- the port skew at SS has 5.9 ps left, at a ring-close register at the end of
-  a scan chain in the west strip, which no change has touched;
-- the ECO'd top's flat timing at SS has 1.8 ps of setup left after the
-  recovery (1.5 ps in release 1.2, a clip flag's clear path from the register
-  crossing), and its clock slew at TT 6.7 ps (the 32 read-sample flops of the
-  clip words on one existing leaf);
+- the port skew at SS has 5.9 ps left, at a gather register;
+- the recovered top's flat timing at SS has 2.8 ps of setup left, and its
+  clock slew at TT 10.7 ps (the 32 read-sample flops of the clip words on
+  one existing leaf);
 - the layout tool reads the slice's worst shift path (to `scan_out[0]`)
   8 ps lower after the swap with no swapped cell on it, since its budget
   counts from a reference register picked near the mean clock arrival;
   sign-off's shift slack of the slice did not fall;
 - the ECO's size goal (at most 1,390 cells added) was set after an earlier
   ECO run, not before any run as the plan's estimate of 600 cells was;
-- the patched bench's twelve runs take about 158 s together, against the
-  40 s that the sign-off advises;
+- the patched bench's twelve runs take about 190 to 210 s together, against
+  the 40 s that the sign-off advises, so the adaptation's sign-off now takes
+  an hour;
 - the flow reads the strips' clock arrivals about 5 ps earlier than sign-off,
   on the long clock wires into the strips, and the constraints' mean arrival
   inside the layout tool still leaves out the falling-edge capture flops, so
@@ -238,6 +271,88 @@ Open, and known weaknesses:
 
 The integration package is built by `make handoff` into build/handoff and
 checked by `make check-handoff`; see [doc/integration.rst](doc/integration.rst).
+
+## Release 1.4
+
+Release 1.4 is commit 530dfb3, made by the release run `rel-7`: `make
+signoff` on a clean checkout with the specification's lock beside it and an
+empty HOME ([runs/release-6.rst](runs/release-6.rst)). It took 228.5 minutes. It rebuilt every level, checked the starts
+against their committed digests, recovered them and signed off the
+recovered levels: the slice `SIGNOFF OPEN` (its leakage goal, listed), the
+adaptation and the top `SIGNOFF FAIL` (the setup goal at SS, unlisted at the
+run, and the listed leakage goals; the top's levels check with them).
+Later commits add the pictures, the run records, two rows of
+[signoff/pending](signoff/pending) and documents; none changes the flow.
+No hand-off package was made from `rel-7` with its release checks, which
+take only a passing or open run; `make handoff` with CI's settings built a
+package from the working build, whose layouts equal `rel-7`'s, and its
+check passed. No CI dry run of these commits was made; their changed steps
+were run one by one.
+
+What changed since 1.3:
+
+- Scheduler. Pending requests start in the order in which they were
+  requested, and requests of one CTRL write in the order capture, pass,
+  load; a repeated request of a pending kind keeps its place. The change is
+  the patch [eco/sched_order.patch](eco/sched_order.patch), applied after the
+  clip patch to the copy in `build/veq_top_clip/src`, with the bench's order
+  test (`+test=order`, run inside `+test=lms_order`), which fails on the
+  unmended RTL. The adaptation is synthesized, proved and laid out from that
+  copy (`designs/veq_adapt_sched.json`); it gains three order flops.
+- ADC abstract. `rx_adc.lef` obstructs M6 over the whole outline and M5
+  everywhere but the pin shapes, so no signal can be routed over the ADC
+  below M8. `make check-routing-layers` fails on any signal wire, via or
+  patch below M8 inside the ADC's outline but for a net's landing on its own
+  pin; on the routed top it finds none, so no net was routed again.
+- Layouts. The adaptation is laid out anew, the top anew with the new
+  abstract and the new adaptation views and then with release 1.2's clip
+  ECO, and the recovery of release 1.3 runs on these starts. The slice's
+  layouts are release 1.2's and 1.3's, byte for byte. `make vt-start-check`
+  holds the three starts by sha256, and the recovered levels' goals follow
+  release 1.3's rules from the new starts' measurements (run record, sections
+  Start and Estimate).
+- The adaptation's unread-input waiver names `cfg_wdata[24]` to
+  `cfg_wdata[31]` one by one, so an unread bit 23:0 would fail the
+  structure check.
+
+Figures of `rel-7` beside each level's start (the slice's is release
+1.2's and 1.3's; the adaptation's and the top's were timed by sign-off and
+their power runs in the working build, on the same layouts):
+
+| Figure | Slice | Adaptation | Top |
+|---|---|---|---|
+| Cells swapped to RVT | 12,542 | 2,794 (544 tie cells) | 5,935 |
+| LVT share, start / recovered | 32.9% / 14.7% | 28.7% / 13.8% | 40.6% / 22.6% |
+| Leakage at TT, mW (goal) | 0.1564 / 0.1458 (0.14435) | 1.0368 / 1.0348 (1.03394) | 0.0177 / 0.0115 (0.00888) |
+| Leakage at SS, mW (bound) | 0.4199 / 0.3212 (0.30812) | 1.0908 / 1.0722 (1.06441) | 0.1835 / 0.1259 (0.10095) |
+| Leakage at FF, mW | 0.1455 / 0.1401 | 1.0345 / 1.0334 | not run / 0.0069 |
+| Power at TT, mW | 75.948 / 75.497 | 79.599 / 79.578 | 527.379 / 525.260 (block) |
+| Setup / hold, worst, ps | +7.43 / +5.68 to +7.02 / +5.33 | +17.81 / +11.15 to +13.20 / +11.15 | +24.25 / +5.01 to +10.01 / +5.01 |
+| Port skew at SS, ps (limit 33.875) | 11.72 to 11.67 | 7.65 to 7.65 | 27.93 to 28.00 |
+| Clock slew at TT, ps (limit 60) | 26.7 | 28.5 | 49.3 |
+| Frozen against the start's final DEF | 6 of 6, no exception; 0 moved, 0 rerouted | the same | the same |
+| Sign-off verdict | SIGNOFF OPEN (goals) | SIGNOFF FAIL (goals) | SIGNOFF FAIL (levels, goals) |
+
+The adaptation and the top miss the goal of setup at SS within 2 ps of the
+start, which the run read unlisted. The swap holds every swapped cell to its
+10 ps guard in the layout tool's timing, and release 1.3's starts had less
+than that on their worst paths, so the two rules never met there; these
+starts have 17.8 and 24.3 ps, and the swap took their worst paths to 13.2
+and 10.0 ps at sign-off. Both meet the clock. The misses are listed in
+[signoff/pending](signoff/pending) since the run, so the next run of these
+layouts reads them as open; tying the guard to the start's worst slack would
+keep the goal, and was not run. The leakage goals are missed as in release
+1.3, and listed. Flat timing gives setup +2.8 ps and hold +31.7 ps at SS and
+hold +8.4 ps at FF (the start: +3.2, +32.1 and +8.4 ps).
+
+![The recovered adaptation](doc/images/veq_adapt_vt.png)
+![The recovered top](doc/images/veq_top_vt.png)
+
+No ECO script or patch became unused: the clip ECO, the ECO stages and the
+recovery all run on the new layouts. The targets of earlier releases that
+name their own layouts (`make signoff-base-top`, `make handoff
+HANDOFF_RELEASE=1.2` or `1.3`) run at commit 9892978. The sections below
+describe each release at its own commit.
 
 ## Release 1.3
 
@@ -286,13 +401,13 @@ doc/design_review.rst).
   run, every worst slack within 2 ps of release 1.2's, port skew within
   2 ps.
 
-The pictures show each level's cells by flavour: swapped to RVT green, LVT
-kept red, RVT from the start grey, macros dark. They are written by
-`make vt-map-LEVEL` (`scripts/vt_map.py`) from `rel-6`'s final DEFs.
+The picture shows the slice's cells by flavour: swapped to RVT green, LVT
+kept red, RVT from the start grey, macros dark. It is written by
+`make vt-map-LEVEL` (`scripts/vt_map.py`) from `rel-6`'s final DEF, which
+`rel-7` repeats; the pictures of release 1.3's adaptation and top are at
+commit 9892978, and those of release 1.4 under [Release 1.4](#release-14).
 
 ![The recovered slice](doc/images/veq_slice_vt.png)
-![The recovered adaptation](doc/images/veq_adapt_vt.png)
-![The recovered top](doc/images/veq_top_vt.png)
 
 Figures of `rel-6` beside release 1.2's (`rel-5`, and for leakage the power
 runs of the same layouts):
@@ -370,7 +485,9 @@ record of the ECO's runs is [runs/eco-clip.rst](runs/eco-clip.rst).
 
 ![The ECO'd top](doc/images/veq_top_clip_route.png)
 
-The picture is of `eco-clip-13`, whose final DEF `rel-5` repeats. Figures of
+The picture is of release 1.4's ECO'd top, on the top laid out again with
+the mended ADC abstract (`rel-7`'s layout); that of `eco-clip-13`, whose
+final DEF `rel-5` repeats, is at commit 9892978. Figures of
 `rel-5` beside release 1.1's (`rel-4`):
 
 | Figure | Release 1.1 (rel-4) | Release 1.2 (rel-5), ECO'd top |
