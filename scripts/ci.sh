@@ -31,22 +31,26 @@ step unit make unit
 step check-table make check-table
 step check-table-selftest make check-table-selftest
 
-# Testbench, coverage and mutants of each level, beside the builds, and
-# the patched model, bench and design checks of the ECO'd top
+# The patched model and sources
 step eco-model make eco-model
 step eco-source make eco-source
-for level in veq_top veq_slice veq_adapt; do
-  step function-$level make function-$level &
-done
-step eco-function make eco-function &
 
-# Design and bench checks of the recovered levels' configurations, one at a
-# time beside the others: seven bench builds at once ran the machine out of
-# memory
+# Testbench, coverage and mutants of each level, and the design and bench
+# checks of the ECO'd top and of the recovered levels' configurations, in
+# three lines beside the builds: seven bench builds at once ran the machine
+# out of memory, and so did five with three of the patched bench among them
 (
-  for level in veq_adapt veq_slice veq_top; do
-    step vt-function-$level make vt-function-$level
-  done
+  step function-veq_slice make function-veq_slice
+  step function-veq_top make function-veq_top
+) &
+(
+  step function-veq_adapt make function-veq_adapt
+  step vt-function-veq_adapt make vt-function-veq_adapt
+  step vt-function-veq_slice make vt-function-veq_slice
+) &
+(
+  step eco-function make eco-function
+  step vt-function-veq_top make vt-function-veq_top
 ) &
 
 # Synthesis and equivalence of the partitions
