@@ -286,8 +286,9 @@ Later commits add the pictures, the run records, two rows of
 No hand-off package was made from `rel-7` with its release checks, which
 take only a passing or open run; `make handoff` with CI's settings built a
 package from the working build, whose layouts equal `rel-7`'s, and its
-check passed. No CI dry run of these commits was made; their changed steps
-were run one by one.
+check passed. A CI dry run of 320289c on a clean clone with an empty HOME
+lost one bench check to the memory limit, and the next commit runs the
+bench checks in three lines; no dry run of that commit was made.
 
 What changed since 1.3:
 
