@@ -187,12 +187,14 @@ ECO and the recovery run on the new layouts. Closed, in the layouts of
 - the threshold-voltage recovery of every level, each with its frozen table
   against its start's final DEF (nothing moved, nothing rerouted), every
   slack within 2 ps of the start's and power not above it;
-- whole sign-off of every level, `SIGNOFF PASS` but for the recovery's
-  listed leakage goals (`SIGNOFF OPEN`), the top's port registers
-  on a clock branch of their own ([runs/clock-branch.rst](runs/clock-branch.rst)),
-  and the flow's clock arrivals measured as sign-off measures them
+- whole sign-off of every recovered level, with every limit met and 28
+  checks passed at each; the recovery's own goals are not all met (see
+  below), so no level is `SIGNOFF PASS`; the top's port registers are on a
+  clock branch of their own ([runs/clock-branch.rst](runs/clock-branch.rst)),
+  and the flow's clock arrivals are measured as sign-off measures them
   ([runs/clock-arrivals.rst](runs/clock-arrivals.rst));
-- the integration package with its check;
+- the integration package with its check, built with CI's settings (no
+  release checks);
 - flat timing across the levels in both modes at SS and FF,
   the skew across the partition ports, the ADC window and the three-cycle
   transmit path, the scan shift, the chain structure, the routing layers,
