@@ -37,18 +37,17 @@ step eco-source make eco-source
 
 # Testbench, coverage and mutants of each level, and the design and bench
 # checks of the ECO'd top and of the recovered levels' configurations, in
-# three lines beside the builds: seven bench builds at once ran the machine
-# out of memory, and so did five with three of the patched bench among them
+# two lines beside the builds, one for the base bench and one for the
+# patched bench: three bench builds beside the layouts ran the machine out
+# of memory, two of them of the patched bench
 (
   step function-veq_slice make function-veq_slice
   step function-veq_top make function-veq_top
+  step vt-function-veq_slice make vt-function-veq_slice
 ) &
 (
   step function-veq_adapt make function-veq_adapt
   step vt-function-veq_adapt make vt-function-veq_adapt
-  step vt-function-veq_slice make vt-function-veq_slice
-) &
-(
   step eco-function make eco-function
   step vt-function-veq_top make vt-function-veq_top
 ) &

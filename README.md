@@ -288,9 +288,11 @@ Later commits add the pictures, the run records, two rows of
 No hand-off package was made from `rel-7` with its release checks, which
 take only a passing or open run; `make handoff` with CI's settings built a
 package from the working build, whose layouts equal `rel-7`'s, and its
-check passed. A CI dry run of 320289c on a clean clone with an empty HOME
-lost one bench check to the memory limit, and the next commit runs the
-bench checks in three lines; no dry run of that commit was made.
+check passed. Two CI dry runs on a clean clone with an empty HOME (of
+320289c and 8d4b54e) each lost the ECO'd top's bench check to the memory
+limit, with five and then three bench builds beside the layouts; CI now
+runs the bench checks in two lines, one bench build of each kind at a time,
+and no dry run of that was made.
 
 What changed since 1.3:
 
