@@ -36,20 +36,14 @@ step eco-model make eco-model
 step eco-source make eco-source
 
 # Testbench, coverage and mutants of each level, and the design and bench
-# checks of the ECO'd top and of the recovered levels' configurations, in
-# two lines beside the builds, one for the base bench and one for the
-# patched bench: three bench builds beside the layouts ran the machine out
-# of memory, two of them of the patched bench
+# checks of the ECO'd top and of the recovered levels' configurations, one
+# at a time beside the builds: three bench builds beside the layouts ran the
+# machine out of memory, two of them of the patched bench
 (
-  step function-veq_slice make function-veq_slice
-  step function-veq_top make function-veq_top
-  step vt-function-veq_slice make vt-function-veq_slice
-) &
-(
-  step function-veq_adapt make function-veq_adapt
-  step vt-function-veq_adapt make vt-function-veq_adapt
-  step eco-function make eco-function
-  step vt-function-veq_top make vt-function-veq_top
+  for target in function-veq_slice function-veq_top vt-function-veq_slice function-veq_adapt \
+    vt-function-veq_adapt eco-function vt-function-veq_top; do
+    step $target make $target
+  done
 ) &
 
 # Synthesis and equivalence of the partitions

@@ -291,8 +291,8 @@ package from the working build, whose layouts equal `rel-7`'s, and its
 check passed. Two CI dry runs on a clean clone with an empty HOME (of
 320289c and 8d4b54e) each lost the ECO'd top's bench check to the memory
 limit, with five and then three bench builds beside the layouts; CI now
-runs the bench checks in two lines, one bench build of each kind at a time,
-and no dry run of that was made.
+runs the bench checks one at a time beside the layouts, which takes it to
+about 110 minutes, and no dry run of that was made.
 
 What changed since 1.3:
 
