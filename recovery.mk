@@ -32,11 +32,20 @@ VT_MACRO_CONES.veq_top = veq_slice veq_adapt rx_adc
 VT_HOLD_NEIGHBOURS.veq_top = 1
 
 # Guard band at SS: every path through a swapped cell keeps this much setup
-# slack in the layout tool's timing. On release 1.2's layouts that timing
-# read less slack than sign-off's at every level (top 1.53 against 10.14 ps,
-# slice 5.23 against 7.43, adaptation 5.97 against 7.20), so the guard holds
-# at sign-off too.
-VT_GUARD_PS ?= 10
+# slack in the layout tool's timing. It is the level's goal at SS, the
+# start's worst slack as sign-off times it less 2 ps, plus 1 ps for paths
+# that the layout tool reads with more slack than sign-off, and at least
+# 10 ps. On the starts the layout tool read less slack than sign-off on
+# each level's worst path (adaptation 16.59 against 17.81 ps, top 3.15
+# against 24.25). In the run guard-1 sign-off read each recovered level's
+# worst setup path at SS above its guard: the adaptation 17.32 ps against
+# 16.81, the top 23.45 (the trim's gain path, which the swap reaches)
+# against 23.25 (run record "Release 1.5 recovery guard"). The slice's
+# start has less than 12 ps, so it keeps the floor.
+VT_GUARD_ALLOWANCE_PS = 1
+VT_GUARD_FLOOR_PS = 10
+vt_guard = $(PYTHON) scripts/vt_guard.py signoff/$(vt_signoff.$(1)).toml \
+	--allowance $(VT_GUARD_ALLOWANCE_PS) --floor $(VT_GUARD_FLOOR_PS)
 
 # Hold guard at FF for a register that swaps, whose own hold requirement
 # differs between the flavours by up to 7 ps
@@ -132,8 +141,9 @@ $(addprefix vt-swap-,$(VT_LEVELS)): vt-swap-%:
 	cp $(call vt_start_results,$*)/6_final.odb $(call vt_results,$*)/6_0_start.odb
 	cp $(call vt_start_results,$*)/6_final.sdc $(call vt_results,$*)/6_0_start.sdc
 	cp $(call vt_start_results,$*)/scan_chains.tsv $(call vt_results,$*)/scan_chains.tsv
+	guard=$$($(call vt_guard,$*)) && echo "vt-swap-$*: guard $$guard ps" && \
 	$(call vt_layout_make,$*,run RUN_SCRIPT=$(PROJECT_DIR)/flow/hooks/vt_swap.tcl RUN_LOG_NAME_STEM=7_vt_swap CORNERS=slow \
-		VT_SPEF=$(call vt_start_results,$*)/6_final.spef VT_GUARD_PS=$(VT_GUARD_PS) VT_MACRO_CONES="$(VT_MACRO_CONES.$*)" \
+		VT_SPEF=$(call vt_start_results,$*)/6_final.spef VT_GUARD_PS=$$guard VT_MACRO_CONES="$(VT_MACRO_CONES.$*)" \
 		VT_HOLD_NEIGHBOURS=$(or $(VT_HOLD_NEIGHBOURS.$*),0) \
 		VT_HOLD_TABLE=$(call vt_work,$*)/start_hold.tsv VT_HOLD_GUARD_PS=$(VT_HOLD_GUARD_PS) VT_SAVINGS=$(call vt_work,$*)/savings.tsv)
 	@# Shift-mode setup: the start's worst, then the swaps under it go back
