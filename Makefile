@@ -59,7 +59,7 @@ help:
 	@echo "  make image-LEVEL       picture of the placed level"
 	@echo "  make pins-LEVEL        regenerate the committed pin order"
 	@echo "  make check-floorplan   hold the placed levels to the floorplan targets"
-	@echo "  make handoff           the integration package in build/handoff, then its check: release 1.4's"
+	@echo "  make handoff           the integration package in build/handoff, then its check: release 1.5's"
 	@echo "                         recovered levels, with leakage at TT, SS and FF from the power runs of"
 	@echo "                         make vt-power-recovered; HANDOFF_NO_LEAKAGE=REASON leaves the leakage"
 	@echo "                         columns out"

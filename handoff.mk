@@ -4,12 +4,12 @@ HANDOFF = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_RUN ?=
 
-# The package carries release 1.4, every level after the threshold-voltage
+# The package carries release 1.5, every level after the threshold-voltage
 # recovery. The planted packages of the check's selftest name release 1.2,
 # whose layouts (the partitions' base layouts, the top with the clip-flag
 # ECO, or with HANDOFF_TOP=base the base top) are described here for it;
-# packages of release 1.3 and earlier are made at their own commits.
-HANDOFF_RELEASE ?= 1.4
+# packages of release 1.4 and earlier are made at their own commits.
+HANDOFF_RELEASE ?= 1.5
 HANDOFF_TOP ?= $(ECO_VARIANT)
 handoff_packed = $(HANDOFF_RELEASE)
 
@@ -17,14 +17,14 @@ handoff_packed = $(HANDOFF_RELEASE)
 handoff_layout.1.2.veq_slice = base
 handoff_layout.1.2.veq_adapt = base
 handoff_layout.1.2.veq_top = $(HANDOFF_TOP)
-handoff_layout.1.4.veq_slice = $(VT_VARIANT)
-handoff_layout.1.4.veq_adapt = $(VT_VARIANT)
-handoff_layout.1.4.veq_top = $(VT_VARIANT)
+handoff_layout.1.5.veq_slice = $(VT_VARIANT)
+handoff_layout.1.5.veq_adapt = $(VT_VARIANT)
+handoff_layout.1.5.veq_top = $(VT_VARIANT)
 
 # Stop on a release that this commit does not build
 ifneq ($(filter handoff handoff-files check-handoff,$(MAKECMDGOALS)),)
-ifneq ($(HANDOFF_RELEASE),1.4)
-$(error HANDOFF_RELEASE=$(HANDOFF_RELEASE): this commit packs release 1.4 only; release 1.3 is packed at commit 9892978)
+ifneq ($(HANDOFF_RELEASE),1.5)
+$(error HANDOFF_RELEASE=$(HANDOFF_RELEASE): this commit packs release 1.5 only; release 1.4 is packed at commit ded4953, release 1.3 at commit 9892978)
 endif
 ifneq ($(filter command line environment,$(origin HANDOFF_TOP)),)
 $(error HANDOFF_TOP chose the top of release 1.2, which this commit does not pack)
