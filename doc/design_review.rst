@@ -18,9 +18,10 @@ levels, the configurations and their frozen tables), with the measurements
 of release 1.2's layouts, was reviewed against the requirements and the
 change request before the configurations were committed, and its findings
 are the R6 rows; the runs are in the run record "Release 1.3 leakage
-recovery". The R7 rows are two faults of release 1.3 that were found after
-it was made, not by a review; the runs are in the run record "Release 1.4
-scheduler order and ADC abstract". Every row names the test or run that
+recovery". The R7 rows are faults found after a release was made, not by
+a review: R7-01 and R7-02 in release 1.3, whose runs are in the run record
+"Release 1.4 scheduler order and ADC abstract", and R7-03 in release 1.4,
+whose runs are in the run record "Release 1.5 recovery guard". Every row names the test or run that
 covers it. A row whose test or run does not exist yet says so.
 
 .. list-table::
@@ -533,3 +534,17 @@ covers it. A row whose test or run does not exist yet says so.
        ADC's outline below M8.
      - ``make check-routing-layers`` and its selftest's planted wires, on
        the routed top.
+   * - R7-03
+     - serious
+     - The swap held every swapped cell's paths to a fixed 10 ps of setup
+       slack at SS in the layout tool's timing, while the recovery's goal
+       allows 2 ps under the start's worst slack at sign-off. On starts
+       with more slack than the guard the two disagree: release 1.4's
+       recovered adaptation and top met the clock at SS by 13.2 and 10.0 ps
+       against goals of 15.8 and 22.3 ps.
+     - The guard is each level's goal at SS plus 1 ps for paths that the
+       layout tool reads with more slack than sign-off, and at least 10 ps,
+       read from the recovered level's configuration
+       (``scripts/vt_guard.py``).
+     - The working build's run ``guard-1`` (sign-off's timing of both
+       recovered levels) and the goals check of the release run ``rel-8``.
