@@ -81,17 +81,19 @@ build make vt-views-veq_top
 wait $partitions
 
 # Leakage at SS and FF of the recovered partitions, on the workload of their
-# sign-off, while the top is signed off; then the top's
-echo "== make -j2 vt-power-veq_slice_vt-SS vt-power-veq_slice_vt-FF vt-power-veq_adapt_vt-SS vt-power-veq_adapt_vt-FF"
-make -j2 vt-power-veq_slice_vt-SS vt-power-veq_slice_vt-FF vt-power-veq_adapt_vt-SS vt-power-veq_adapt_vt-FF \
+# sign-off, one run at a time while the top is signed off, since each
+# builds a gate-level simulation of about 11 GB beside the top's own; then
+# the top's two, once the partitions' are done
+echo "== make -k vt-power-veq_slice_vt-SS vt-power-veq_slice_vt-FF vt-power-veq_adapt_vt-SS vt-power-veq_adapt_vt-FF"
+make -k vt-power-veq_slice_vt-SS vt-power-veq_slice_vt-FF vt-power-veq_adapt_vt-SS vt-power-veq_adapt_vt-FF \
   > build/power-partitions.log 2>&1 &
 power=$!
 sign_off veq_top_vt
+wait $power
+power_partitions=$?
 echo "== make -j2 vt-power-veq_top_vt-SS vt-power-veq_top_vt-FF"
 make -j2 vt-power-veq_top_vt-SS vt-power-veq_top_vt-FF > build/power-top.log 2>&1
 power_top=$?
-wait $power
-power_partitions=$?
 cat build/power-partitions.log build/power-top.log
 for level in veq_slice_vt veq_adapt_vt veq_top_vt; do
   echo "== signoff run signoff/$level.toml"
