@@ -242,7 +242,8 @@ every stage of a chain.
      - top
      - 104
 
-The counts are those of release 1.4's layouts (``rel-7``). Each level's
+The counts are those of release 1.5's layouts (``rel-8``), which the
+recovery leaves as release 1.4 laid them out. Each level's
 ``LEVEL_scan_chains.tsv`` lists its chains flop by flop, from the scan input
 on (chain, position, instance, clock edge), and its netlist holds them as
 stitched.
@@ -328,15 +329,15 @@ straps above it inside the block.
    * - each of four slices
      - 75.5 (10.1 of it the capture RAM, an estimate)
      - 107.9
-     - ``rel-7``
+     - ``rel-8``
    * - adaptation
      - 79.6 (72.6 of it the bank register files, an estimate)
      - 113.7
-     - ``rel-7``
+     - ``rel-8``
    * - top's own cells
      - 38.6
      - 55.1
-     - ``rel-7``
+     - ``rel-8``
    * - ADC
      - 105
      - 150
@@ -344,7 +345,7 @@ straps above it inside the block.
    * - block
      - 525.3 (527.4 before the recovery)
      - 750.4
-     - ``rel-7``, the top's power analysis, which adds the parts
+     - ``rel-8``, the top's power analysis, which adds the parts
 
 The static drop limit of 2% a rail is shared out as 1.5% (10.5 mV) for the
 top's grid and 0.5% (3.5 mV) inside each partition. Your chip's grid must
@@ -371,8 +372,8 @@ memories.
 Sign-off status
 ===============
 
-Release 1.4 was made by ``make signoff`` on a clean checkout of the design
-at commit 530dfb3 (run ``rel-7``), with the specification's lock beside it,
+Release 1.5 was made by ``make signoff`` on a clean checkout of the design
+at commit dd7c0ed (run ``rel-8``), with the specification's lock beside it,
 and the package is made from that run:
 
 .. list-table::
@@ -382,41 +383,37 @@ and the package is made from that run:
      - Run
      - Result
    * - ``veq_slice`` recovered (``veq_slice_vt``)
-     - ``rel-7``
+     - ``rel-8``
      - SIGNOFF OPEN: 28 checks pass, and the leakage goal of the recovery
        is missed and listed (0.1458 mW at TT against 0.14435). Setup
        +7.0 ps, hold +5.3 ps. The layout is release 1.3's.
    * - ``veq_adapt`` recovered (``veq_adapt_vt``)
-     - ``rel-7``
-     - SIGNOFF FAIL: 28 checks pass; the goals miss leakage (1.0348 mW
-       against 1.03394, listed) and setup at SS (13.2 ps against the
-       goal of 15.8 ps, listed since the run). Setup +13.2 ps, hold
-       +11.1 ps.
+     - ``rel-8``
+     - SIGNOFF OPEN: 28 checks pass, and the leakage goal is missed and
+       listed (1.0349 mW against 1.03394). Setup +17.3 ps, hold +11.1 ps.
    * - ``veq_top`` with the clip-flag ECO, recovered (``veq_top_vt``)
-     - ``rel-7``
-     - SIGNOFF FAIL: 28 checks pass; the goals miss leakage (0.0115 mW
-       against 0.00888, listed) and setup at SS (10.0 ps against the goal
-       of 22.3 ps, listed since the run), and the levels check fails with
-       the adaptation's run. Setup +10.0 ps, hold +5.0 ps, the port
-       registers within 28.0 ps of the mean clock arrival at SS against
-       33.875 ps, clock slew 49.3 ps at TT against 60 ps, static drop
-       1.13%.
+     - ``rel-8``
+     - SIGNOFF OPEN: 28 checks pass; the leakage goal is missed and listed
+       (0.0124 mW against 0.00888), and the levels check is open with the
+       partitions' runs. Setup +23.4 ps, hold +5.0 ps, the port registers
+       within 28.0 ps of the mean clock arrival at SS against 33.875 ps,
+       clock slew 49.4 ps at TT against 60 ps, static drop 1.13%.
    * - flat timing
-     - ``rel-7``
-     - setup +2.8 ps and hold +31.7 ps at SS, hold +8.4 ps at FF in both
+     - ``rel-8``
+     - setup +3.5 ps and hold +31.7 ps at SS, hold +8.4 ps at FF in both
        modes. The clock skew across the partition ports is 30.2 ps at SS
        and 23.0 ps at FF against 33.875 ps. The ADC window's margins are
        108.7 ps (late) and 151.6 ps (early) at SS.
 
-Every limit of the specification is met at every level. The goals are the
-recovery's own: the leakage misses are the open items of
-``signoff/pending`` and, at SS, of ``checks.pending``, and the setup goals
-at SS are listed there too. The levels are not signed off until those
-goals are met or changed.
+Every limit of the specification is met at every level, and every goal of
+the recovery but leakage. The leakage misses are the open items of
+``signoff/pending`` and, at SS, of ``checks.pending``. The levels are not
+signed off until those goals are met or changed.
 
-Release 1.3 (commit ef4e07d, run ``rel-6``), release 1.2 (commit 025de21,
+Release 1.4 (commit 530dfb3, run ``rel-7``) is packed at commit ded4953;
+release 1.3 (commit ef4e07d, run ``rel-6``), release 1.2 (commit 025de21,
 run ``rel-5``, ``SIGNOFF PASS`` at every level) and release 1.1 (commit
-8055bf9, run ``rel-4``) are packed at commit 9892978.
+8055bf9, run ``rel-4``) at commit 9892978.
 
 Scheduler order and ADC abstract (release 1.4)
 ==============================================
@@ -445,7 +442,9 @@ The threshold-voltage recovery (release 1.3)
 
 Release 1.3 swaps cells of every level from LVT to the RVT cell of the same
 footprint where the setup slack at SS allows, on the routed layouts that it
-starts from, and release 1.4 does the same on its new layouts. No cell moves
+starts from, and releases 1.4 and 1.5 do the same on release 1.4's new
+layouts; in release 1.5 each swapped path keeps the level's setup goal at
+SS, its start's worst slack less 2 ps, plus 1 ps. No cell moves
 and no wire changes, so the abstracts are those of the starts, byte for
 byte, and the function is the same. The netlists name the RVT masters, the
 GDS carries their threshold layers, and the timing views of the partitions
@@ -454,8 +453,8 @@ synchronizers, every port register with the logic between it and its port,
 and the ADC's capture registers were not swapped; at the top neither were
 the registers at the partitions' pins (the ring and the gather among them)
 nor the logic into and out of any of these registers.
-``make handoff`` packs release 1.4; the packages of release 1.3 and earlier
-are made at commit 9892978.
+``make handoff`` packs release 1.5; the package of release 1.4 is made at
+commit ded4953, those of release 1.3 and earlier at commit 9892978.
 
 The clip flags (release 1.2)
 ============================

@@ -113,4 +113,124 @@ not made in the working build; the release run makes them.
 Release run
 ===========
 
-To be written from the release run.
+``rel-8`` is the release run of release 1.5: ``make signoff`` on a clean
+checkout of commit dd7c0ed, placed beside the specification's lock, with an
+empty HOME and nothing else running. It built every level from its RTL and
+the patched sources, applied the clip ECO, checked the three starts
+against the committed digests (passed), recovered the levels with the new
+guard (10.000, 16.807 and 23.254 ps, as in ``guard-1``), signed off the
+recovered slice and then the adaptation while the top recovered, then the
+recovered top while the partitions' power runs at SS and FF ran, then the
+top's power runs, the leakage table and the project's checks on the
+recovered levels. It took 228.8 minutes (13,726 s).
+
+The recovered DEFs equal the working build's by sha256 (slice 5954c7ff,
+the same as release 1.3's and 1.4's; adaptation 187fff99; top ed20fc8d).
+
+The log ends::
+
+    verdict veq_slice_vt: SIGNOFF OPEN (open: goals)
+    verdict veq_adapt_vt: SIGNOFF OPEN (open: goals)
+    verdict veq_top_vt: SIGNOFF OPEN (open: levels, goals)
+    verdict vt-power-table: FAIL
+    verdict check-flat-timing: PASS
+    verdict check-scan: PASS
+    verdict check-scan-chains: PASS
+    verdict check-reset: PASS
+    verdict check-reset-netlist: PASS
+    verdict check-slvt SLVT_STAGE=6_final: PASS
+    verdict check-floorplan: PASS
+    verdict check-flat-timing FLAT_CORNER=fast: PASS
+    verdict check-flow: PASS
+    verdict check-slice-handoff: PASS
+    verdict make signoff: FAIL
+
+Each level's only miss is its leakage goal, which is listed; the top's
+levels check is open with its partitions' open runs:
+
+.. code-block:: text
+
+    OPEN  goals        16 of 17 items passed, 0 s
+            fail leakage_power_mw: 1.0349 (at most 1.0339) [open: ...]
+    SIGNOFF OPEN veq_adapt_vt (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+    OPEN  goals        23 of 24 items passed, 0 s
+            fail leakage_power_mw: 0.012356 (at most 0.00888) [open: ...]
+    SIGNOFF OPEN veq_top_vt (not signed off): 28 passed; open: levels, goals; not applicable: antenna, rebuilt, faults, record
+
+The leakage table failed because the adaptation's power run at SS did not
+run: its gate-level build was killed at the memory limit (``c++: fatal
+error: Killed signal terminated program cc1plus``, after 1,077 s), while the
+slice's power runs and the top's sign-off ran beside it. The release 1.4
+run had passed the same step with the same schedule. That one run was made
+again alone in the same checkout (``make vt-power-veq_adapt_vt-SS``), and
+passed; ``make vt-power-table`` then passed, with the three levels' misses
+at SS listed in ``checks.pending``. A later commit runs the partitions'
+power runs one after the other beside the top's sign-off, and the top's
+two once they are done; that schedule has not been run.
+
+``make check-routing-layers TOP_VARIANT=vt PARTITION_VARIANT=vt``, which
+``make signoff`` does not run, was run in the same checkout afterwards and
+passed: no signal shape below M8 inside the ADC's outline.
+
+.. list-table:: Sign-off figures of the starts and of ``rel-8``
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Adaptation
+     - Top
+   * - cells swapped
+     - 12,542
+     - 2,694 (544 tie cells)
+     - 5,412
+   * - setup at SS, start / recovered / goal (ps)
+     - 7.43 / 7.02 / 5.43
+     - 17.81 / 17.32 / 15.81
+     - 24.25 / 23.45 / 22.25
+   * - hold, worst over modes and corners, start / recovered (ps)
+     - 5.68 / 5.33
+     - 11.15 / 11.15
+     - 5.01 / 5.01
+   * - leakage at TT, mW (goal)
+     - 0.1564 / 0.1458 (0.14435)
+     - 1.0368 / 1.0349 (1.03394)
+     - 0.0177 / 0.0124 (0.00888)
+   * - leakage at SS, mW (bound)
+     - 0.4199 / 0.3212 (0.30812)
+     - 1.0908 / 1.0733 (1.06441)
+     - 0.1835 / 0.1334 (0.10095)
+   * - leakage at FF, mW
+     - 0.1455 / 0.1401
+     - 1.0345 / 1.0335
+     - not run / 0.0074
+   * - power at TT on the workload, mW
+     - 75.948 / 75.497
+     - 79.599 / 79.579
+     - 527.379 / 525.296 (block)
+   * - port skew at SS (ps)
+     - 11.72 / 11.67
+     - 7.65 / 7.65
+     - 27.93 / 27.98
+
+Flat timing of the recovered levels (``make check-flat-timing``, both
+corners, in the run) gives setup +3.5 ps and hold +31.7 ps at SS and hold
++8.4 ps at FF, in both modes (the start: +3.2, +32.1 and +8.4 ps), the
+skew across the partition ports 30.2 ps at SS and 23.0 ps at FF, and the
+ADC window's margins 108.7 / 151.6 ps at SS and 82.0 / 232.9 ps at FF.
+
+The top's worst setup path at SS is ``gen_trim[65].gain_k[2]`` to
+``gen_trim[65].product_low[11]``, 23.4 ps; the layout tool held the
+swapped cells of such paths at 23.26 ps or more. Coverage and mutants are
+as in release 1.4 (adaptation 99.0% / 98.8%, 100% / 95%; top 98.9% /
+98.3%, 96.7% / 95%); the top's surviving mutant of the capture
+multiplexer's reset is numbered 18 in this run and 17 in ``rel-7``, with
+the same text, and the cause of the renumbering was not traced.
+
+Hand-off package
+================
+
+The package is made in ``rel-8``'s checkout, brought after the run to the
+commit that records the run (it changes documents, run records and the
+release script's order of power runs, none of which the layouts or the
+package's views are built from), by ``make -j4 handoff HANDOFF_RUN=rel-8``
+with the release checks.

@@ -36,8 +36,8 @@ veq_adapt_vt,excepted_endpoints,0
 veq_adapt_vt,exceptions,2
 veq_adapt_vt,hold_slack_ns,0.011149
 veq_adapt_vt,period_ns,0.6775
-veq_adapt_vt,power_mw,79.5776
-veq_adapt_vt,setup_slack_ns,0.013197
+veq_adapt_vt,power_mw,79.5786
+veq_adapt_vt,setup_slack_ns,0.017316
 veq_adapt_vt,synth_cells,13031
 veq_adapt_vt,timed_endpoints,10940
 veq_adapt_vt,wire_length_um,108476
@@ -134,8 +134,8 @@ veq_top_vt,exceptions,12
 veq_top_vt,hold_slack_ns,0.005009
 veq_top_vt,max_delays_ns,0.6775
 veq_top_vt,period_ns,0.6775
-veq_top_vt,power_mw,525.26
-veq_top_vt,setup_slack_ns,0.010006
+veq_top_vt,power_mw,525.296
+veq_top_vt,setup_slack_ns,0.023445
 veq_top_vt,synth_cells,25255
 veq_top_vt,timed_endpoints,29894
 veq_top_vt,wire_length_um,586564

@@ -114,3 +114,6 @@ rel-7,2026-12-25,veq_adapt,signoff,13.2,0.0,11.1,,0,2203.7,15636,release 1.4: th
 rel-7,2026-12-25,veq_top,signoff,10.0,0.0,5.0,13,0,5054.49,32996,release 1.4: the recovered ECO'd top with the mended ADC abstract: SIGNOFF FAIL (28 passed; goals fail setup_slack_func_SS_ns 0.010006 against 0.022254 unlisted at the run and leakage_power_mw 0.011526 against 0.00888 listed; levels fail with the adaptation's run); 5935 cells swapped; port skew 28.0 ps; clock slew 49.3 ps; flat SS setup +2.8 hold +31.7 FF hold +8.4; no signal shape inside the ADC below M8
 guard-1,2026-12-26,veq_adapt,signoff,17.3,0.0,11.1,,,2203.7,15636,the swap with the guard tied to the goal (16.807 ps in the layout tool) in the working build at commit bae58d9: 2694 cells swapped (least slack at a swapped cell 16.91 ps in the layout tool); signoff --only timing: setup SS/TT/FF 17.32/62.03/84.07 hold 17.61/14.82/11.15 port skew 7.65; every timing goal passes
 guard-1,2026-12-26,veq_top,signoff,23.4,0.0,5.0,13,,5054.49,32996,the swap with the guard tied to the goal (23.254 ps in the layout tool) in the working build at commit bae58d9 with the new adaptation views: 5412 cells swapped (least slack at a swapped cell 23.26 ps in the layout tool); signoff --only timing: setup SS/TT/FF 23.45/153.99/205.21 hold 30.34/16.23/5.01 port skew 27.98; worst setup path the trim's gain register to its product; every timing goal passes
+rel-8,2026-12-26,veq_slice,signoff,7.0,0.0,5.3,,0,10993.6,68649,release 1.5: make signoff on a clean clone of dd7c0ed beside the lock with an empty HOME: SIGNOFF OPEN (28 passed; goals open: leakage_power_mw 0.14575 against 0.14435); the layout is release 1.3's (guard 10 ps); leakage TT/SS/FF 0.1458/0.3212/0.1401 mW
+rel-8,2026-12-26,veq_adapt,signoff,17.3,0.0,11.1,,0,2203.7,15636,release 1.5: the recovered adaptation with the guard at 16.807 ps: SIGNOFF OPEN (28 passed; goals open: leakage_power_mw 1.0349 against 1.03394; setup_slack_func_SS_ns 0.017316 against 0.015807 met); 2694 cells swapped; leakage TT/SS/FF 1.0349/1.0733/1.0335 mW (SS from the power run repeated alone after the run lost it to the memory limit); power 79.579 mW
+rel-8,2026-12-26,veq_top,signoff,23.4,0.0,5.0,13,0,5054.49,32996,release 1.5: the recovered ECO'd top with the guard at 23.254 ps: SIGNOFF OPEN (28 passed; goals open: leakage_power_mw 0.012356 against 0.00888; setup_slack_func_SS_ns 0.023445 against 0.022254 met; levels open with the partitions' runs); 5412 cells swapped; port skew 28.0 ps; clock slew 49.4 ps; flat SS setup +3.5 hold +31.7 FF hold +8.4; leakage TT/SS/FF 0.0124/0.1334/0.0074 mW

@@ -14,69 +14,64 @@ held at full size, about 300,000 cells, from its first synthesis.
 
 ## Status
 
-Release 1.4 carries the figures of `rel-7`, the `make signoff` run on a
-clean checkout of commit 530dfb3 placed beside the specification's lock,
-with an empty HOME (see [Release 1.4](#release-14)). It mends two faults of
-release 1.3. The adaptation's scheduler now starts pending requests in the
-order in which they were requested, and requests of one CTRL write in the
-order capture, pass, load, so a later request never overtakes an earlier
-pending one of another kind. The ADC's abstract obstructs M6 over its whole
-outline and M5 everywhere but its pins, and the routing check fails on any
-signal shape inside the ADC's outline below M8. The adaptation is laid out
-anew from the patched sources, the top anew with the new abstract and the
-new adaptation views and with release 1.2's clip-flag ECO, and release
-1.3's threshold-voltage recovery is run again on these layouts; the slice is
-unchanged. Every recovered level meets every limit of the specification
-and passed 28 sign-off checks; each misses goals of its own recovery. The
-slice misses only its leakage goal, which is listed, so `veq_slice_vt` is
-`SIGNOFF OPEN`. The adaptation and the top also miss the goal of setup at
-SS within 2 ps of their starts (+13.2 and +10.0 ps against 15.8 and
-22.3 ps), which the run read unlisted, so `veq_adapt_vt` and `veq_top_vt`
-are `SIGNOFF FAIL`; those misses are listed in
-[signoff/pending](signoff/pending) since the run. `make signoff` exits 1.
-Every project check on the recovered levels (flat timing at SS and FF,
-scan, scan chains, reset, reset on the netlist, SLVT share, floorplan, flow,
-ring hand-off) and the leakage table at SS, whose misses are listed,
-passed. Nothing is signed off in this release.
+Release 1.5 carries the figures of `rel-8`, the `make signoff` run on a
+clean checkout of commit dd7c0ed placed beside the specification's lock,
+with an empty HOME (see [Release 1.5](#release-15)). It runs release 1.3's
+threshold-voltage recovery again on release 1.4's layouts with the swap's
+setup guard at each level's goal, so that no recovered level's worst slack
+falls more than 2 ps below its start's. Every recovered level meets every
+limit of the specification, passed 28 sign-off checks and meets every goal
+of its recovery but leakage, which each level misses and which is listed:
+`veq_slice_vt`, `veq_adapt_vt` and `veq_top_vt` are `SIGNOFF OPEN` (the
+top's levels check is open with its partitions' runs). Every project check
+on the recovered levels (flat timing at SS and FF, scan, scan chains,
+reset, reset on the netlist, SLVT share, floorplan, flow, ring hand-off)
+passed. The leakage table at SS failed in the run, since the adaptation's
+power run at SS lost its build to the memory limit; that run alone, repeated
+in the same checkout, passed, and the table then passed with its misses
+listed. `make signoff` exited with FAIL for that step. Nothing is signed
+off in this release. The hand-off package was made from `rel-8` with its
+release checks.
 
 ## Targets and results
 
-Every figure comes from `rel-7` (commit 530dfb3), with the recovered levels,
-unless the row names another run; `rel-6` (commit ef4e07d) is release 1.3
-and `rel-5` (commit 025de21) release 1.2. Levels were timed in both modes (functional and scan shift) at
+Every figure comes from `rel-8` (commit dd7c0ed), with the recovered levels,
+unless the row names another run; `rel-7` (commit 530dfb3) is release 1.4,
+`rel-6` (commit ef4e07d) release 1.3 and `rel-5` (commit 025de21) release
+1.2. Levels were timed in both modes (functional and scan shift) at
 SS, TT and FF by the sign-off command; the flat timing is the project's
 `make check-flat-timing`, which `make signoff` runs after the sign-off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| rx_clk, tx_clk | 677.5 ps (1.476 GHz) | sign-off setup / hold: slice +7.0 / +5.3 ps, adaptation +13.2 / +11.1 ps, recovered top +10.0 / +5.0 ps (the starts: adaptation +17.8 / +11.2, top +24.3 / +5.0 ps; release 1.3 in rel-6: +7.0 / +5.3, +7.9 / +10.8, +9.7 / +2.5 ps) | rel-7 |
-| Flat timing across both levels | no negative slack, and no more than 2 ps under the recovery's start | SS setup +2.8 ps, hold +31.7 ps; FF hold +8.4 ps; shift mode hold +31.7 ps at SS and +8.4 ps at FF (the start: +3.2, +32.1 and +8.4 ps) | rel-7, `make check-flat-timing` |
-| Clock skew across the partition ports | at most 33.875 ps | 30.2 ps at SS, 23.0 ps at FF in the flat timing (25.7 and 17.2 ps in rel-6) | rel-7 |
-| Port skew of the top's port registers | at most 33.875 ps | 28.0 / 24.0 / 22.2 ps at SS / TT / FF (a gather register); the gather registers have their own clock branch | rel-7 |
-| Clock slew | at most 60 ps at TT | 49.3 ps at the top, at the read-sample flops of the clip words, which the ECO hangs on one existing clock leaf (53.3 ps in rel-6) | rel-7, the top's sign-off |
-| Threshold-voltage mix, LVT share of the cells with signal pins | none set | slice 14.7%, adaptation 13.8%, top 22.6% (32.9%, 28.7% and 40.6% at the starts); the rest RVT, no SLVT | rel-7, `make vt-measure-LEVEL` on the start and the swap's lists |
-| Leakage at TT / SS / FF, sign-off's power check on the workload | the estimate from the start: TT 0.14435, 1.03394 and 0.00888 mW; SS 0.30812, 1.06441 and 0.10095 mW | slice 0.1458 / 0.3212 / 0.1401 mW, adaptation 1.0348 / 1.0722 / 1.0334 mW, top's own cells 0.0115 / 0.1259 / 0.0069 mW; missed at every level, listed (the starts: slice 0.1564 / 0.4199 / 0.1455, adaptation 1.0368 / 1.0908 / 1.0345, top 0.0177 / 0.1835 mW, FF not run) | rel-7; the starts' from power runs of their layouts |
-| Decision outputs (`dec_data`, `dec_valid`) | 270 ps of output delay against `fec_clk` at its pin | met: every output meets setup by at least +53.6 ps at SS; the worst output hold is `dec_data[119]`, +28.3 ps at FF | rel-7, the top's sign-off (worst output path of each corner) |
-| Transmit ports (`tx_in_*` in, `tx_out_*` out) | 300 ps of input and of output delay on `tx_clk` | met: outputs +53.6 ps setup at SS (`tx_out_data[89]`, the worst output); inputs +5.0 ps hold at FF (`tx_in_data[122]`, the worst hold of the top) | rel-7, the top's sign-off |
-| AHB-Lite ports, both ways | 1.0 ns of input and of output delay on `hclk` | met; no AHB port is on a corner's worst path, so each has more than the figures above; per-port figures were not drawn from this run (rel-5: inputs +467.3 ps setup, +14.6 ps hold; outputs +491.0 ps setup, +102.7 ps hold) | rel-7, the top's sign-off |
-| ADC window, both bounds at both corners | 60 to 237 ps after clk_div | met; margins 108.7 ps (late) and 151.6 ps (early) at SS, 82.0 ps and 232.9 ps at FF | rel-7, `make check-flat-timing` |
-| Decisions per cycle | 72 | 72 | rel-7, bench workload |
-| LMS cycles per position | at most 2.0 | 2.0, also in the five directed streams | rel-7, bench workload and lms_directed |
-| ADC pins to decisions | at most 16 cycles | 15 | rel-7, bench workload |
-| Transmit feedthrough | exactly 3 cycles | 3 in simulation; 145 of 145 bits pass three one-cycle stages in timing | rel-7, bench workload and flat timing |
-| Ring hop from slice to slice | register to register in one cycle, no logic between | all 240 bits of each of the four hops run register to register with only buffers between (up to 3 on the top's wire) and the one inverter behind each register's QN; timed in one cycle by the flat timing, which meets setup and hold at every endpoint | rel-7, `make check-slice-handoff` and `make check-flat-timing` |
-| Coverage | 90% of lines and branches | slice 100% / 100%, adaptation 99.0% / 98.8%, top 98.9% / 98.3% | rel-7 |
-| Mutants caught | at least 85% of all, 70% of control mutants | all / control: slice 100% / 100%, adaptation 100% / 95% (97 survives), top 96.7% / 95% (17 and 91 survive) | rel-7 |
-| SLVT share | at most 25% of cells | 0% | rel-7, `make check-slvt` |
+| rx_clk, tx_clk | 677.5 ps (1.476 GHz) | sign-off setup / hold: slice +7.0 / +5.3 ps, adaptation +17.3 / +11.1 ps, recovered top +23.4 / +5.0 ps (the starts: slice +7.4 / +5.7, adaptation +17.8 / +11.2, top +24.3 / +5.0 ps) | rel-8 |
+| Flat timing across both levels | no negative slack, and no more than 2 ps under the recovery's start | SS setup +3.5 ps, hold +31.7 ps; FF hold +8.4 ps; shift mode hold +31.7 ps at SS and +8.4 ps at FF (the start: +3.2, +32.1 and +8.4 ps) | rel-8, `make check-flat-timing` |
+| Clock skew across the partition ports | at most 33.875 ps | 30.2 ps at SS, 23.0 ps at FF in the flat timing (25.7 and 17.2 ps in rel-6, before the top was laid out again) | rel-8 |
+| Port skew of the top's port registers | at most 33.875 ps | 28.0 / 24.0 / 22.2 ps at SS / TT / FF (a gather register); the gather registers have their own clock branch | rel-8 |
+| Clock slew | at most 60 ps at TT | 49.3 ps at the top, at the read-sample flops of the clip words, which the ECO hangs on one existing clock leaf (53.3 ps in rel-6) | rel-8, the top's sign-off |
+| Threshold-voltage mix, LVT share of the cells with signal pins | none set | slice 14.7%, adaptation 14.4%, top 24.2% (32.9%, 28.7% and 40.6% at the starts); the rest RVT, no SLVT | rel-8, `make vt-measure-LEVEL` on the start and the swap's lists |
+| Leakage at TT / SS / FF, sign-off's power check on the workload | the estimate from the start: TT 0.14435, 1.03394 and 0.00888 mW; SS 0.30812, 1.06441 and 0.10095 mW | slice 0.1458 / 0.3212 / 0.1401 mW, adaptation 1.0349 / 1.0733 / 1.0335 mW, top's own cells 0.0124 / 0.1334 / 0.0074 mW; missed at every level, listed (the starts: slice 0.1564 / 0.4199 / 0.1455, adaptation 1.0368 / 1.0908 / 1.0345, top 0.0177 / 0.1835 mW, FF not run) | rel-8; the starts' from power runs of their layouts |
+| Decision outputs (`dec_data`, `dec_valid`) | 270 ps of output delay against `fec_clk` at its pin | met: every output meets setup by at least +53.6 ps at SS; the worst output hold is `dec_data[119]`, +28.3 ps at FF | rel-8, the top's sign-off (worst output path of each corner) |
+| Transmit ports (`tx_in_*` in, `tx_out_*` out) | 300 ps of input and of output delay on `tx_clk` | met: outputs +53.6 ps setup at SS (`tx_out_data[89]`, the worst output); inputs +5.0 ps hold at FF (`tx_in_data[122]`, the worst hold of the top) | rel-8, the top's sign-off |
+| AHB-Lite ports, both ways | 1.0 ns of input and of output delay on `hclk` | met; no AHB port is on a corner's worst path, so each has more than the figures above; per-port figures were not drawn from this run (rel-5: inputs +467.3 ps setup, +14.6 ps hold; outputs +491.0 ps setup, +102.7 ps hold) | rel-8, the top's sign-off |
+| ADC window, both bounds at both corners | 60 to 237 ps after clk_div | met; margins 108.7 ps (late) and 151.6 ps (early) at SS, 82.0 ps and 232.9 ps at FF | rel-8, `make check-flat-timing` |
+| Decisions per cycle | 72 | 72 | rel-8, bench workload |
+| LMS cycles per position | at most 2.0 | 2.0, also in the five directed streams | rel-8, bench workload and lms_directed |
+| ADC pins to decisions | at most 16 cycles | 15 | rel-8, bench workload |
+| Transmit feedthrough | exactly 3 cycles | 3 in simulation; 145 of 145 bits pass three one-cycle stages in timing | rel-8, bench workload and flat timing |
+| Ring hop from slice to slice | register to register in one cycle, no logic between | all 240 bits of each of the four hops run register to register with only buffers between (up to 3 on the top's wire) and the one inverter behind each register's QN; timed in one cycle by the flat timing, which meets setup and hold at every endpoint | rel-8, `make check-slice-handoff` and `make check-flat-timing` |
+| Coverage | 90% of lines and branches | slice 100% / 100%, adaptation 99.0% / 98.8%, top 98.9% / 98.3% | rel-8 |
+| Mutants caught | at least 85% of all, 70% of control mutants | all / control: slice 100% / 100%, adaptation 100% / 95% (97 survives), top 96.7% / 95% (18 and 91 survive; rel-7 numbered the first of these, the same mutation, 17) | rel-8 |
+| SLVT share | at most 25% of cells | 0% | rel-8, `make check-slvt` |
 | Master banks | eight at every SPAN, 12 SRAMs in the block | eight banks, 12 SRAMs | synthesis at c1cc218 |
 | Outline | 146,520 to 146,521 µm² | 498.776 x 293.760 um (146,520 µm², 1.70:1) | `flow/floorplan.py` |
-| Start utilization of the partitions | 62% of the core | slice 61.8%, adaptation 61.3% | rel-7, floorplan and `make check-floorplan` |
+| Start utilization of the partitions | 62% of the core | slice 61.8%, adaptation 61.3% | rel-8, floorplan and `make check-floorplan` |
 | Channel widths | 12 um, none wider | middle 11.88, beside the adaptation 11.66 and 11.66, beside the ADC halo 11.72 (west) and 11.45 (east) um | rel-3, `make check-floorplan` on the placed top; rel-4's floorplan gives 11.71 and 11.46 um beside the ADC, and its check passes |
-| Placed cells, all levels | about 300,000 | 323,228: four slices of 68,649, the adaptation 15,636 and the ECO'd top 32,996, without macros and the ADC | rel-7, final layouts |
-| Routing | partitions M1-M6, top M1-M7, none over the ADC below M8 | held; 0 router violations at every level, the ECO's reroute included; no signal shape inside the ADC's outline below M8 | rel-7; `make check-routing-layers` on its recovered DEFs |
-| Static IR drop | 1.5% top, 0.5% a partition | top 1.13%, slice 0.25%, adaptation 0.46% | rel-7 |
-| Power at TT on the workload | none set, and not above the recovery's start | block 525.3 mW: each slice 75.5, adaptation 79.6, top's own cells 38.6, ADC 105.1 (its stated figure); estimates where the memories' Liberty views give their power (the start 527.4 mW) | rel-7 |
-| Sign-off | SIGNOFF PASS at every level | every limit met and 28 checks passed at each level; recovered slice `SIGNOFF OPEN` (leakage goal, listed), recovered adaptation and top `SIGNOFF FAIL` on the goal of setup at SS within 2 ps of the start (+13.2 and +10.0 ps against 15.8 and 22.3 ps, listed since the run) besides the listed leakage goals, and the top's levels check with them; `make signoff` exits 1 | rel-7 |
+| Placed cells, all levels | about 300,000 | 323,228: four slices of 68,649, the adaptation 15,636 and the ECO'd top 32,996, without macros and the ADC | rel-8, final layouts |
+| Routing | partitions M1-M6, top M1-M7, none over the ADC below M8 | held; 0 router violations at every level, the ECO's reroute included; no signal shape inside the ADC's outline below M8 | rel-8; `make check-routing-layers` on its recovered DEFs, run in its checkout after it |
+| Static IR drop | 1.5% top, 0.5% a partition | top 1.13%, slice 0.25%, adaptation 0.46% | rel-8 |
+| Power at TT on the workload | none set, and not above the recovery's start | block 525.3 mW: each slice 75.5, adaptation 79.6, top's own cells 38.6, ADC 105.1 (its stated figure); estimates where the memories' Liberty views give their power (the start 527.4 mW) | rel-8 |
+| Sign-off | SIGNOFF PASS at every level | every limit met and 28 checks passed at each level; every goal of the recovery met but leakage, which is listed, so the recovered slice, adaptation and top are `SIGNOFF OPEN` (the top's levels check open with them); `make signoff` exits 1, since its leakage table failed on a power run lost to the memory limit, which passed when repeated | rel-8 |
 
 The memories (the slice's capture RAM and the adaptation's eight bank
 register files) are abstract models: their power is what their Liberty views
@@ -85,7 +80,7 @@ and the block's total, are estimates.
 
 SPAN is 4. The first synthesis of the slice gave 44,595, 49,637, 57,792,
 67,588 and 80,803 cells at SPAN 2 to 6, and SPAN 4 is nearest the planned
-58,000 ([runs/tree-trial.rst](runs/tree-trial.rst)). In `rel-7` synthesis
+58,000 ([runs/tree-trial.rst](runs/tree-trial.rst)). In `rel-8` synthesis
 gives 58,535 cells a slice, 13,039 for the adaptation from the patched
 sources and 24,908 for the base top; after scan, the clock trees and repair
 the slice holds 68,649 placed cells, the adaptation 15,636 and the base top
@@ -138,7 +133,7 @@ checks and the leakage columns, and says so.
 | `make equiv-LEVEL` | prove the level's netlist equal to its RTL |
 | `make function-LEVEL` | testbench and function checks of the sign-off command |
 | `make check-reset`, `check-slvt`, `check-flat-timing`, `check-scan`, `check-scan-chains`, `check-routing-layers`, `check-floorplan`, `check-power-sources`, `check-pin-feeds`, `check-slice-handoff`, `check-table`, `check-handoff` | the project's own checks |
-| `make handoff` | the integration package and its check, with release 1.4's recovered levels (the packages of earlier releases are made at commit 9892978) |
+| `make handoff` | the integration package and its check, with release 1.5's recovered levels (release 1.4's package is made at commit ded4953, those of earlier releases at commit 9892978) |
 | `make eco-views` | the ECO'd top's abstract, timing views and GDS for the package |
 | `make eco-source` | the patched copy of the sources in `build/veq_top_clip/src`: the clip flags and the scheduler's order, applied in that order |
 | `make eco-layout` | the clip-flag ECO: the patched top's synthesis, the cone patch and the ECO stage on the routed top (layout variant `clip`) |
@@ -164,9 +159,10 @@ functional ECO of its routed layout, release 1.3 recovers leakage on the
 routed layouts of every level without changing the function, and release
 1.4 changes the adaptation's scheduler by a second patch, lays the
 adaptation out anew from the patched sources and the top anew with the
-mended ADC abstract. No ECO script or patch became unused: the top's clip
-ECO and the recovery run on the new layouts. Closed, in the layouts of
-`rel-7`:
+mended ADC abstract, and release 1.5 runs the recovery again with the
+swap's setup guard at each level's goal. No ECO script or patch became
+unused: the top's clip ECO and the recovery run on the new layouts. Closed,
+in the layouts of `rel-8`:
 
 - the specification, the interface, the reference model and its vectors;
 - the RTL of every level, its unit benches and the top-level testbench, whose
@@ -183,18 +179,21 @@ ECO and the recovery run on the new layouts. Closed, in the layouts of
   routing check that fails on a signal shape inside its outline;
 - the clip-flag ECO of the top, applied by its scripted stage to the new
   top; its own sign-off (`make eco-signoff`, frozen table and size goals)
-  was not run on this layout, whose recovered variant is signed off;
+  was not run on this layout, whose recovered variant the whole sign-off
+  judges;
 - the threshold-voltage recovery of every level, each with its frozen table
   against its start's final DEF (nothing moved, nothing rerouted), every
-  slack within 2 ps of the start's and power not above it;
-- whole sign-off of every recovered level, with every limit met and 28
-  checks passed at each; the recovery's own goals are not all met (see
-  below), so no level is `SIGNOFF PASS`; the top's port registers are on a
+  worst slack within 2 ps of the start's, port skew within 2 ps of it and
+  power not above it, with the swap's setup guard at each level's goal
+  plus 1 ps;
+- whole sign-off of every recovered level, with every limit met, 28
+  checks passed and every goal of the recovery met at each but leakage,
+  which is listed (see below), so no level is `SIGNOFF PASS`; the top's port registers are on a
   clock branch of their own ([runs/clock-branch.rst](runs/clock-branch.rst)),
   and the flow's clock arrivals are measured as sign-off measures them
   ([runs/clock-arrivals.rst](runs/clock-arrivals.rst));
-- the integration package with its check, built with CI's settings (no
-  release checks);
+- the integration package with its check and its release checks, made from
+  `rel-8`;
 - flat timing across the levels in both modes at SS and FF,
   the skew across the partition ports, the ADC window and the three-cycle
   transmit path, the scan shift, the chain structure, the routing layers,
@@ -209,7 +208,8 @@ reading the RTL, not by a proof:
   when a sample arrives, which is every second cycle in a pass, and the step
   sizes change only when a pass starts, so the value that the register would
   reload in the second cycle of a position is the one that it already holds;
-- top 17, the capture multiplexer's reset of `adapt_busy`. Without it the
+- top 18 (numbered 17 in `rel-7`), the capture multiplexer's reset of
+  `adapt_busy`. Without it the
   flag follows the slices' busy for up to three cycles into a reset, but the
   adaptation, whose reset comes one register later, is in reset in each
   cycle that reads it, and clears the register that took it;
@@ -221,16 +221,15 @@ since reads of one word are an even number of cycles apart.
 
 Open, and known weaknesses:
 
-- the recovered adaptation and top miss the goal of setup at SS within 2 ps
-  of their starts (+13.2 and +10.0 ps against 15.8 and 22.3 ps): the
-  swap's 10 ps guard in the layout tool's timing lies under what that goal
-  asks on starts with more slack than release 1.3's; listed, and the run's
-  verdicts for those levels are `SIGNOFF FAIL`;
 - every level misses its leakage goal: the estimate counts the cells with
-  40 ps of setup slack at SS, and the swap keeps fewer (12,542, 2,794 and
-  5,935 against 15,004, 3,404 and 9,289), because paths of mostly LVT cells
-  lose more than the 30 ps allowed; the misses are listed with their
-  figures;
+  40 ps of setup slack at SS, and the swap keeps fewer (12,542, 2,694 and
+  5,412 against 15,004, 3,404 and 9,289), because paths of mostly LVT cells
+  lose more than the 30 ps allowed, and at the adaptation and the top the
+  guard holds each swapped path within 1 ps of the start's worst slack;
+  the misses are listed with their figures;
+- the guard's 1 ps allowance for paths that the layout tool reads with more
+  slack than sign-off rests on the levels' worst paths, not on a
+  comparison of every path; sign-off's goals check is what holds it;
 - the order test of the scheduler does not reach three kinds pending at
   once in other orders, requests behind a running load, a repeated request
   of a pending kind, a request in the cycle in which its pending one
@@ -248,8 +247,8 @@ Open, and known weaknesses:
 - no metal fill beyond the fill cells is drawn (doc/integration.rst says what
   the chip must add);
 - the port skew at SS has 5.9 ps left, at a gather register;
-- the recovered top's flat timing at SS has 2.8 ps of setup left, and its
-  clock slew at TT 10.7 ps (the 32 read-sample flops of the clip words on
+- the recovered top's flat timing at SS has 3.5 ps of setup left, and its
+  clock slew at TT 10.6 ps (the 32 read-sample flops of the clip words on
   one existing leaf);
 - the layout tool reads the slice's worst shift path (to `scan_out[0]`)
   8 ps lower after the swap with no swapped cell on it, since its budget
@@ -274,25 +273,81 @@ Open, and known weaknesses:
 The integration package is built by `make handoff` into build/handoff and
 checked by `make check-handoff`; see [doc/integration.rst](doc/integration.rst).
 
+## Release 1.5
+
+Release 1.5 is commit dd7c0ed, made by the release run `rel-8`: `make
+signoff` on a clean checkout with the specification's lock beside it and an
+empty HOME ([runs/release-7.rst](runs/release-7.rst)). It took 228.8
+minutes. It rebuilt every level, checked the starts against their committed
+digests, recovered them and signed off the recovered levels: each
+`SIGNOFF OPEN`, with 28 checks passed and the leakage goal as the only miss
+(the top's levels check open with its partitions' runs). Every project
+check passed. The leakage table failed, since the adaptation's power run at
+SS lost its gate-level build to the memory limit beside the top's sign-off;
+that one run, repeated alone in the same checkout, passed, and `make
+vt-power-table` then passed with its misses listed. A later commit runs the
+partitions' power runs one at a time beside the top's sign-off. The
+hand-off package was made from that run by `make -j4 handoff
+HANDOFF_RUN=rel-8`, and its check, with the release checks, passed. Later
+commits add the run records, the pictures and documents.
+
+What changed since 1.4: the swap keeps every path through a swapped cell at
+a setup guard at SS, in the layout tool's timing, of the level's goal (the
+start's worst slack at sign-off less 2 ps) plus 1 ps, and at least 10 ps
+([recovery.mk](recovery.mk), `scripts/vt_guard.py`, which reads the goal
+from the recovered level's configuration). That is 16.807 ps at the
+adaptation and 23.254 ps at the top, where it was 10 ps; the slice keeps
+10 ps, so its recovered layout is release 1.3's and 1.4's. The starts, the
+goals, the RTL, the patches and every other stage are unchanged.
+
+Figures of `rel-8` beside each level's start (the slice's is release
+1.2's; the adaptation's and the top's were timed by sign-off and their power
+runs in the working build, on the same layouts):
+
+| Figure | Slice | Adaptation | Top |
+|---|---|---|---|
+| Guard at SS, ps | 10 | 16.807 | 23.254 |
+| Cells swapped to RVT | 12,542 | 2,694 (544 tie cells) | 5,412 |
+| LVT share, start / recovered | 32.9% / 14.7% | 28.7% / 14.4% | 40.6% / 24.2% |
+| Leakage at TT, mW (goal) | 0.1564 / 0.1458 (0.14435) | 1.0368 / 1.0349 (1.03394) | 0.0177 / 0.0124 (0.00888) |
+| Leakage at SS, mW (bound) | 0.4199 / 0.3212 (0.30812) | 1.0908 / 1.0733 (1.06441) | 0.1835 / 0.1334 (0.10095) |
+| Leakage at FF, mW | 0.1455 / 0.1401 | 1.0345 / 1.0335 | not run / 0.0074 |
+| Power at TT, mW | 75.948 / 75.497 | 79.599 / 79.579 | 527.379 / 525.296 (block) |
+| Setup at SS, worst, ps (goal) | +7.43 to +7.02 (5.43) | +17.81 to +17.32 (15.81) | +24.25 to +23.45 (22.25) |
+| Hold, worst, ps | +5.68 to +5.33 | +11.15 to +11.15 | +5.01 to +5.01 |
+| Port skew at SS, ps (limit 33.875) | 11.72 to 11.67 | 7.65 to 7.65 | 27.93 to 27.98 |
+| Clock slew at TT, ps (limit 60) | 26.7 | 28.5 | 49.4 |
+| Frozen against the start's final DEF | 6 of 6, no exception; 0 moved, 0 rerouted | the same | the same |
+| Sign-off verdict | SIGNOFF OPEN (goals) | SIGNOFF OPEN (goals) | SIGNOFF OPEN (levels, goals) |
+
+Every worst slack of every mode and corner is within 2 ps of the start's,
+as the goals require. The top's worst setup path at SS is the trim's gain
+register to its product. The swap keeps 100 fewer cells at the adaptation
+and 523 fewer at the top than release 1.4's 10 ps guard did, so the
+leakage goals, already missed, are missed by a little more; the misses are
+listed with their figures. Flat timing gives setup +3.5 ps and hold
++31.7 ps at SS and hold +8.4 ps at FF (the start: +3.2, +32.1 and +8.4 ps).
+
+![The recovered adaptation](doc/images/veq_adapt_vt.png)
+![The recovered top](doc/images/veq_top_vt.png)
+
+The pictures show the cells by flavour (swapped to RVT green, LVT kept red,
+RVT from the start grey, macros dark), written by `make vt-map-LEVEL` from
+the working build's final DEFs, which `rel-8` repeats by sha256. No ECO
+script or patch became unused: the clip ECO, the ECO stages and the
+recovery all run on release 1.4's layouts, as before. The targets of
+earlier releases that name their own layouts run at their commits: release
+1.4's package at commit ded4953, and `make signoff-base-top` and the
+packages of releases 1.2 and 1.3 at commit 9892978. The sections below
+describe each release at its own commit.
+
 ## Release 1.4
 
-Release 1.4 is commit 530dfb3, made by the release run `rel-7`: `make
-signoff` on a clean checkout with the specification's lock beside it and an
-empty HOME ([runs/release-6.rst](runs/release-6.rst)). It took 228.5 minutes. It rebuilt every level, checked the starts
-against their committed digests, recovered them and signed off the
-recovered levels: the slice `SIGNOFF OPEN` (its leakage goal, listed), the
-adaptation and the top `SIGNOFF FAIL` (the setup goal at SS, unlisted at the
-run, and the listed leakage goals; the top's levels check with them).
-Later commits add the pictures, the run records, two rows of
-[signoff/pending](signoff/pending) and documents; none changes the flow.
-No hand-off package was made from `rel-7` with its release checks, which
-take only a passing or open run; `make handoff` with CI's settings built a
-package from the working build, whose layouts equal `rel-7`'s, and its
-check passed. Two CI dry runs on a clean clone with an empty HOME (of
-320289c and 8d4b54e) each lost the ECO'd top's bench check to the memory
-limit, with five and then three bench builds beside the layouts; CI now
-runs the bench checks one at a time beside the layouts, which takes it to
-about 110 minutes, and no dry run of that was made.
+Release 1.4 is commit 530dfb3, made by the release run `rel-7`
+([runs/release-6.rst](runs/release-6.rst)). Its recovered slice was
+`SIGNOFF OPEN`; its recovered adaptation and top were `SIGNOFF FAIL` on the
+recovery's setup goal at SS, which release 1.5 meets. No hand-off package
+was made from that run.
 
 What changed since 1.3:
 
@@ -320,44 +375,9 @@ What changed since 1.3:
   `cfg_wdata[31]` one by one, so an unread bit 23:0 would fail the
   structure check.
 
-Figures of `rel-7` beside each level's start (the slice's is release
-1.2's and 1.3's; the adaptation's and the top's were timed by sign-off and
-their power runs in the working build, on the same layouts):
 
-| Figure | Slice | Adaptation | Top |
-|---|---|---|---|
-| Cells swapped to RVT | 12,542 | 2,794 (544 tie cells) | 5,935 |
-| LVT share, start / recovered | 32.9% / 14.7% | 28.7% / 13.8% | 40.6% / 22.6% |
-| Leakage at TT, mW (goal) | 0.1564 / 0.1458 (0.14435) | 1.0368 / 1.0348 (1.03394) | 0.0177 / 0.0115 (0.00888) |
-| Leakage at SS, mW (bound) | 0.4199 / 0.3212 (0.30812) | 1.0908 / 1.0722 (1.06441) | 0.1835 / 0.1259 (0.10095) |
-| Leakage at FF, mW | 0.1455 / 0.1401 | 1.0345 / 1.0334 | not run / 0.0069 |
-| Power at TT, mW | 75.948 / 75.497 | 79.599 / 79.578 | 527.379 / 525.260 (block) |
-| Setup / hold, worst, ps | +7.43 / +5.68 to +7.02 / +5.33 | +17.81 / +11.15 to +13.20 / +11.15 | +24.25 / +5.01 to +10.01 / +5.01 |
-| Port skew at SS, ps (limit 33.875) | 11.72 to 11.67 | 7.65 to 7.65 | 27.93 to 28.00 |
-| Clock slew at TT, ps (limit 60) | 26.7 | 28.5 | 49.3 |
-| Frozen against the start's final DEF | 6 of 6, no exception; 0 moved, 0 rerouted | the same | the same |
-| Sign-off verdict | SIGNOFF OPEN (goals) | SIGNOFF FAIL (goals) | SIGNOFF FAIL (levels, goals) |
-
-The adaptation and the top miss the goal of setup at SS within 2 ps of the
-start, which the run read unlisted. The swap holds every swapped cell to its
-10 ps guard in the layout tool's timing, and release 1.3's starts had less
-than that on their worst paths, so the two rules never met there; these
-starts have 17.8 and 24.3 ps, and the swap took their worst paths to 13.2
-and 10.0 ps at sign-off. Both meet the clock. The misses are listed in
-[signoff/pending](signoff/pending) since the run, so the next run of these
-layouts reads them as open; tying the guard to the start's worst slack would
-keep the goal, and was not run. The leakage goals are missed as in release
-1.3, and listed. Flat timing gives setup +2.8 ps and hold +31.7 ps at SS and
-hold +8.4 ps at FF (the start: +3.2, +32.1 and +8.4 ps).
-
-![The recovered adaptation](doc/images/veq_adapt_vt.png)
-![The recovered top](doc/images/veq_top_vt.png)
-
-No ECO script or patch became unused: the clip ECO, the ECO stages and the
-recovery all run on the new layouts. The targets of earlier releases that
-name their own layouts (`make signoff-base-top`, `make handoff
-HANDOFF_RELEASE=1.2` or `1.3`) run at commit 9892978. The sections below
-describe each release at its own commit.
+The pictures of release 1.4's recovered adaptation and top are at commit
+ded4953.
 
 ## Release 1.3
 
@@ -410,7 +430,8 @@ The picture shows the slice's cells by flavour: swapped to RVT green, LVT
 kept red, RVT from the start grey, macros dark. It is written by
 `make vt-map-LEVEL` (`scripts/vt_map.py`) from `rel-6`'s final DEF, which
 `rel-7` repeats; the pictures of release 1.3's adaptation and top are at
-commit 9892978, and those of release 1.4 under [Release 1.4](#release-14).
+commit 9892978, those of release 1.4 at commit ded4953, and those of release 1.5 under
+[Release 1.5](#release-15).
 
 ![The recovered slice](doc/images/veq_slice_vt.png)
 
@@ -512,7 +533,7 @@ final DEF `rel-5` repeats, is at commit 9892978. Figures of
 | Clock slew at TT | 30.0 ps | 53.3 ps (limit 60) |
 | Static IR drop of the top | 1.01% VDD / 1.14% VSS | 1.01% VDD / 1.14% VSS |
 | Top's cell area, placed cells | 4,951.4 µm², 32,096 | 5,089.4 µm², 33,312 |
-| Power at TT on the workload | 527.4 mW (top's own cells 38.9) | 528.0 mW (top's own cells 39.6) |
+| Power at TT on the workload | none set, and not above the recovery's start | block 525.3 mW: each slice 75.5, adaptation 79.6, top's own cells 38.6, ADC 105.1 (its stated figure); estimates where the memories' Liberty views give their power (the start 527.4 mW) | rel-8 |
 | Frozen against the base's final layout | | pins, pin order, outline, placement and clock tree kept (6 of 6); 682 start cells moved to the low threshold voltage in place |
 | Equivalence | with the synthesized netlist | with the patched synthesized netlist (6 of 6), and with the patched RTL |
 | Coverage, mutants | top 98.9% / 98.3%, mutants 96.7% / 95% | 98.9% / 98.3%, mutants 96.7% / 95% (17 and 91 survive, as in rel-4) |
