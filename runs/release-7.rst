@@ -233,4 +233,16 @@ The package is made in ``rel-8``'s checkout, brought after the run to the
 commit that records the run (it changes documents, run records and the
 release script's order of power runs, none of which the layouts or the
 package's views are built from), by ``make -j4 handoff HANDOFF_RUN=rel-8``
-with the release checks.
+with the release checks. It took 5 minutes, and its check passed:
+
+.. code-block:: text
+
+    handoff-check: release: release 1.5
+    handoff-check: release: run rel-8
+    handoff-check: release: commit 6ab0d45 in release.tsv is the checkout's 6ab0d45
+    handoff-check: veq_adapt: the sign-off report /work/rel-8/build/signoff/veq_adapt_vt/report.json is OPEN, not signed off, open: goals
+    handoff-check: veq_top: the sign-off report /work/rel-8/build/signoff/veq_top_vt/report.json is OPEN, not signed off, open: goals, levels
+    handoff-check: veq_top: veq_top_power.csv gives the leakage of veq_slice veq_adapt veq_top at TT, SS and FF
+    handoff-check: PASS, /work/rel-8/build/handoff is complete, its views agree, and its layouts are the signed-off ones
+
+Its ``release.tsv`` names release 1.5, run ``rel-8`` and commit 6ab0d45.

@@ -193,7 +193,7 @@ in the layouts of `rel-8`:
   and the flow's clock arrivals are measured as sign-off measures them
   ([runs/clock-arrivals.rst](runs/clock-arrivals.rst));
 - the integration package with its check and its release checks, made from
-  `rel-8`;
+  `rel-8` at commit 6ab0d45;
 - flat timing across the levels in both modes at SS and FF,
   the skew across the partition ports, the ADC window and the three-cycle
   transmit path, the scan shift, the chain structure, the routing layers,
@@ -221,6 +221,11 @@ since reads of one word are an even number of cycles apart.
 
 Open, and known weaknesses:
 
+- `make signoff` exited with FAIL in `rel-8`: its leakage table lost the
+  adaptation's power run at SS to the memory limit, beside the top's
+  sign-off; the run, repeated alone, passed, and the release script now
+  runs the partitions' power runs one at a time, a schedule that no whole
+  run has tried yet;
 - every level misses its leakage goal: the estimate counts the cells with
   40 ps of setup slack at SS, and the swap keeps fewer (12,542, 2,694 and
   5,412 against 15,004, 3,404 and 9,289), because paths of mostly LVT cells
@@ -288,8 +293,11 @@ that one run, repeated alone in the same checkout, passed, and `make
 vt-power-table` then passed with its misses listed. A later commit runs the
 partitions' power runs one at a time beside the top's sign-off. The
 hand-off package was made from that run by `make -j4 handoff
-HANDOFF_RUN=rel-8`, and its check, with the release checks, passed. Later
-commits add the run records, the pictures and documents.
+HANDOFF_RUN=rel-8` in its checkout, brought to commit 6ab0d45 (which
+changes documents, run records and that schedule, none of which the
+package's layouts or views are built from), and its check, with the
+release checks, passed; its `release.tsv` names that commit. Later commits
+add the run records, the pictures and documents.
 
 What changed since 1.4: the swap keeps every path through a swapped cell at
 a setup guard at SS, in the layout tool's timing, of the level's goal (the
