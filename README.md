@@ -18,20 +18,20 @@ Release 1.5 carries the figures of `rel-8`, the `make signoff` run on a
 clean checkout of commit dd7c0ed placed beside the specification's lock,
 with an empty HOME (see [Release 1.5](#release-15)). It runs release 1.3's
 threshold-voltage recovery again on release 1.4's layouts with the swap's
-setup guard at each level's goal, so that no recovered level's worst slack
-falls more than 2 ps below its start's. Every recovered level meets every
-limit of the specification, passed 28 sign-off checks and meets every goal
-of its recovery but leakage, which each level misses and which is listed:
-`veq_slice_vt`, `veq_adapt_vt` and `veq_top_vt` are `SIGNOFF OPEN` (the
-top's levels check is open with its partitions' runs). Every project check
-on the recovered levels (flat timing at SS and FF, scan, scan chains,
-reset, reset on the netlist, SLVT share, floorplan, flow, ring hand-off)
-passed. The leakage table at SS failed in the run, since the adaptation's
-power run at SS lost its build to the memory limit; that run alone, repeated
-in the same checkout, passed, and the table then passed with its misses
-listed. `make signoff` exited with FAIL for that step. Nothing is signed
-off in this release. The hand-off package was made from `rel-8` with its
-release checks.
+setup guard at each level's goal plus 1 ps, and at least 10 ps, so that no
+recovered level's worst slack falls more than 2 ps below its start's. Every
+recovered level meets every limit of the specification, passed 28 sign-off
+checks and meets every goal of its recovery but leakage, which each level
+misses and which is listed: `veq_slice_vt`, `veq_adapt_vt` and `veq_top_vt`
+are `SIGNOFF OPEN` (the top's levels check is open with its partitions'
+runs). Every project check on the recovered levels (flat timing at SS and
+FF, scan, scan chains, reset, reset on the netlist, SLVT share, floorplan,
+flow, ring hand-off) passed. The leakage table at SS failed in the run,
+since the adaptation's power run at SS lost its build to the memory limit;
+that run alone, repeated in the same checkout, passed, and the table then
+passed with its misses listed. `make signoff` exited with FAIL for that
+step. Nothing is signed off in this release. The hand-off package was made
+from `rel-8` with its release checks.
 
 ## Targets and results
 
@@ -48,7 +48,7 @@ SS, TT and FF by the sign-off command; the flat timing is the project's
 | Flat timing across both levels | no negative slack, and no more than 2 ps under the recovery's start | SS setup +3.5 ps, hold +31.7 ps; FF hold +8.4 ps; shift mode hold +31.7 ps at SS and +8.4 ps at FF (the start: +3.2, +32.1 and +8.4 ps) | rel-8, `make check-flat-timing` |
 | Clock skew across the partition ports | at most 33.875 ps | 30.2 ps at SS, 23.0 ps at FF in the flat timing (25.7 and 17.2 ps in rel-6, before the top was laid out again) | rel-8 |
 | Port skew of the top's port registers | at most 33.875 ps | 28.0 / 24.0 / 22.2 ps at SS / TT / FF (a gather register); the gather registers have their own clock branch | rel-8 |
-| Clock slew | at most 60 ps at TT | 49.3 ps at the top, at the read-sample flops of the clip words, which the ECO hangs on one existing clock leaf (53.3 ps in rel-6) | rel-8, the top's sign-off |
+| Clock slew | at most 60 ps at TT | 49.4 ps at the top, at the read-sample flops of the clip words, which the ECO hangs on one existing clock leaf (53.3 ps in rel-6) | rel-8, the top's sign-off |
 | Threshold-voltage mix, LVT share of the cells with signal pins | none set | slice 14.7%, adaptation 14.4%, top 24.2% (32.9%, 28.7% and 40.6% at the starts); the rest RVT, no SLVT | rel-8, `make vt-measure-LEVEL` on the start and the swap's lists |
 | Leakage at TT / SS / FF, sign-off's power check on the workload | the estimate from the start: TT 0.14435, 1.03394 and 0.00888 mW; SS 0.30812, 1.06441 and 0.10095 mW | slice 0.1458 / 0.3212 / 0.1401 mW, adaptation 1.0349 / 1.0733 / 1.0335 mW, top's own cells 0.0124 / 0.1334 / 0.0074 mW; missed at every level, listed (the starts: slice 0.1564 / 0.4199 / 0.1455, adaptation 1.0368 / 1.0908 / 1.0345, top 0.0177 / 0.1835 mW, FF not run) | rel-8; the starts' from power runs of their layouts |
 | Decision outputs (`dec_data`, `dec_valid`) | 270 ps of output delay against `fec_clk` at its pin | met: every output meets setup by at least +53.6 ps at SS; the worst output hold is `dec_data[119]`, +28.3 ps at FF | rel-8, the top's sign-off (worst output path of each corner) |
@@ -160,9 +160,9 @@ routed layouts of every level without changing the function, and release
 1.4 changes the adaptation's scheduler by a second patch, lays the
 adaptation out anew from the patched sources and the top anew with the
 mended ADC abstract, and release 1.5 runs the recovery again with the
-swap's setup guard at each level's goal. No ECO script or patch became
-unused: the top's clip ECO and the recovery run on the new layouts. Closed,
-in the layouts of `rel-8`:
+swap's setup guard at each level's goal plus 1 ps, and at least 10 ps. No
+ECO script or patch became unused: the top's clip ECO and the recovery run
+on the new layouts. Closed, in the layouts of `rel-8`:
 
 - the specification, the interface, the reference model and its vectors;
 - the RTL of every level, its unit benches and the top-level testbench, whose
@@ -185,7 +185,7 @@ in the layouts of `rel-8`:
   against its start's final DEF (nothing moved, nothing rerouted), every
   worst slack within 2 ps of the start's, port skew within 2 ps of it and
   power not above it, with the swap's setup guard at each level's goal
-  plus 1 ps;
+  plus 1 ps, and at least 10 ps;
 - whole sign-off of every recovered level, with every limit met, 28
   checks passed and every goal of the recovery met at each but leakage,
   which is listed (see below), so no level is `SIGNOFF PASS`; the top's port registers are on a
@@ -261,9 +261,9 @@ Open, and known weaknesses:
   sign-off's shift slack of the slice did not fall;
 - the ECO's size goal (at most 1,390 cells added) was set after an earlier
   ECO run, not before any run as the plan's estimate of 600 cells was;
-- the patched bench's twelve runs take about 190 to 210 s together, against
-  the 40 s that the sign-off advises, so the adaptation's sign-off now takes
-  an hour;
+- the patched bench's twelve runs took 134 s in all in the adaptation's
+  sign-off and 168 s in the top's in `rel-8`, against the 40 s that the
+  sign-off advises, so the adaptation's sign-off takes about an hour;
 - the flow reads the strips' clock arrivals about 5 ps earlier than sign-off,
   on the long clock wires into the strips, and the constraints' mean arrival
   inside the layout tool still leaves out the falling-edge capture flops, so
@@ -382,7 +382,6 @@ What changed since 1.3:
 - The adaptation's unread-input waiver names `cfg_wdata[24]` to
   `cfg_wdata[31]` one by one, so an unread bit 23:0 would fail the
   structure check.
-
 
 The pictures of release 1.4's recovered adaptation and top are at commit
 ded4953.
@@ -541,7 +540,7 @@ final DEF `rel-5` repeats, is at commit 9892978. Figures of
 | Clock slew at TT | 30.0 ps | 53.3 ps (limit 60) |
 | Static IR drop of the top | 1.01% VDD / 1.14% VSS | 1.01% VDD / 1.14% VSS |
 | Top's cell area, placed cells | 4,951.4 µm², 32,096 | 5,089.4 µm², 33,312 |
-| Power at TT on the workload | none set, and not above the recovery's start | block 525.3 mW: each slice 75.5, adaptation 79.6, top's own cells 38.6, ADC 105.1 (its stated figure); estimates where the memories' Liberty views give their power (the start 527.4 mW) | rel-8 |
+| Power at TT on the workload | 527.4 mW (top's own cells 38.9) | 528.0 mW (top's own cells 39.6) |
 | Frozen against the base's final layout | | pins, pin order, outline, placement and clock tree kept (6 of 6); 682 start cells moved to the low threshold voltage in place |
 | Equivalence | with the synthesized netlist | with the patched synthesized netlist (6 of 6), and with the patched RTL |
 | Coverage, mutants | top 98.9% / 98.3%, mutants 96.7% / 95% | 98.9% / 98.3%, mutants 96.7% / 95% (17 and 91 survive, as in rel-4) |
